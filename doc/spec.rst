@@ -1,0 +1,147 @@
+luffing-apl specification
+=========================
+
+luffing-apl is the anchor point locator of a care-area engine. For each swath tile it finds up to 16 anchors, which are small design-derived patterns, by masked correlation, turns each best match into a subpixel position and fits the affine map between design and tile coordinates by least squares. It is a sky130hd block clocked at 80 MHz, with six SRAMs and one hardened partition, the correlator lane, placed four times. The ports, registers and result record are given in the document Interface, which you need beside this one.
+
+Data flow
+---------
+
+A tile (128 x 256 pixels) arrives over the swath port, is binarized and is written into a double-buffered tile store of four 512 x 32 SRAMs. Tile SRAM k holds columns 32k to 32k+31 of every row at address {buffer, row}, column 32k+j at bit j, so one read of all four SRAMs at one address gives a whole 128-pixel row. The host loads templates into two 256 x 32 SRAMs (pattern and care mask) at address {template, row pair}, and writes the anchor table into registers.
+
+When a tile is full, the sequencer sorts the anchors by y0 (ties by table index) and forms batches of four in that order, one anchor per lane. For each batch it streams, once per pass and one row per cycle, every tile row that lies inside at least one band of the batch, where anchor i's band is rows y0 to y0+46. Each lane takes the rows of its own band, scores OFFSETS horizontal offsets per row against its template, and returns one peak record at the end of the batch. The fit unit reduces each peak to a subpixel position as it arrives, and once all peaks of the tile are in, solves the map, rejects outliers, refits and hands the record to the result port.
+
+=====================  ======  =============================================================================
+Unit                   Level   Function
+=====================  ======  =============================================================================
+``apl_lane``           lane    shadow and active template, 16-row window, match and popcount pipeline, best score and its neighborhood, seam column store
+``apl_ingest``         top     swath input register, binarize, framing, tile writes
+``apl_tile_store``     top     four tile SRAMs, buffer ownership
+``apl_sequencer``      top     sort, batch schedule, row reads, row register and per-lane repeaters, template load, peak collection
+``apl_tmpl_store``     top     two template SRAMs, host access, template loader port
+``apl_regs``           top     control, status, thresholds, anchor table, counters
+``apl_host_port``      top     ``host_clk`` front end and the request and acknowledge handshake
+``apl_fit``            top     subpixel peaks, score and edge test, sums, solve, residuals, refit, two result banks
+``apl_result``         top     output skid buffer
+=====================  ======  =============================================================================
+
+Lane search
+-----------
+
+The lane has one parameter, ``OFFSETS``, the number of horizontal offsets scored per row. It is 12 in this design (legal 8 to 16), and the number of passes per anchor is ``PASSES = ceil(24 / OFFSETS)``, which is 2.
+
+For anchor origin (x0, y0), template pattern P and care mask M (16 x 16 each), the score at offset (x, y), with x from 0 to 23 and y from 0 to 31, is
+
+    S(x, y) = number of (r, j) with r, j from 0 to 15, M[r][j] = 1 and P[r][j] = T[y0 + y + r][x0 + x + j]
+
+where T is the binarized tile and columns beyond 127 read 0. In pass p the lane takes the slice of columns x0 + p OFFSETS to x0 + p OFFSETS + OFFSETS + 14 and scores offsets x = p OFFSETS + k for k from 0 to OFFSETS - 1. Offsets at 24 and above, which the last pass reaches when OFFSETS does not divide 24, are scored but never become a candidate, never enter the seam store and never appear as neighbors.
+
+The best offset (xb, yb) is the first maximum of S in the order pass, row y, offset within the pass. A later score replaces the running best only when it is strictly greater, so a tie keeps the earlier position.
+
+The neighborhood is the eight scores S(xb + dx, yb + dy) for dx, dy in {-1, 0, +1} without (0, 0), each 0 when its position lies outside the 24 x 32 window. The best is an edge peak when xb is 0 or 23, or yb is 0 or 31. The right neighbors of a best in the last column of a pass come from the next pass, and the left neighbors of a best in the first column of a pass come from the seam column store, which keeps the last column of the previous pass. With OFFSETS = 12 a centered anchor peaks at the seam between the two passes, so the seam is the normal case.
+
+The peak record carries the best score (9 bits), xb (5 bits), yb (5 bits), the edge flag and the eight neighbor scores, in 92 bits sent as three 32-bit beats.
+
+Row latency
+^^^^^^^^^^^
+
+==========  =====================================================================
+Cycle       Stage
+==========  =====================================================================
+t           the sequencer presents the row address at the tile SRAMs' read port
+t, falling  SRAM read data valid
+t+1         row register at the SRAM read channels
+t+2         per-lane repeater register beside the lane's west edge
+t+3         lane input register
+t+4         slice select and window shift, the row is in the window
+==========  =====================================================================
+
+The row is in every lane's window 4 cycles after its read. An assertion in the RTL holds this.
+
+Batch schedule
+--------------
+
+At the start of a search the n latched anchors are sorted by y0, ties by table index, and batch b takes sorted anchors 4b to 4b+3 (the last batch may hold fewer). Lanes with no anchor in a batch receive no rows. For batch b, let R_b be the number of distinct tile rows inside the union of its anchors' bands. The sequencer streams those R_b rows in ascending order for pass 0, then again for pass 1, with no idle cycle between passes or between batches. The templates of batch b + 1 are loaded into the lanes' shadow templates while batch b streams, and those of batch 0 before its first row.
+
+The search cycle count is counted from the cycle of the first row read to the cycle in which the last peak beat of the tile is collected at the top, both included:
+
+    search cycles = PASSES x (R_0 + R_1 + ... ) + L
+
+where L is the fixed latency from the last row read to the collection of the last peak beat, given in section Latencies below. For four anchors on one row band R_b = 47, so a batch costs 94 row cycles. Anchors spread in y cost up to 4 x 47 + 209 = 397 rows a pass over the four batches.
+
+The throughput figure of the workload is ``anchor_cycles = ceil(search cycles x 4 / n)`` over tiles of 16 anchors on a 4 x 4 grid of die features, and must be at most 110.
+
+Fit
+---
+
+Each peak record arrives with its anchor's table index i. The anchor is accepted for the first fit when its score is at least the latched ``SCORE_THRESHOLD`` and it is not an edge peak.
+
+Subpixel position
+^^^^^^^^^^^^^^^^^
+
+On each axis the position is refined by a parabola through the best score s0 and its two neighbors on that axis, the lower one sl and the upper one sh (left and right for u, above and below for v). With
+
+    N = sh - sl,    D = 2 s0 - sl - sh
+
+the offset in 1/256 pixel is q = 0 when D = 0, and otherwise q = sign(N) floor(128 |N| / D). Because s0 is the largest score in the window, |N| <= D and q lies in -128 to 128. The positions are
+
+    u = 256 (x0 + xb) + qx,    v = 256 (y0 + yb) + qy
+
+in unsigned Q8.8 tile pixels. For an accepted anchor xb and yb are at least 1, so u and v are positive.
+
+Map
+^^^
+
+For a set A of m accepted anchors with design coordinates (X, Y), all sums run over A and are exact integers:
+
+    Cxx = m sum(X X) - sum(X) sum(X)
+    Cxy = m sum(X Y) - sum(X) sum(Y)
+    Cyy = m sum(Y Y) - sum(Y) sum(Y)
+    Cxu = m sum(X u) - sum(X) sum(u),  and alike Cyu, Cxv, Cyv
+    det = Cxx Cyy - Cxy Cxy
+
+A fit with m < 3 or det = 0 gives no map. Otherwise, with trunc() rounding toward zero,
+
+    a = trunc(256 (Cxu Cyy - Cyu Cxy) / det)
+    b = trunc(256 (Cyu Cxx - Cxu Cxy) / det)
+    d = trunc(256 (Cxv Cyy - Cyv Cxy) / det)
+    e = trunc(256 (Cyv Cxx - Cxv Cxy) / det)
+    c = trunc((256 sum(u) - a sum(X) - b sum(Y)) / (256 m))
+    f = trunc((256 sum(v) - d sum(X) - e sum(Y)) / (256 m))
+
+a, b, d and e are in Q15.16 and c and f in Q23.8, each a signed 32-bit word. A value outside its word gives status 5.
+
+Because the centered sums are formed exactly, a collinear or coincident set gives det exactly 0.
+
+Residuals and refit
+^^^^^^^^^^^^^^^^^^^
+
+For each anchor of A the predicted position is
+
+    pu = floor((a X + b Y + 256 c) / 256),    pv = floor((d X + e Y + 256 f) / 256)
+
+and its residual is |u - pu| + |v - pv| in 1/256 pixel. Anchors whose residual is greater than the latched ``RESIDUAL_LIMIT`` are dropped. If none is dropped, the first map is final. Otherwise the map is computed once more over the remaining anchors, and that refit gives the record (status 3 for fewer than three anchors, 4 for a zero determinant). There is no second round of rejection.
+
+The fit's arithmetic, word widths and cycle count are derived in the document Fit unit.
+
+Clocks and resets
+-----------------
+
+``clk`` drives the main domain. Root clock gates on ``sky130_fd_sc_hd__sdlclkp`` idle each lane, the tile SRAM read clocks, the template SRAMs and the fit unit when they have no work, and ingest, the register file and the anchor table are clocked only when they are written. The sequencer's control and the synchronizers are never gated. ``host_clk`` drives the host end of the register port. The only crossings are the register handshake, the two reset synchronizers and each domain's reset state synchronized into the other. The register handshake is a four-phase level handshake through two-flop synchronizers, with address, data and read data held stable while the request is up, so a reset of either end alone returns both ends to idle without replaying or losing a transfer that the host still holds.
+
+In ``shift`` mode both clocks run at 25 MHz, ``scan_en`` and ``scan_mode`` are 1, every clock gate is open and each reset synchronizer is bypassed.
+
+Timing targets
+--------------
+
+The block is signed off at ss, 1.60 V, 100 C and at ff, 1.95 V, -40 C, with 5% OCV, extracted parasitics, 0.4 ns of setup and 50 ps of hold uncertainty.
+
+=============================  ====================================================
+Interface                      Budget outside the block
+=============================  ====================================================
+swath ports                    5.6 ns (image preprocessor), inputs and outputs
+result ports                   5.0 ns (mapper), inputs and outputs
+register port                  10 ns of the 20 ns ``host_clk`` period, each way
+scan ports                     16 ns of the 40 ns shift period
+=============================  ====================================================
+
+The clock reaches every flip-flop and SRAM clock pin at most 6.0 ns after the ``clk`` port, with at most 0.7 ns of skew across lane flip-flops, top flip-flops and SRAM clock pins together.
