@@ -1,0 +1,53 @@
+// Result output stage
+
+module apl_result (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        record_valid,
+  output logic        record_ready,
+  input  logic [31:0] record_data,
+  input  logic        record_last,
+  output logic        result_valid,
+  input  logic        result_ready,
+  output logic [31:0] result_data,
+  output logic        result_last
+);
+
+  logic        skid_valid_q;
+  logic [31:0] skid_data_q;
+  logic        skid_last_q;
+  logic        output_open;
+
+  // take a new beat into the output register whenever it is empty or being taken
+  assign output_open  = result_ready | ~result_valid;
+  assign record_ready = ~skid_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result_data  <= 32'd0;
+      result_last  <= 1'b0;
+      skid_valid_q <= 1'b0;
+      skid_data_q  <= 32'd0;
+      skid_last_q  <= 1'b0;
+    end else if (output_open) begin
+      if (skid_valid_q) begin
+        result_valid <= 1'b1;
+        result_data  <= skid_data_q;
+        result_last  <= skid_last_q;
+        skid_valid_q <= 1'b0;
+      end else begin
+        result_valid <= record_valid;
+        if (record_valid) begin
+          result_data <= record_data;
+          result_last <= record_last;
+        end
+      end
+    end else if (record_valid && !skid_valid_q) begin
+      skid_valid_q <= 1'b1;
+      skid_data_q  <= record_data;
+      skid_last_q  <= record_last;
+    end
+  end
+
+endmodule
