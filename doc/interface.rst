@@ -108,7 +108,7 @@ Address      Name                 Access  Fields
 0x02         ``BIN_THRESHOLD``    RW      [7:0] binarize threshold
 0x03         ``SCORE_THRESHOLD``  RW      [8:0] least score that an anchor must reach
 0x04         ``RESIDUAL_LIMIT``   RW      [15:0] residual limit, unsigned Q8.8 tile pixels
-0x05         ``ANCHOR_COUNT``     RW      [4:0] anchors in the table, 0 to 16 (larger values are stored as 16)
+0x05         ``ANCHOR_COUNT``     RW      [4:0] anchors in the table, 0 to 16 (17 to 31 are stored as 16)
 0x06         ``TEMPLATE_SELECT``  RW      [4:0] template reached through ``TEMPLATE_PATTERN`` and ``TEMPLATE_MASK``
 0x08         ``FRAME_COUNT``      RO      [7:0] searches started since reset
 0x09         ``SEARCH_CYCLES``    RO      [15:0] search cycle count of the last finished search
@@ -124,7 +124,7 @@ Every field resets to 0. Template column j of a row is bit j of its half word. T
 Searches
 --------
 
-A search starts when a full tile buffer is waiting, ``CONTROL.hold`` is clear and one of the two result banks is free. At the start the block latches ``ANCHOR_COUNT``, ``SCORE_THRESHOLD`` and ``RESIDUAL_LIMIT`` into the bank that the tile will use. ``STATUS[0]`` is high from the start of the search until its last peak has been collected. The bank is freed when the last beat of the tile's record has been taken at the result port, so at most two tiles are between the start of the search and the end of their record.
+A search starts when a full tile buffer is waiting, ``CONTROL.hold`` is clear and one of the two result banks is free. At the start the block latches ``ANCHOR_COUNT``, ``SCORE_THRESHOLD`` and ``RESIDUAL_LIMIT`` into the bank that the tile will use. ``STATUS[0]`` is high from the cycle after the start of the search until the fit unit has taken its last peak, and writes are refused from the start cycle itself. The bank is freed when the last beat of the tile's record has been taken at the result port, so at most two tiles are between the start of the search and the end of their record.
 
 Requests that meet on one resource
 ----------------------------------

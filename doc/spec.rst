@@ -68,6 +68,19 @@ The search cycle count is counted from the cycle of the first row read to the cy
 
 where L is the fixed latency from the last row read to the collection of the last peak beat, given in section Latencies below. For four anchors on one row band R_b = 47, so a batch costs 94 row cycles. Anchors spread in y cost up to 4 x 47 + 209 = 397 rows a pass over the four batches.
 
+Latencies
+^^^^^^^^^
+
+================================================================  ======================================
+Interval                                                          Cycles
+================================================================  ======================================
+search start to the first row read                                n + 8 min(n, 4) + 7 (55 for n = 16)
+last row read to the collection of the last peak beat, L          11
+row on the lane's ports to the lane's first peak beat             7
+================================================================  ======================================
+
+The search start is the cycle in which the sequencer claims a result bank. The sort takes n cycles and the templates of batch 0 take 8 reads per lane, followed by 4 cycles so that the last shadow template word is in place before the swap. With L = 11 a search of four anchors on one row band takes 2 x 47 + 11 = 105 cycles, and one of 16 anchors in four such batches 4 x 94 + 11 = 387 cycles, which gives ``anchor_cycles`` = 97.
+
 The throughput figure of the workload is ``anchor_cycles = ceil(search cycles x 4 / n)`` over tiles of 16 anchors on a 4 x 4 grid of die features, and must be at most 110.
 
 Fit
@@ -121,7 +134,9 @@ For each anchor of A the predicted position is
 
 and its residual is |u - pu| + |v - pv| in 1/256 pixel. Anchors whose residual is greater than the latched ``RESIDUAL_LIMIT`` are dropped. If none is dropped, the first map is final. Otherwise the map is computed once more over the remaining anchors, and that refit gives the record (status 3 for fewer than three anchors, 4 for a zero determinant). There is no second round of rejection.
 
-The fit's arithmetic, word widths and cycle count are derived in the document Fit unit.
+The anchors reported in the record (beat 0 bits 26:22 and beat 8 bits 31:16) are those of the last fit that ran: the accepted set when no refit runs, and the remaining set after a refit. A first fit that ends with status 1, 2 or 5 is final, and residual rejection follows only a first fit with status 0.
+
+The fit's arithmetic, word widths and cycle count are derived in the document Fit unit. A fit takes 328 + 15 m cycles, plus 315 + 7 m when a refit runs, which is 995 cycles for 16 anchors with a refit.
 
 Clocks and resets
 -----------------
