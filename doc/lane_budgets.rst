@@ -85,4 +85,11 @@ Rows are ``unithd`` with a ``sky130_fd_sc_hd__tapvpwrvgnd_1`` checkerboard at 14
 Scan
 ----
 
-After the floorplan every flip-flop is replaced by its scan twin under the same name (``sdfrtp`` for ``dfrtp``, ``sdfxtp`` for ``dfxtp``, ``sedfxtp`` for ``edfxtp``). After a first global placement the flip-flops are split at the median height into two chains of equal length, chain 0 in the south half and chain 1 in the north half. Each chain runs as a serpentine of 20 um stripes from the north end of its half, starting at the west edge, from ``scan_in[i]`` to ``scan_out[i]``. A chain never ends on the first stage of a synchronizer. ``scan_en`` drives every scan enable through the buffer tree that repair builds, and the clock gates take their test enable from ``scan_mode`` in the RTL. The flip-flop order of each chain is written to ``scan_chains.txt`` in the reports folder.
+After the floorplan every flip-flop is replaced by its scan twin under the same name (``sdfrtp`` for ``dfrtp``, ``sdfxtp`` for ``dfxtp``, ``sedfxtp`` for ``edfxtp``). After a first global placement the flip-flops are grouped by the clock that reaches them, and the flip-flops of each clock are split by height into bands of equal count, one band per chain. ``SCAN_CHAINS`` in the lane config gives one ``clock:index`` word per chain (``clk:0 clk:1``), so chain 0 takes the south half and chain 1 the north half. Each chain runs as a serpentine of 20 um stripes from the north end of its band, starting at the west edge, from ``scan_in[i]`` to ``scan_out[i]``. Macros are left out of every chain. A chain never ends on the first stage of a synchronizer. ``scan_en`` drives every scan enable through the buffer tree that repair builds, and the clock gates take their test enable from ``scan_mode`` in the RTL. The flip-flop order of each chain is written to ``scan_chains.txt`` in the reports folder.
+
+Clock tree and routing
+----------------------
+
+The tree is built from the ``clk`` pin with its skew bounded at 0.1 ns, and the top's tree delivers the lane's clock early by the lane's insertion delay. ``make lane-cts`` writes the insertion delay (least, mean and largest arrival at the flip-flops) and the skew for each corner to ``lane_clock_4_cts_CORNER.rpt`` in the reports folder, and ``make lane-final`` does the same with extracted parasitics.
+
+Global routing reserves 0.15 of the tracks on ``met1`` to ``met4``, and cells are placed at uniform density, because the popcount trees of ``u_score`` congest the lower layers. Detailed routing starts only from a global route with no overflowing edge and a setup slack of at least -0.1 ns at the slow corner.

@@ -3,7 +3,9 @@
 LANE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LANE_SCRIPTS = $(LANE_ROOT)/flow/scripts
 SKY130_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 
+# Design
 export DESIGN_NAME = apl_lane
 export DESIGN_NICKNAME = apl_lane
 export PLATFORM = sky130hd
@@ -29,16 +31,37 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = uniform
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk:0 clk:1
 export PRE_DETAIL_PLACE_TCL = $(LANE_SCRIPTS)/cell_padding.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree
 export PRE_CTS_TCL = $(LANE_SCRIPTS)/cell_padding.tcl
+export CTS_ARGS = -max_skew 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(LANE_SCRIPTS)/cell_padding.tcl
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_SCRIPTS)/lane_grt.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LANE_SCRIPTS)/lane_antenna.tcl
+export LANE_GRT_MIN_SETUP_SLACK = -0.1
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final
+export USE_FILL = 1
+export LANE_RCX_slow = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export LANE_RCX_fast = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+export LANE_RCX_typical = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+export LANE_LIB_slow = $(SKY130_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LANE_LIB_fast = $(SKY130_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export LANE_LIB_typical = $(SKY130_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# Abstract
+export LANE_ABSTRACT_SDC = $(LANE_ROOT)/constraints/apl_lane.abstract.sdc
+export LANE_ANTENNA_GATE_AREA = 0.06

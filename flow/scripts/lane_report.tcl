@@ -3,7 +3,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(LANE_STAGE)
 load_design $stage.odb $::env(LANE_STAGE_SDC)
-estimate_parasitics -placement
+if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF)} {
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 set report [open $::env(REPORTS_DIR)/lane_$stage.rpt w]
 proc note {report text} {

@@ -6,10 +6,17 @@ set swapped 0
 
 # Replace each flip-flop by its scan twin, under the same name and nets. The
 # twin has two pins more, which rules out swapMaster.
+set macros 0
 foreach cell [all_registers -edge_triggered] {
     set inst [$block findInst [get_full_name $cell]]
     set master [$inst getMaster]
     set master_name [$master getName]
+
+    # Skip hardened lanes and SRAMs, which carry their own chains or none
+    if {[$master isBlock]} {
+        incr macros
+        continue
+    }
     if {![regexp {^(.*__)(e?df[a-z]+_[0-9]+)$} $master_name -> library base]} {
         error "No scan twin is known for [$inst getName] ($master_name)."
     }
@@ -32,4 +39,4 @@ foreach cell [all_registers -edge_triggered] {
     incr swapped
 }
 
-puts "scan_swap: $swapped flip-flops replaced by scan flip-flops"
+puts "scan_swap: $swapped flip-flops replaced by scan flip-flops, $macros macros skipped"
