@@ -1,4 +1,4 @@
-# Lane synthesis
+# Synthesis
 
 set top $env(SYNTH_TOP)
 set results $env(SYNTH_RESULTS)
@@ -11,6 +11,22 @@ read_lef -tech $env(SYNTH_TECH_LEF)
 read_lef -library $env(SYNTH_CELL_LEF)
 set_thread_count $env(SYNTH_THREADS)
 
+# Read the macros after the cells, since the first library sets the time unit
+set macros {}
+if {[info exists env(SYNTH_MACRO_LIBS)] && $env(SYNTH_MACRO_LIBS) ne ""} {
+    read_liberty {*}$env(SYNTH_MACRO_LIBS)
+    foreach lib $env(SYNTH_MACRO_LIBS) {
+        set file [open $lib]
+        foreach {-> name} [regexp -all -inline {\mcell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} [read $file]] {
+            lappend macros $name
+        }
+        close $file
+    }
+}
+if {[info exists env(SYNTH_MACRO_LEFS)] && $env(SYNTH_MACRO_LEFS) ne ""} {
+    read_lef -library {*}$env(SYNTH_MACRO_LEFS)
+}
+
 # Keep every register under its own name and polarity, so that the layout
 # can be proved against the RTL register by register.
 set_register_policy keep
@@ -18,6 +34,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
+# Keep every macro a black box, also the hardened lane whose RTL is among the sources.
+foreach macro [lsort -unique $macros] {
+    puts "synth: black box $macro"
+    read_rtl -blackbox $macro
+}
 read_rtl -top $top {*}$env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $env(SYNTH_SDC)
 
