@@ -1,0 +1,60 @@
+# Top level, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name host_clk -period 40.0 [get_ports host_clk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test controls
+# Every flop shifts, every clock gate is open and the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [get_ports *]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so they take twice the derate of the other cells.
+set sram_cells [get_lib_cells */sky130_sram_*]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Slew limit
+# The kit's 0.04 ns limit on the SRAM address and mask pins is met by no cell, and the flow's copy of the SRAM
+# view drops it. This design-wide limit takes its place on those pins, since the SDC sets no limit on a pin.
+set_max_transition 0.5 [current_design]
+
+# Chains on clk, lanes and top main domain
+set outside [at_mean_arrival clk]
+set main_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set main_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$outside -max 16.0 $main_in
+set_input_delay {*}$outside -min 0.0 $main_in
+set_output_delay {*}$outside -max 16.0 $main_out
+set_output_delay {*}$outside -min 0.0 $main_out
+
+# Chain on host_clk
+set outside [at_mean_arrival host_clk]
+set_input_delay {*}$outside -max 16.0 [get_ports {scan_in[10]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay {*}$outside -max 16.0 [get_ports {scan_out[10]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[10]}]
+
+# Functional ports
+# In shift mode every flop takes its scan input, so the functional ports carry nothing that is captured or sent.
+set_false_path -from [get_ports {swath_* result_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_false_path -to [get_ports {swath_ready result_valid result_data[*] result_last reg_ack reg_rdata[*]}]
+
+# Resets
+# With the synchronizers bypassed the reset ports reach every flop directly. They are held inactive while the
+# chains shift, so a bound without a hold check is enough.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}]
+set_false_path -hold -from [get_ports {rst_n host_rst_n}]

@@ -1,0 +1,78 @@
+# Top level, luffing_apl
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = luffing_apl
+export DESIGN_NICKNAME = luffing_apl
+export PLATFORM = sky130hd
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(TOP_ROOT)/constraints/luffing_apl.flow.sdc
+
+# Views
+# The SRAM views are run-time copies (build/luffing_apl/views): the Liberty without the kit's 0.04 ns slew
+# limit on address and mask pins, the LEF with an antenna gate area on every input.
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+TOP_VIEWS ?= $(TOP_ROOT)/build/luffing_apl/views
+TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/apl_lane/abstract
+export TOP_TILE_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
+export TOP_TEMPLATE_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
+export TOP_LANE_MACRO = apl_lane
+SRAM_GDS_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(TOP_TILE_MACRO).lef \
+                         $(TOP_VIEWS)/$(TOP_TEMPLATE_MACRO).lef \
+                         $(TOP_LANE_VIEWS)/apl_lane.lef
+export ADDITIONAL_GDS = $(SRAM_GDS_DIR)/$(TOP_TILE_MACRO).gds \
+                        $(SRAM_GDS_DIR)/$(TOP_TEMPLATE_MACRO).gds \
+                        $(TOP_LANE_VIEWS)/apl_lane.gds
+SRAM_LIBS = $(TOP_VIEWS)/$(TOP_TILE_MACRO)_TT_1p8V_25C.flow.lib \
+            $(TOP_VIEWS)/$(TOP_TEMPLATE_MACRO)_TT_1p8V_25C.flow.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TOP_LANE_VIEWS)/apl_lane_slow.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) $(TOP_LANE_VIEWS)/apl_lane_slow.lib
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) $(TOP_LANE_VIEWS)/apl_lane_fast.lib
+
+export NUM_CORES = 4
+
+# Floorplan margins in um, from west to east and south to north
+export TOP_DIE_MARGIN = 10
+export TOP_INGEST_WIDTH = 80
+export TOP_WRITE_MARGIN = 40
+export TOP_READ_CHANNEL = 60
+export TOP_WRITE_CHANNEL = 50
+export TOP_ADDRESS_CHANNEL = 30
+export TOP_TEMPLATE_CHANNEL = 60
+export TOP_LOGIC_STRIP = 220
+export TOP_LANE_CHANNEL = 30
+export TOP_EAST_MARGIN = 40
+export TOP_LANE_PIN_KEEPOUT = 10
+export TOP_MACRO_HALO = 2
+export TOP_RESULT_PIN_SPAN = 160
+export MACRO_PLACE_HALO = 0 0
+
+# Floorplan
+TOP_OUTLINE := $(shell ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" TOP_TILE_MACRO=$(TOP_TILE_MACRO) \
+    TOP_TEMPLATE_MACRO=$(TOP_TEMPLATE_MACRO) TOP_LANE_MACRO=$(TOP_LANE_MACRO) \
+    TOP_DIE_MARGIN=$(TOP_DIE_MARGIN) TOP_INGEST_WIDTH=$(TOP_INGEST_WIDTH) TOP_WRITE_MARGIN=$(TOP_WRITE_MARGIN) \
+    TOP_READ_CHANNEL=$(TOP_READ_CHANNEL) TOP_WRITE_CHANNEL=$(TOP_WRITE_CHANNEL) \
+    TOP_ADDRESS_CHANNEL=$(TOP_ADDRESS_CHANNEL) TOP_TEMPLATE_CHANNEL=$(TOP_TEMPLATE_CHANNEL) \
+    TOP_LOGIC_STRIP=$(TOP_LOGIC_STRIP) TOP_LANE_CHANNEL=$(TOP_LANE_CHANNEL) TOP_EAST_MARGIN=$(TOP_EAST_MARGIN) TOP_LANE_PIN_KEEPOUT=$(TOP_LANE_PIN_KEEPOUT) \
+    tclsh $(TOP_ROOT)/flow/scripts/top_outline.tcl)
+export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
+export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/scripts/top_macros.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/scripts/scan_swap.tcl
+export PDN_TCL = $(TOP_ROOT)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(TOP_ROOT)/flow/scripts/top_power_sources.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(TOP_ROOT)/flow/scripts/top_pins.tcl
+export PLACE_DENSITY = 0.55
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
