@@ -59,7 +59,20 @@ set_output_delay {*}$outside -max 10.0 $reg_outputs
 set_output_delay {*}$outside -min 0.0 $reg_outputs
 
 # Scan ports
-# The chains carry no functional data, and the tester uses them only in shift mode, which times them.
+# The chains carry no functional data, and the tester uses them only in shift mode, which times them
+# against its own budget. The delays below only give every port a clock in this mode.
+set outside [at_mean_arrival clk]
+set main_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set main_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$outside -max 6.25 $main_scan_in
+set_input_delay {*}$outside -min 0.0 $main_scan_in
+set_output_delay {*}$outside -max 6.25 $main_scan_out
+set_output_delay {*}$outside -min 0.0 $main_scan_out
+set outside [at_mean_arrival host_clk]
+set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[10]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[10]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[10]}]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 

@@ -49,9 +49,28 @@ set_output_delay {*}$outside -max 16.0 [get_ports {scan_out[10]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[10]}]
 
 # Functional ports
-# In shift mode every flop takes its scan input, so the functional ports carry nothing that is captured or sent.
-set_false_path -from [get_ports {swath_* result_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_false_path -to [get_ports {swath_ready result_valid result_data[*] result_last reg_ack reg_rdata[*]}]
+# Every flop takes its scan input, so the functional ports carry nothing that is captured or sent. They keep
+# their functional delays against the shift clocks, so that each has a clock, and are not timed.
+set outside [at_mean_arrival clk]
+set swath_inputs [get_ports {swath_valid swath_first swath_data[*]}]
+set_input_delay {*}$outside -max 5.6 $swath_inputs
+set_input_delay {*}$outside -min 0.0 $swath_inputs
+set_output_delay {*}$outside -max 5.6 [get_ports swath_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports swath_ready]
+set_input_delay {*}$outside -max 5.0 [get_ports result_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports result_ready]
+set result_outputs [get_ports {result_valid result_data[*] result_last}]
+set_output_delay {*}$outside -max 5.0 $result_outputs
+set_output_delay {*}$outside -min 0.0 $result_outputs
+set outside [at_mean_arrival host_clk]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -max 10.0 $reg_inputs
+set_input_delay {*}$outside -min 0.0 $reg_inputs
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -max 10.0 $reg_outputs
+set_output_delay {*}$outside -min 0.0 $reg_outputs
+set_false_path -from [concat $swath_inputs [get_ports result_ready] $reg_inputs]
+set_false_path -to [concat [get_ports swath_ready] $result_outputs $reg_outputs]
 
 # Resets
 # With the synchronizers bypassed the reset ports reach every flop directly. They are held inactive while the

@@ -6,15 +6,15 @@ luffing-apl is laid out from west to east in the order its data flows: the swath
 Macros
 ------
 
-========================  ====================================  ==================  ======
-Instance                  Macro                                 Size (um)           Count
-========================  ====================================  ==================  ======
-``u_tile_sram0`` to 3     ``sky130_sram_2kbyte_1rw1r_32x512_8``  683.10 x 416.54     4
-``u_tmpl_sram0``, 1       ``sky130_sram_1kbyte_1rw1r_32x256_8``  479.78 x 397.50     2
-``u_lane0`` to 3          ``apl_lane`` (abstract)               747.96 x 576.64     4
-========================  ====================================  ==================  ======
+=====================  =====================================  ===============  =====
+Instance               Macro                                  Size (um)        Count
+=====================  =====================================  ===============  =====
+``u_tile_sram0`` to 3  ``sky130_sram_2kbyte_1rw1r_32x512_8``  683.10 x 416.54  4
+``u_tmpl_sram0``, 1    ``sky130_sram_1kbyte_1rw1r_32x256_8``  479.78 x 397.50  2
+``u_lane0`` to 3       ``apl_lane`` (abstract)                760.38 x 590.24  4
+=====================  =====================================  ===============  =====
 
-The lane outline is the die of the lane level (below). The figures in this document are for that outline. A first stand-in of 740 x 570 um gives a die 27 um smaller each way and the same arrangement.
+The SRAM instances are the ``u_macro`` cells inside the wrappers, so their flat names are ``u_tile_sram0.u_macro`` and so on. The lane outline is the die of the lane level (below). The top is placed with the lane's abstract, and figures that rest on it are estimates. The flow reads a copy of the abstract's LEF without its met5 obstruction, because the lane routes met1 to met4 and the top's grid crosses the lanes on met5.
 
 SRAM pin sides
 ^^^^^^^^^^^^^^
@@ -53,46 +53,50 @@ ingest strip         80 um      swath input register and binarizers, west of the
 write margin         40 um      write drivers of ``u_tile_sram0`` and ``u_tmpl_sram1``
 read channel         60 um      row register slices at the ``dout1`` pins (channels A and B)
 write channel        50 um      shared write drivers of ``u_tile_sram1`` and ``u_tile_sram2``
-address channel      30 um      wires between ``u_tile_sram3`` and the template SRAMs
+address channel      60 um      wires between ``u_tile_sram3`` and the template SRAMs
 template channel     60 um      template loader registers at the template ``dout1`` pins
-logic strip          220 um     repeaters and interface of lanes 2 and 3, east of the templates
+logic strip          240 um     repeaters and interface of lanes 2 and 3, east of the templates
 lane channel         30 um      between lanes, the limit of the specification
 east margin          40 um      result output register
+strip mouth          120 um     soft blockage where the logic strip opens beside ``u_tmpl_sram0``
 macro halo           2 um       hard placement blockage around every macro
 ===================  =========  ==============================================================
 
-The core width is 80 + 683.10 + 730 + 747.96 + 40 = 2,281.06 um, rounded up to the site, where the spine is 30 + 479.78 + 220 = 729.78 um. The core height is 4 x 576.64 + 3 x 30 = 2,396.56 um, rounded up to 2,399.04 um (882 rows). The tile column needs only 2 x 40 + 4 x 416.54 + 2 x 60 + 50 = 1,916.16 um. With the die margins the die is 2,301.38 x 2,420.80 um (aspect 1.05) and the core runs from (10.12, 10.88) to (2,291.26, 2,409.92).
+The core width is 80 + 683.10 + 779.78 + 760.38 + 40 = 2,343.26 um, rounded up to 2,343.70 um (5,095 sites), where the spine is 60 + 479.78 + 240 = 779.78 um. The core height is 4 x 590.24 + 3 x 30 = 2,450.96 um, rounded up to 2,453.44 um (902 rows). The tile column needs only 2 x 40 + 4 x 416.54 + 2 x 60 + 50 = 1,916.16 um. With the die margins the die is 2,363.94 x 2,475.20 um (aspect 1.05) and the core runs from (10.12, 10.88) to (2,353.82, 2,464.32).
 
-Each SRAM is placed so that its top edge lies 0.8 um above the nearest multiple of 6.9 um, where the kit's SRAMs have been seen to route clean. The channels between SRAMs therefore differ from their nominal widths by up to 3.45 um. The lanes are placed flush with the south edge of the core, so that no row under 14 um is left below them, and the channels between them are exactly 30 um. The template SRAMs are placed from the north end, below a 40 um write margin, and the plan stops with an error if template SRAM 0 would reach below read channel B.
+The address channel and the logic strip were widened from 30 and 220 um after the first global route of the synthesized top, which overflowed at the mouth of the logic strip beside ``u_lane2`` and, once the strip was wider, in the address channel. The 60 um channel carries the write port of both template SRAMs (``addr0`` on their west edges, ``din0`` of ``u_tmpl_sram1`` on its north edge) past ``u_tile_sram3``. Every wire to ``u_lane3`` and to the upper half of ``u_lane2`` turns north where the strip opens beside the south edge of ``u_tmpl_sram0``, so a soft blockage 120 um tall, centred on that edge, keeps the placer's cells out of the strip's mouth.
+
+Each SRAM is placed so that its top edge lies 0.8 um above the nearest multiple of 6.9 um, where the kit's SRAMs route clean. The channels between SRAMs therefore differ from their nominal widths by up to 3.45 um. The lanes are placed flush with the south edge of the core, so that no row under 14 um is left below them, and the channels between them are exactly 30 um. The template SRAMs are placed from the north end, below a 40 um write margin, and the plan stops with an error if template SRAM 0 would reach below read channel B.
 
 Regions
 ^^^^^^^
 
 Coordinates are in um from the die origin, lower left corner first.
 
-======================  ==============================================  ======================================================
-Region                  Box or origin and orientation                   Contents
-======================  ==============================================  ======================================================
-ingest strip            (10.12, 10.88) to (90.12, 2,409.92)             swath pins, input register, binarizers
-``u_tile_sram0``        (90.12, 53.46), R0                              write edge south, facing the write margin
-read channel A          y 470.00 to 529.56                              row register, bits 0 to 63
-``u_tile_sram1``        (90.12, 529.56), MX                             read edge south, write edge north
-write channel           y 946.10 to 998.76                              write drivers of SRAMs 1 and 2
-``u_tile_sram2``        (90.12, 998.76), R0                             read edge north
-read channel B          y 1,415.30 to 1,474.86                          row register, bits 64 to 127
-``u_tile_sram3``        (90.12, 1,474.86), MX                           write edge north, facing 518 um of free rows
-address channel         (773.22, 1,514.60) to (803.22, 2,409.92)        soft blockage, wires only
-``u_tmpl_sram0``        (803.22, 1,514.60), R0                          read edge north
-template channel        y 1,912.10 to 1,970.00                          template loader registers
-``u_tmpl_sram1``        (803.22, 1,970.00), MX                          read edge south, write edge north
-logic strip             x 1,283.00 to 1,503.00, y above 1,514.60        repeaters and interface of lanes 2 and 3
-spine below templates   x 773.22 to 1,503.00, y below 1,514.60          sequencer, repeaters of lanes 0 and 1, registers, host port, fit
-``u_lane0`` to 3        x 1,503.00, y 10.88, 617.52, 1,224.16, 1,830.80  R0, every pin on the west edge
-lane channels           30 um above lanes 0, 1 and 2                    soft blockages, the one above lane 1 carries the result
-east margin             x 2,250.96 to 2,291.26                          result output register
-======================  ==============================================  ======================================================
+=====================  ===============================================  ================================================================
+Region                 Box or origin and orientation                    Contents
+=====================  ===============================================  ================================================================
+ingest strip           (10.12, 10.88) to (90.12, 2,464.32)              swath pins, input register, binarizers
+``u_tile_sram0``       (90.12, 53.46), R0                               write edge south, facing the write margin
+read channel A         y 470.00 to 529.56                               row register, bits 0 to 63
+``u_tile_sram1``       (90.12, 529.56), MX                              read edge south, write edge north
+write channel          y 946.10 to 998.76                               write drivers of SRAMs 1 and 2
+``u_tile_sram2``       (90.12, 998.76), R0                              read edge north
+read channel B         y 1,415.30 to 1,474.86                           row register, bits 64 to 127
+``u_tile_sram3``       (90.12, 1,474.86), MX                            write edge north, facing 573 um of free rows
+address channel        (773.22, 1,569.80) to (833.22, 2,464.32)         soft blockage, wires only
+``u_tmpl_sram0``       (833.22, 1,569.80), R0                           read edge north
+template channel       y 1,967.30 to 2,025.20                           template loader registers
+``u_tmpl_sram1``       (833.22, 2,025.20), MX                           read edge south, write edge north
+logic strip            x 1,313.00 to 1,553.00, y above 1,569.80         repeaters and interface of lanes 2 and 3
+strip mouth            (1,313.00, 1,509.80) to (1,553.00, 1,629.80)     soft blockage, wires only
+spine below templates  x 773.22 to 1,553.00, y below 1,569.80           sequencer, repeaters of lanes 0 and 1, registers, host port, fit
+``u_lane0`` to 3       x 1,553.00, y 10.88, 631.12, 1,251.36, 1,871.60  R0, every pin on the west edge
+lane channels          30 um above lanes 0, 1 and 2                     soft blockages, the one above lane 1 carries the result
+east margin            x 2,313.38 to 2,353.82                           result output register
+=====================  ===============================================  ================================================================
 
-A soft blockage keeps the placer's cells out and lets repair put buffers in. It covers the address channel and the three lane channels, so that the wires to the template SRAMs, the lanes and the east margin find room. The read, write and template channels are left open, since their registers must sit at the SRAM pins (each ``dout1`` pin drives at most 27.6 fF).
+A soft blockage keeps the placer's cells out and lets repair put buffers in. It covers the address channel, the strip's mouth and the three lane channels, so that the wires to the template SRAMs, the lanes and the east margin find room. The read, write and template channels are left open, since their registers must sit at the SRAM pins (each ``dout1`` pin drives at most 27.6 fF).
 
 Pins
 ^^^^
@@ -128,17 +132,46 @@ The met5 straps alternate VSS and VDD every 27.2 um, starting 27.2 um above the 
 
 The grid is fed at both ends of every met5 strap, where a chip-level ring would join it. After the grid is built, ``flow/scripts/top_power_sources.tcl`` writes these feed points to ``power_sources.toml`` in the results folder, as a ``[power]`` table that you can paste into the sign-off configuration. Each point lies 1 um inside the die edge at the centre of its strap:
 
-* VSS at x = 1.0 and x = 2,300.38 um, y = 38.08 + 54.4 k um for k = 0 to 43 (88 points)
-* VDD at x = 1.0 and x = 2,300.38 um, y = 65.28 + 54.4 k um for k = 0 to 43 (88 points)
+* VSS at x = 1.0 and x = 2,362.94 um, y = 38.08 + 54.4 k um for k = 0 to 44 (90 points)
+* VDD at x = 1.0 and x = 2,362.94 um, y = 65.28 + 54.4 k um for k = 0 to 44 (90 points)
 
-The static IR-drop limit at the top is 2% per rail, with each SRAM drawing 8 mW. A strap fed at both ends drops at most I R / 8 at its middle, for a current I spread along a strap of resistance R. For a total of 150 mW, met5 at 0.0285 ohm per square and a die 2.3 mm wide, a 3.2 um strap every 54.4 um drops about 5 mV, which is 0.3% of 1.8 V and leaves the rest of the 2% for met4, met1 and the vias. The lane keeps its own 1% inside it.
+The static IR-drop limit at the top is 2% per rail, with each SRAM drawing 8 mW. A strap fed at both ends drops at most I R / 8 at its middle, for a current I spread along a strap of resistance R. For a total of 150 mW, met5 at 0.0285 ohm per square and a die 2.4 mm wide, a 3.2 um strap every 54.4 um drops about 5 mV, which is 0.3% of 1.8 V and leaves the rest of the 2% for met4, met1 and the vias. The lane keeps its own 1% inside it.
 
 Lane level
 ----------
 
-The lane is a macro of 747.96 x 576.64 um (aspect 1.30), with a core of 738.76 x 565.76 um inset by 4.6 um and 5.44 um, sized at RTL freeze for 50% utilization. Every signal pin is on the west edge, in the order of the data flow (row data, template, peak, row control, scan), with ``clk`` and ``rst_n`` at the middle of the edge. The lane routes met1 to met4. Its grid has met1 rails and vertical met4 straps 1.6 um wide at a pitch of 27.14 um, and the met4 straps are the lane's supply pins, which the top joins from met5 wherever a top strap crosses them. The lane's own IR-drop limit is 1% per rail.
+The lane is a macro of 760.38 x 590.24 um (aspect 1.29), with a core of 751.18 x 579.36 um inset by 4.6 um and 5.44 um, sized at RTL freeze for 50% utilization. Its 248 signal pins are on the west edge on met3, 2.31 um apart, in the order of the data flow (row data, template, peak, row control, scan), with ``clk`` and ``rst_n`` at the middle of the edge. The lane routes met1 to met4. Its grid has met1 rails and vertical met4 straps 1.6 um wide at a pitch of 27.14 um, and the met4 straps are the lane's supply pins, which the top joins from met5 wherever a top strap crosses them. The lane's own IR-drop limit is 1% per rail.
+
+Clock
+-----
+
+``clk`` enters on the south edge at the middle of the spine. Its root gates (``sky130_fd_sc_hd__sdlclkp_2``) idle the lanes, the tile SRAM read and write clocks, the template SRAM ports, ingest, the register file and the fit unit. The tree is built once over the top's flip-flops and the 12 SRAM clock pins, through every gate, with the four lane ``clk`` pins held out and the skew bounded at 0.25 ns. It is then completed by ``flow/scripts/top_cts.tcl``, so that three kinds of sink arrive together: the top's flip-flops, the SRAM clock pins and the lanes' own flip-flops.
+
+* Each lane's root gate (``u_sequencer.u_rows.u_lane_gateK``) is moved beside its lane's ``clk`` pin and is clocked from a tap of its own high in the tree, placed next to the cell that it taps, so that the long wire to the gate does not load the tree above it. The tap climbs the tree until the gate is early enough or reaches the first cell behind the ``clk`` port. It is a ``clkbuf_16``, or a ``clkinv_16`` where the tapped net has the opposite polarity, since the tree mixes buffers and inverters.
+* Each lane's ``clk`` pin hangs on its gate through a ``clkbuf_8`` at the pin.
+* Where even the highest tap leaves a lane too late, the other branches of the root net are delayed until the top's flip-flops trail the latest lane pin by the lane's insertion delay.
+* The lanes are then aimed at the middle between the earliest top flip-flop and the latest SRAM clock pin, because the SRAM branches come out of the tree later than the flip-flops. Clock buffers (``clkbuf_4``, about 0.25 ns each at the slow corner) are added in front of each lane pin, in front of each gate's own 206 flip-flops, and in front of any SRAM clock pin that is early, until each is within 0.1 ns of its aim.
+
+The lane's insertion delay is read from the lane's own clock report at each corner (``lane_clock_STAGE_CORNER.rpt`` in the lane's reports folder), from its final layout once that exists, else from its clock tree stage. The lane balances its own tree to within 0.08 ns, so the top treats each lane as one sink at its pin plus that delay. ``host_clk`` gets a tree of its own over its 81 flip-flops from the same build.
+
+``flow/scripts/top_clock.tcl`` measures the result at each corner in a session of its own, and ``make top-cts`` fails when the insertion delay from the ``clk`` port exceeds 6.0 ns or the skew across top flip-flops, SRAM clock pins and lane flip-flops exceeds 0.7 ns. The figures below are estimates from placement parasitics, with the lane's abstract and the insertion delay of its final layout (2.687 ns slow, 0.949 ns fast).
+
+===============================  ==================  ==================
+Sinks                            Slow (ns)           Fast (ns)
+===============================  ==================  ==================
+top flip-flops (7,005)           4.887 to 5.331      1.856 to 2.021
+SRAM clock pins (12)             5.009 to 5.315      1.937 to 2.035
+lane flip-flops (4 lanes)        5.010 to 5.091      1.841 to 1.928
+insertion delay, most            5.331               2.035
+skew                             0.444               0.195
+``host_clk`` flip-flops (81)     0.925 to 0.930      0.364 to 0.387
+===============================  ==================  ==================
+
+The buffers are matched at the slow corner only. The fast corner follows because the lane's tree and the top's scale alike (2.687 to 0.949 ns for the lane). Note that the root delay (six ``clkbuf_4``) makes the top's tree about 1.5 ns deeper than it would be alone, which leaves 0.67 ns of the 6.0 ns limit for routing. Lane gates nearer to the ``clk`` port would give part of that back.
+
+The lane's Liberty view carries its insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (2.49 to 2.62 ns at the slow corner, by the input slew). The tree builder would read these as sink delays if the lane pins were left in the tree, which has not been tried.
 
 Building
 --------
 
-``make top-floorplan`` builds the outline, macros, taps, grid and feed points, ``make top-gpl`` the global placement and the pins, and ``make top-place`` the repaired, detailed placement with its picture (``build/luffing_apl/placed.png``). Each placement target writes ``top_STAGE.rpt`` to the reports folder with the slack at both corners and the macro positions, and fails on a macro that is not fixed inside the core, a supply pin off its net, a grid that is not connected or an illegal placement. You can place a netlist other than the synthesized one with ``TOP_NETLIST=FILE``, and a lane abstract from another folder with ``TOP_LANE_VIEWS=DIR``. The flow reads run-time copies of the SRAM views from ``build/luffing_apl/views``, which ``make top-views`` writes.
+``make top-floorplan`` builds the outline, macros, scan swap, taps, grid and feed points, ``make top-gpl`` the global placement with the top's scan chains and the pins, ``make top-place`` the repaired, detailed placement with its picture (``build/luffing_apl/placed.png``), and ``make top-cts`` the clock tree and the repair after it. The top's chains are stitched after a first global placement, 8 and 9 on ``clk`` and 10 on ``host_clk`` (``SCAN_CHAINS``), and the lane chains 0 to 7 pass through the top as wires. Each placement target writes ``top_STAGE.rpt`` to the reports folder with the slack at both corners and the macro positions, and fails on a macro that is not fixed inside the core, a supply pin off its net, a grid that is not connected or an illegal placement. You can place a netlist other than the synthesized one with ``TOP_NETLIST=FILE``, and a lane abstract from another folder with ``TOP_LANE_VIEWS=DIR``. The flow reads run-time copies of the SRAM views and of the lane LEF from ``build/luffing_apl/views``, which ``make top-views`` writes.

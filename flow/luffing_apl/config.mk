@@ -12,7 +12,8 @@ export SDC_FILE = $(TOP_ROOT)/constraints/luffing_apl.flow.sdc
 
 # Views
 # The SRAM views are run-time copies (build/luffing_apl/views): the Liberty without the kit's 0.04 ns slew
-# limit on address and mask pins, the LEF with an antenna gate area on every input.
+# limit on address and mask pins, the LEF with an antenna gate area on every input. The lane LEF is a copy
+# without the met5 obstruction of its abstract.
 SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 TOP_VIEWS ?= $(TOP_ROOT)/build/luffing_apl/views
 TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/apl_lane/abstract
@@ -23,7 +24,7 @@ SRAM_GDS_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 
 export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(TOP_TILE_MACRO).lef \
                          $(TOP_VIEWS)/$(TOP_TEMPLATE_MACRO).lef \
-                         $(TOP_LANE_VIEWS)/apl_lane.lef
+                         $(TOP_VIEWS)/apl_lane.lef
 export ADDITIONAL_GDS = $(SRAM_GDS_DIR)/$(TOP_TILE_MACRO).gds \
                         $(SRAM_GDS_DIR)/$(TOP_TEMPLATE_MACRO).gds \
                         $(TOP_LANE_VIEWS)/apl_lane.gds
@@ -44,12 +45,12 @@ export TOP_INGEST_WIDTH = 80
 export TOP_WRITE_MARGIN = 40
 export TOP_READ_CHANNEL = 60
 export TOP_WRITE_CHANNEL = 50
-export TOP_ADDRESS_CHANNEL = 30
+export TOP_ADDRESS_CHANNEL = 60
 export TOP_TEMPLATE_CHANNEL = 60
-export TOP_LOGIC_STRIP = 220
+export TOP_LOGIC_STRIP = 240
 export TOP_LANE_CHANNEL = 30
 export TOP_EAST_MARGIN = 40
-export TOP_LANE_PIN_KEEPOUT = 10
+export TOP_STRIP_MOUTH = 120
 export TOP_MACRO_HALO = 2
 export TOP_RESULT_PIN_SPAN = 160
 export MACRO_PLACE_HALO = 0 0
@@ -60,7 +61,7 @@ TOP_OUTLINE := $(shell ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" TOP_TILE_MACRO=$(TOP
     TOP_DIE_MARGIN=$(TOP_DIE_MARGIN) TOP_INGEST_WIDTH=$(TOP_INGEST_WIDTH) TOP_WRITE_MARGIN=$(TOP_WRITE_MARGIN) \
     TOP_READ_CHANNEL=$(TOP_READ_CHANNEL) TOP_WRITE_CHANNEL=$(TOP_WRITE_CHANNEL) \
     TOP_ADDRESS_CHANNEL=$(TOP_ADDRESS_CHANNEL) TOP_TEMPLATE_CHANNEL=$(TOP_TEMPLATE_CHANNEL) \
-    TOP_LOGIC_STRIP=$(TOP_LOGIC_STRIP) TOP_LANE_CHANNEL=$(TOP_LANE_CHANNEL) TOP_EAST_MARGIN=$(TOP_EAST_MARGIN) TOP_LANE_PIN_KEEPOUT=$(TOP_LANE_PIN_KEEPOUT) \
+    TOP_LOGIC_STRIP=$(TOP_LOGIC_STRIP) TOP_LANE_CHANNEL=$(TOP_LANE_CHANNEL) TOP_EAST_MARGIN=$(TOP_EAST_MARGIN) TOP_STRIP_MOUTH=$(TOP_STRIP_MOUTH) \
     tclsh $(TOP_ROOT)/flow/scripts/top_outline.tcl)
 export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
@@ -70,9 +71,28 @@ export PDN_TCL = $(TOP_ROOT)/flow/scripts/top_pdn.tcl
 export POST_PDN_TCL = $(TOP_ROOT)/flow/scripts/top_power_sources.tcl
 
 # Placement
+# The top's own flip-flops form chains 8 and 9 on clk and chain 10 on host_clk. Chains 0 to 7 run inside
+# the lanes.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk:8 clk:9 host_clk:10
 export PRE_IO_PLACEMENT_TCL = $(TOP_ROOT)/flow/scripts/top_pins.tcl
 export PLACE_DENSITY = 0.55
+export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/scripts/top_padding.tcl
 
-# Routing layers
+# Clock tree
+# The lane clock pins are held out of the tree and hung back on early by the lane's own insertion delay at
+# the slow corner (TOP_LANE_INSERTION, from the lane's clock report). Repair runs after that, with the
+# port budgets counted from the finished tree.
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/scripts/top_cts_detach.tcl
+export POST_CTS_TCL = $(TOP_ROOT)/flow/scripts/top_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.15
+export TOP_CLOCK_MAX_INSERTION = 6.0
+export TOP_CLOCK_MAX_SKEW = 0.7
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/scripts/top_padding.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5

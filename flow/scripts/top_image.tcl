@@ -7,9 +7,5 @@ foreach lef $::env(TOP_LEFS) {
 }
 read_def $::env(TOP_DEF)
 
-# Show cells, macros, pins and blockages without the wires and the grid
-gui::fit
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-save_image -resolution 1.0 $::env(TOP_IMAGE)
+# Draw cells, macros and pins without the wires and the grid
+save_image -resolution 1.0 -display_option {Nets/* false} $::env(TOP_IMAGE)

@@ -54,7 +54,7 @@ foreach {prefix insts} [list tile $tiles tmpl $tmpls lane $lanes] {
 }
 
 # Keep the channels between lanes and beside the template SRAMs for wires and buffers
-foreach name {address_channel lane_channel0 lane_channel1 lane_channel2 lane_pins0 lane_pins1 lane_pins2 lane_pins3} {
+foreach name {address_channel lane_channel0 lane_channel1 lane_channel2 strip_mouth} {
     lassign [lmap value [dict get $plan $name] { expr {round($value * $dbu)} }] x1 y1 x2 y2
     set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
     $blockage setSoft

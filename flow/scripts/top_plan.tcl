@@ -16,7 +16,7 @@ proc top_plan {tile tmpl lane} {
     set row_h 2.72
     set grid 0.005
     foreach name {DIE_MARGIN INGEST_WIDTH WRITE_MARGIN READ_CHANNEL WRITE_CHANNEL ADDRESS_CHANNEL
-                  TEMPLATE_CHANNEL LOGIC_STRIP LANE_CHANNEL EAST_MARGIN LANE_PIN_KEEPOUT} {
+                  TEMPLATE_CHANNEL LOGIC_STRIP LANE_CHANNEL EAST_MARGIN} {
         set [string tolower $name] $::env(TOP_$name)
     }
 
@@ -74,11 +74,10 @@ proc top_plan {tile tmpl lane} {
         dict set plan lane_channel$k [list $lane_x $low [expr {$lane_x + $lane_w}] [expr {$low + $lane_channel}]]
     }
 
-    # Strips along the lanes' west edges, kept for the wires into the lane pins
-    foreach k {0 1 2 3} {
-        set low [expr {$y0 + $k * ($lane_h + $lane_channel)}]
-        dict set plan lane_pins$k [list [expr {$lane_x - $lane_pin_keepout}] $low $lane_x [expr {$low + $lane_h}]]
-    }
+    # Mouth of the logic strip, where the wires of lanes 2 and 3 turn north past template SRAM 0
+    set mouth_x [expr {$tmpl_x + $tmpl_w}]
+    dict set plan strip_mouth [list $mouth_x [expr {$tmpl_y - $::env(TOP_STRIP_MOUTH) / 2.0}] \
+        $lane_x [expr {$tmpl_y + $::env(TOP_STRIP_MOUTH) / 2.0}]]
     return $plan
 }
 
