@@ -1,0 +1,20 @@
+# Project checks
+
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/sky130hd/lef
+CHECK_LANE_DEF ?= $(LANE_RESULTS)/3_place.def
+CHECK_BASE_LEFS = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef
+
+.PHONY: ci check-floorplan-lane check-floorplan-top check-floorplan-fault
+
+# Landing checks
+ci:
+	bash scripts/ci.sh
+
+# Floorplan and scan targets of the placed lane
+check-floorplan-lane: lane-place
+	CHECK_LEVEL=lane CHECK_DEF=$(CHECK_LANE_DEF) CHECK_LEFS="$(CHECK_BASE_LEFS)" \
+	CHECK_CONFIG=flow/apl_lane/config.mk $(OPENROAD_VIEW) scripts/check_floorplan.tcl
+
+# The same check on a lane whose pins were moved off the west edge must fail
+check-floorplan-fault: lane-place
+	bash scripts/check_floorplan_fault.sh $(CHECK_LANE_DEF) "$(CHECK_BASE_LEFS)" "$(OPENROAD_VIEW)"

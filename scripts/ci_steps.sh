@@ -1,0 +1,23 @@
+# Landing steps, sourced by scripts/ci.sh
+
+# Sign-off configuration, RTL rules and the testbench
+step signoff_top_bench signoff run signoff/luffing_apl.toml --only lock,design,bench --out build/ci/signoff_top
+step signoff_lane_design signoff run signoff/apl_lane.toml --only lock,design --out build/ci/signoff_lane
+
+# Lane bench at OFFSETS 12 and 16
+step lane_bench make test-lane
+
+# Lane flow through placement, with the flow's own gates
+step lane_place make lane-place
+
+# Placed lane netlist against the RTL
+step lane_eqcheck make lane-eqcheck
+
+# Floorplan and scan targets, and the check on a bad input
+step floorplan_lane make check-floorplan-lane
+step floorplan_fault make check-floorplan-fault
+
+# Constraints and taps of each level before routing
+step early_lane signoff run signoff/apl_lane.toml --early build/apl_lane/results/sky130hd/apl_lane/base/3_place.def --out build/ci/early_lane
+step top_synth make top-synth
+step early_top signoff run signoff/luffing_apl.toml --early build/luffing_apl/results/sky130hd/luffing_apl/base/1_2_yosys.v --out build/ci/early_top
