@@ -280,22 +280,9 @@ proc scan_input {inst} {
     return NULL
 }
 
-# Next scan input or port along the chain, searched through the buffer and
-# inverter trees that repair puts on a flip-flop's output
-proc chain_step {net inverted depth stop_port} {
-    foreach term [$net getITerms] {
-        if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "SCD"} {
-            return [list flop [$term getInst] $inverted]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $stop_port} {
-            return [list port {} $inverted]
-        }
-    }
-    if {$depth > 8} {
-        return {}
-    }
+# Nets behind the buffers and inverters that a net drives
+proc repeated_nets {net} {
+    set found {}
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} {
             continue
@@ -308,12 +295,41 @@ proc chain_step {net inverted depth stop_port} {
         foreach pin {X Y} {
             set out [$inst findITerm $pin]
             if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-                set found [chain_step [$out getNet] [expr {$inverted ^ ($pin eq "Y")}] [expr {$depth + 1}] $stop_port]
-                if {$found ne {}} {
-                    return $found
+                lappend found [list [$out getNet] [expr {$pin eq "Y"}]]
+            }
+        }
+    }
+    return $found
+}
+
+# Next scan input or port along the chain, searched breadth first through
+# the buffer and inverter trees that repair puts on a flip-flop's output
+proc chain_step {net inverted depth stop_port} {
+    set frontier [list [list $net $inverted]]
+    set seen [dict create]
+    for {set hop 0} {$hop < 40 && [llength $frontier] > 0} {incr hop} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry here parity
+            foreach term [$here getITerms] {
+                if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "SCD"} {
+                    return [list flop [$term getInst] $parity]
+                }
+            }
+            foreach bterm [$here getBTerms] {
+                if {[$bterm getName] eq $stop_port} {
+                    return [list port {} $parity]
+                }
+            }
+            foreach step [repeated_nets $here] {
+                lassign $step out flip
+                if {![dict exists $seen [$out getId]]} {
+                    dict set seen [$out getId] 1
+                    lappend next [list $out [expr {$parity ^ $flip}]]
                 }
             }
         }
+        set frontier $next
     }
     return {}
 }
@@ -359,7 +375,8 @@ foreach index $chains {
     }
     set members [follow_chain [$port getNet] "scan_out\[$index\]"]
     if {[lindex $members 0] eq "broken"} {
-        verdict scan/chain$index 0 "broken after [llength [lindex $members 1]] flip-flops"
+        set last_member [lindex $members 1 end]
+        verdict scan/chain$index 0 "broken after [llength [lindex $members 1]] flip-flops, at [expr {$last_member eq {} ? {the input} : [$last_member getName]}]"
         continue
     }
     set clocks {}
@@ -386,7 +403,23 @@ if {$level eq "lane"} {
         set ok 0
         if {$lane ne "NULL" && $port ne "NULL" && [$port getNet] ne "NULL"} {
             set term [$lane findITerm "scan_in\[[expr {$index % 2}]\]"]
-            set ok [expr {$term ne "NULL" && [$term getNet] eq [$port getNet]}]
+            # Search the port's buffer and inverter tree for the lane pin
+            set frontier [list [list [$port getNet] 0]]
+            for {set hop 0} {$hop < 40 && !$ok && [llength $frontier] > 0} {incr hop} {
+                set next {}
+                foreach entry $frontier {
+                    lassign $entry net inverted
+                    if {$term ne "NULL" && [$term getNet] eq $net && !$inverted} {
+                        set ok 1
+                        break
+                    }
+                    foreach step [repeated_nets $net] {
+                        lassign $step out flip
+                        lappend next [list $out [expr {$inverted ^ $flip}]]
+                    }
+                }
+                set frontier $next
+            }
         }
         verdict scan/lane_chain$index $ok "scan_in\[$index\] drives u_lane[expr {$index / 2}] scan_in\[[expr {$index % 2}]\]"
     }

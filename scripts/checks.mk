@@ -18,3 +18,9 @@ check-floorplan-lane: lane-place
 # The same check on a lane whose pins were moved off the west edge must fail
 check-floorplan-fault: lane-place
 	bash scripts/check_floorplan_fault.sh $(CHECK_LANE_DEF) "$(CHECK_BASE_LEFS)" "$(OPENROAD_VIEW)"
+
+# Floorplan and scan targets of the placed top
+TOP_CHECK_LEFS = $(CHECK_BASE_LEFS) $(filter %.lef,$(TOP_SRAM_VIEWS)) $(TOP_LANE_LEF)
+check-floorplan-top: top-place
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	CHECK_CONFIG=flow/luffing_apl/config.mk $(OPENROAD_VIEW) scripts/check_floorplan.tcl
