@@ -35,16 +35,18 @@ lane_stamp = @mkdir -p $(LANE_STAMP) && echo $(LANE_SUM_$(1)) > $(LANE_STAMP)/$(
 
 LANE_SUM_synth := $(call lane_sum,,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/flow.mk)
 LANE_SUM_floorplan := $(call lane_sum,Design|Corners|Synthesis|Floorplan,$(addprefix $(SCRIPTS)/,lane_pins.tcl scan_swap.tcl lane_pdn.tcl))
-LANE_SUM_gpl := $(call lane_sum,Placement,$(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/lane_report.tcl)
+LANE_SUM_gpl := $(call lane_sum,Placement,$(addprefix $(SCRIPTS)/,lane_gpl.tcl lane_gpl_post.tcl cell_padding.tcl scan_stitch.tcl lane_report.tcl))
 LANE_SUM_place := $(call lane_sum,Placement,$(SCRIPTS)/cell_padding.tcl $(SCRIPTS)/lane_report.tcl)
 LANE_SUM_place_image := $(call lane_sum,,$(SCRIPTS)/lane_image.tcl)
 LANE_SUM_cts := $(call lane_sum,Clock tree,$(addprefix $(SCRIPTS)/,cell_padding.tcl post_cts.tcl lane_report.tcl lane_clock.tcl) constraints/$(LANE).abstract.sdc)
-LANE_SUM_grt := $(call lane_sum,Global route,$(addprefix $(SCRIPTS)/,lane_grt.tcl lane_antenna.tcl lane_report.tcl lane_grt_check.tcl))
+LANE_SUM_grt := $(call lane_sum,Global route,$(addprefix $(SCRIPTS)/,cell_padding.tcl lane_grt.tcl lane_antenna.tcl lane_report.tcl lane_grt_check.tcl))
 LANE_SUM_route := $(call lane_sum,Detailed route,)
 LANE_SUM_final := $(call lane_sum,Final,$(addprefix $(SCRIPTS)/,lane_extract.tcl lane_report.tcl lane_clock.tcl))
+LANE_SUM_gds := $(call lane_sum,,$(SCRIPTS)/lane_gds_pins.py $(SCRIPTS)/lane_image.tcl)
+LANE_SUM_abstract := $(call lane_sum,Abstract,$(SCRIPTS)/lane_abstract.tcl $(SCRIPTS)/lane_abstract_lef.tcl constraints/$(LANE).abstract.sdc)
 
 .PHONY: FORCE lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final \
-	lane-eqcheck lane-early clean-lane
+	lane-gds lane-abstract lane-eqcheck lane-early clean-lane
 FORCE:
 lane-synth: $(LANE_STAMP)/synth
 lane-floorplan: $(LANE_STAMP)/floorplan
@@ -54,6 +56,8 @@ lane-cts: $(LANE_STAMP)/cts
 lane-grt: $(LANE_STAMP)/grt
 lane-route: $(LANE_STAMP)/route
 lane-final: $(LANE_STAMP)/final
+lane-gds: $(LANE_STAMP)/gds
+lane-abstract: $(LANE_STAMP)/abstract
 
 # Synthesis
 $(LANE_STAMP)/synth: $(call lane_stale,synth)
@@ -125,6 +129,28 @@ $(LANE_STAMP)/final: $(LANE_STAMP)/route $(call lane_stale,final)
 	done
 	$(call lane_stamp,final)
 
+# GDS with the pins drawn on metal, and a picture of the routed lane
+$(LANE_STAMP)/gds: $(LANE_STAMP)/final $(call lane_stale,gds)
+	$(LANE_ORFS) do-gds
+	python3 $(SCRIPTS)/lane_gds_pins.py $(LANE_RESULTS)/6_1_merged.gds $(LANE_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(SKY130_PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+	SC_LEF=$(SKY130_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	LANE_DEF=$(LANE_RESULTS)/6_final.def LANE_IMAGE=$(LANE_BUILD)/final.png \
+	$(OPENROAD_VIEW) $(SCRIPTS)/lane_image.tcl
+	$(call lane_stamp,gds)
+
+# Abstract for the top: LEF, one timing view per corner, each from a session
+# with that corner alone, and the GDS
+LANE_VIEWS := $(LANE_WORK)/abstract
+$(LANE_STAMP)/abstract: $(LANE_STAMP)/gds $(call lane_stale,abstract)
+	mkdir -p $(LANE_VIEWS)
+	for corner in $(LANE_CORNERS); do \
+		$(LANE_RUN)/lane_abstract.tcl LANE_CORNER=$$corner LANE_VIEWS=$(LANE_VIEWS) || exit 1; \
+	done
+	$(LANE_RUN)/lane_abstract_lef.tcl LANE_VIEWS=$(LANE_VIEWS)
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/$(LANE).gds
+	$(call lane_stamp,abstract)
+
 # Equivalence of the last lane netlist with the RTL
 LANE_EQ_ODB = $(firstword $(shell ls -t $(addprefix $(LANE_RESULTS)/,6_final.odb 3_place.odb 3_3_place_gp.odb) 2>/dev/null))
 lane-eqcheck:
@@ -141,3 +167,4 @@ clean-lane:
 
 # Top level
 include flow/luffing_apl/rules.mk
+include scripts/checks.mk

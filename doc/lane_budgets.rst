@@ -92,4 +92,48 @@ Clock tree and routing
 
 The tree is built from the ``clk`` pin with its skew bounded at 0.1 ns, and the top's tree delivers the lane's clock early by the lane's insertion delay. ``make lane-cts`` writes the insertion delay (least, mean and largest arrival at the flip-flops) and the skew for each corner to ``lane_clock_4_cts_CORNER.rpt`` in the reports folder, and ``make lane-final`` does the same with extracted parasitics.
 
-Global routing reserves 0.15 of the tracks on ``met1`` to ``met4``, and cells are placed at uniform density, because the popcount trees of ``u_score`` congest the lower layers. Detailed routing starts only from a global route with no overflowing edge and a setup slack of at least -0.1 ns at the slow corner.
+Global routing reserves 0.15 of the tracks on ``met1`` to ``met4``. The popcount trees of ``u_score`` and the ``score_q`` wires that leave them crowd the horizontal tracks in the middle of the core, so placement spreads that area with three settings:
+
+==============================================  =====================================  ==========================
+Setting                                         Value                                  Config variable
+==============================================  =====================================  ==========================
+Density over the whole core                     uniform (least feasible)               ``PLACE_DENSITY``
+Padding on each side of a full adder            2 sites                                ``LANE_ADDER_PAD``
+Density cap over the score area                 80%, (300, 180) to (470, 330) um       ``LANE_SCORE_AREA``
+Routing demand aimed at by the placer           0.9 of capacity                        ``GLOBAL_PLACEMENT_ARGS``
+==============================================  =====================================  ==========================
+
+The cap is a soft partial blockage that only global placement sees. It is removed right after global placement, because a DEF blockage can't be both soft and partial, and every later DEF would be unreadable. Detailed routing starts only from a global route with no overflowing edge and a setup slack of at least -0.1 ns at the slow corner. If you move logic between modules, check the cap's box against the congestion report first, because a box whose edge cuts through the trees moves the overflow to that edge.
+
+After routing and extraction the tree has this insertion delay from the ``clk`` pin to the 3,423 flip-flops:
+
+=========  =========  ==========  =========  =========
+Corner     Min (ns)   Mean (ns)   Max (ns)   Skew (ns)
+=========  =========  ==========  =========  =========
+slow       2.613      2.687       2.749      0.136
+typical    1.400      1.444       1.472      0.072
+fast       0.919      0.949       0.976      0.057
+=========  =========  ==========  =========  =========
+
+The skew at the slow corner exceeds the tree's 0.1 ns bound because the bound is met on placement parasitics, and the maximum RC rules stretch the longer branches more.
+
+Abstract
+--------
+
+``make lane-abstract`` writes the views that the top reads into ``build/apl_lane/abstract``:
+
+========================  ==============================================================
+File                      Content
+========================  ==============================================================
+``apl_lane.lef``          Outline, ``met3`` signal pins on the west edge, ``met4`` supply pins
+``apl_lane_slow.lib``     Timing view at ``ss_100C_1v60`` with maximum RC parasitics
+``apl_lane_typical.lib``  Timing view at ``tt_025C_1v80`` with nominal RC parasitics
+``apl_lane_fast.lib``     Timing view at ``ff_n40C_1v95`` with minimum RC parasitics
+``apl_lane.gds``          Final layout, pin shapes also drawn on datatype 20
+========================  ==============================================================
+
+Each timing view is written from the routed database and that corner's parasitics, in a session that loads that corner's library alone, because with several corners loaded every view takes the slow clock-to-output and hides hold misses at the top. The views are written from ``constraints/apl_lane.abstract.sdc``, which has no port drivers, because a timing model adds the driver of ``clk`` to every arc. The clock tree's insertion delay is inside the arcs, so the top balances its own tree against the latencies above.
+
+Every input pin of the LEF carries a gate area of 0.06 um², in place of the 0.13 to 0.99 um² of the lane's input buffers. The smaller area makes the top's antenna repair conservative on the nets that end on lane pins.
+
+The GDS copies each pin shape from datatype 16 to the drawing datatype 20 of its metal. The top's wires that end on a lane pin then touch drawn metal.

@@ -32,6 +32,13 @@ export MAX_ROUTING_LAYER = met4
 
 # Placement
 export PLACE_DENSITY = uniform
+export PRE_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/lane_gpl.tcl
+# Full adder padding in sites, and the score area (x1 y1 x2 y2 in um) with its
+# density cap in percent, which global placement alone sees (lane_budgets.rst)
+export LANE_ADDER_PAD ?= 2
+export LANE_SCORE_AREA ?= 300 180 470 330 80
+export GLOBAL_PLACEMENT_ARGS ?= -routability_target_rc_metric 0.9
+export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/lane_gpl_post.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = clk:0 clk:1
 export PRE_DETAIL_PLACE_TCL = $(LANE_SCRIPTS)/cell_padding.tcl
@@ -54,7 +61,10 @@ export LANE_GRT_MIN_SETUP_SLACK = -0.1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Final
-export USE_FILL = 1
+# Leave metal fill to the top. The flow's fill reaches met5, where the top's
+# straps cross the lane and the abstract would block them, and the GDS merge
+# drops the database's fill shapes.
+export USE_FILL = 0
 export LANE_RCX_slow = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 export LANE_RCX_fast = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 export LANE_RCX_typical = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre

@@ -1,13 +1,22 @@
 # Global route gate
 
 # Count the overflowing edges of the last global route
+# The router writes no congestion report when nothing overflows, so the step's
+# log must show a finished global route before a missing report counts as zero.
 set reports $::env(REPORTS_DIR)
+set file [open $::env(LOG_DIR)/5_1_grt.log]
+set log [read $file]
+close $file
+if {![regexp {GRT-0018\] Total wirelength} $log]} {
+    puts "lane_grt_check: FAIL, no finished global route in 5_1_grt.log"
+    exit 1
+}
 set overflow 0
-set last ""
+set last "no congestion report"
 foreach name {congestion.rpt congestion_post_repair_design.rpt congestion_post_repair_timing.rpt congestion_post_recover_power.rpt} {
     if {[file exists $reports/$name]} { set last $reports/$name }
 }
-if {$last ne ""} {
+if {[file exists $last]} {
     set file [open $last]
     set overflow [regexp -all -line {^violation type:} [read $file]]
     close $file

@@ -1,4 +1,4 @@
-# Picture of the placed lane
+# Lane picture
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

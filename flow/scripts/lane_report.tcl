@@ -1,4 +1,4 @@
-# Placement report
+# Lane stage report
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(LANE_STAGE)
@@ -26,7 +26,7 @@ foreach corner {slow fast} {
     note $report [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $corner $setup $tns $hold]
 }
 
-# Cells and area, without taps and tie cells for the count
+# Cells and area, without taps for the count and without filler cells
 set block [ord::get_db_block]
 set cells 0
 set area 0.0
@@ -35,10 +35,10 @@ set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-    if {[$master getType] eq "CORE_WELLTAP"} {
-        incr taps
-    } else {
-        incr cells
+    switch [$master getType] {
+        CORE_SPACER { continue }
+        CORE_WELLTAP { incr taps }
+        default { incr cells }
     }
     set area [expr {$area + $size}]
 }
