@@ -66,7 +66,7 @@ The search cycle count is counted from the cycle of the first row read to the cy
 
     search cycles = PASSES x (R_0 + R_1 + ... ) + L
 
-where L is the fixed latency from the last row read to the collection of the last peak beat, given in section Latencies below. For four anchors on one row band R_b = 47, so a batch costs 94 row cycles. Anchors spread in y cost up to 4 x 47 + 209 = 397 rows a pass over the four batches.
+where L is the fixed latency from the last row read to the collection of the last peak beat, given in section Latencies below. A search with no anchor (n = 0) reads no row and counts 0 cycles. For four anchors on one row band R_b = 47, so a batch costs 94 row cycles. Anchors spread in y cost up to 4 x 47 + 209 = 397 rows a pass over the four batches.
 
 Latencies
 ^^^^^^^^^
