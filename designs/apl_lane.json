@@ -1,10 +1,81 @@
-{"top": "apl_lane",
- "files": ["rtl/apl_clock_gate.sv", "rtl/apl_lane_template.sv", "rtl/apl_lane_window.sv", "rtl/apl_lane_score.sv",
-           "rtl/apl_lane_row_best.sv", "rtl/apl_lane_peak.sv", "rtl/apl_lane.sv"],
+{
+ "top": "apl_lane",
+ "files": [
+  "rtl/apl_clock_gate.sv",
+  "rtl/apl_lane_template.sv",
+  "rtl/apl_lane_window.sv",
+  "rtl/apl_lane_score.sv",
+  "rtl/apl_lane_row_best.sv",
+  "rtl/apl_lane_peak.sv",
+  "rtl/apl_lane.sv"
+ ],
  "inc": [],
- "clocks": [{"port": "clk", "period_ns": 12.5, "target_ns": 12.5}],
- "reset": {"port": "rst_n", "active": "low", "sync": false},
- "bench": null,
- "spec": "doc/spec.rst", "model": "model/apl_model.sv", "macros": [], "platform": "sky130hd",
- "flow": {"config": "flow/apl_lane/config.mk", "sdc": ["constraints/apl_lane.func.sdc"]},
- "goal": {"figure": "area", "claimed": null}, "lineage": {"kind": "own", "documents": []}}
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 12.5,
+   "target_ns": 12.5
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "apl_tb",
+  "files": [
+   "rtl/apl_sync.sv",
+   "rtl/apl_reset_sync.sv",
+   "rtl/apl_fit.sv",
+   "rtl/apl_fit_acc.sv",
+   "rtl/apl_fit_bank.sv",
+   "rtl/apl_fit_div.sv",
+   "rtl/apl_fit_mul.sv",
+   "rtl/apl_fit_peak.sv",
+   "rtl/apl_fit_residual.sv",
+   "rtl/apl_fit_solve.sv",
+   "rtl/apl_host_port.sv",
+   "rtl/apl_ingest.sv",
+   "rtl/apl_regs.sv",
+   "rtl/apl_result.sv",
+   "rtl/apl_sequencer.sv",
+   "rtl/apl_sequencer_collect.sv",
+   "rtl/apl_sequencer_rows.sv",
+   "rtl/apl_sequencer_sort.sv",
+   "rtl/apl_tile_sram.sv",
+   "rtl/apl_tile_store.sv",
+   "rtl/apl_tmpl_sram.sv",
+   "rtl/apl_tmpl_store.sv",
+   "rtl/luffing_apl.sv",
+   "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+   "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+   "model/apl_model.sv",
+   "tb/apl_tb_pkg.sv",
+   "tb/apl_tb.sv"
+  ],
+  "inc": [],
+  "instance": "dut.u_lane0",
+  "plusargs": [
+   "+test=workload +seed=1"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/apl_model.sv",
+ "macros": [],
+ "platform": "sky130hd",
+ "flow": {
+  "config": "flow/apl_lane/config.mk",
+  "sdc": [
+   "constraints/apl_lane.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "area",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
