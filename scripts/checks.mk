@@ -24,3 +24,11 @@ TOP_CHECK_LEFS = $(CHECK_BASE_LEFS) $(filter %.lef,$(TOP_SRAM_VIEWS)) $(TOP_LANE
 check-floorplan-top: top-place
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
 	CHECK_CONFIG=flow/luffing_apl/config.mk $(OPENROAD_VIEW) scripts/check_floorplan.tcl
+
+# Small pictures of the final layouts for the documents
+.PHONY: pictures
+pictures:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_BASE_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def \
+	PICTURE_RESOLUTION=1.5 PICTURE_FILE=$(CURDIR)/doc/images/apl_lane.png $(OPENROAD_VIEW) scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+	PICTURE_RESOLUTION=4 PICTURE_FILE=$(CURDIR)/doc/images/luffing_apl.png $(OPENROAD_VIEW) scripts/picture.tcl
