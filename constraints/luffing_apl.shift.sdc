@@ -77,3 +77,13 @@ set_false_path -to [concat [get_ports swath_ready] $result_outputs $reg_outputs]
 # chains shift, so a bound without a hold check is enough.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}]
 set_false_path -hold -from [get_ports {rst_n host_rst_n}]
+
+# Register handshake
+# The chains are stitched by clock, so no shift path runs between clk and host_clk. The only paths between
+# the two clocks are the functional inputs of the handshake registers, which scan_en deselects while the
+# chains shift. They keep a bound of one shift period, without the hold check that the 5 ns gap between
+# the two trees would fail.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]

@@ -14,7 +14,7 @@ Instance               Macro                                  Size (um)        C
 ``u_lane0`` to 3       ``apl_lane`` (abstract)                760.38 x 590.24  4
 =====================  =====================================  ===============  =====
 
-The SRAM instances are the ``u_macro`` cells inside the wrappers, so their flat names are ``u_tile_sram0.u_macro`` and so on. The lane outline is the die of the lane level (below). The top is placed with the lane's abstract, and figures that rest on it are estimates. The flow reads a copy of the abstract's LEF without its met5 obstruction, because the lane routes met1 to met4 and the top's grid crosses the lanes on met5.
+The SRAM instances are the ``u_macro`` cells inside the wrappers, so their flat names are ``u_tile_sram0.u_macro`` and so on. The lane outline is the die of the lane level (below). The top is placed with the lane's abstract, and figures that rest on it are estimates. The flow reads a copy of the abstract's LEF without any met5 obstruction, because the lane routes met1 to met4 and the top's grid crosses the lanes on met5. Early abstracts blocked met5 over the whole lane. The current abstract blocks met1 to met4 only, and the copy is kept so that an abstract with the old blockage cannot stop the grid again.
 
 SRAM pin sides
 ^^^^^^^^^^^^^^
@@ -148,30 +148,49 @@ Clock
 ``clk`` enters on the south edge at the middle of the spine. Its root gates (``sky130_fd_sc_hd__sdlclkp_2``) idle the lanes, the tile SRAM read and write clocks, the template SRAM ports, ingest, the register file and the fit unit. The tree is built once over the top's flip-flops and the 12 SRAM clock pins, through every gate, with the four lane ``clk`` pins held out and the skew bounded at 0.25 ns. It is then completed by ``flow/scripts/top_cts.tcl``, so that three kinds of sink arrive together: the top's flip-flops, the SRAM clock pins and the lanes' own flip-flops.
 
 * Each lane's root gate (``u_sequencer.u_rows.u_lane_gateK``) is moved beside its lane's ``clk`` pin and is clocked from a tap of its own high in the tree, placed next to the cell that it taps, so that the long wire to the gate does not load the tree above it. The tap climbs the tree until the gate is early enough or reaches the first cell behind the ``clk`` port. It is a ``clkbuf_16``, or a ``clkinv_16`` where the tapped net has the opposite polarity, since the tree mixes buffers and inverters.
+* A tap wire longer than 1,000 um (``TOP_TAP_REPEATER_SPACING``) is split evenly by ``clkbuf_16`` repeaters. The taps sit near the middle of the spine, so the wires to the gates of ``u_lane3`` (1.8 mm) and ``u_lane2`` (1.2 mm) get one repeater each. Without them the routed wire to ``u_lane3`` missed the 0.5 ns slew limit, and repair put plain buffers into the clock.
 * Each lane's ``clk`` pin hangs on its gate through a ``clkbuf_8`` at the pin.
 * Where even the highest tap leaves a lane too late, the other branches of the root net are delayed until the top's flip-flops trail the latest lane pin by the lane's insertion delay.
 * The lanes are then aimed at the middle between the earliest top flip-flop and the latest SRAM clock pin, because the SRAM branches come out of the tree later than the flip-flops. Clock buffers (``clkbuf_4``, about 0.25 ns each at the slow corner) are added in front of each lane pin, in front of each gate's own 206 flip-flops, and in front of any SRAM clock pin that is early, until each is within 0.1 ns of its aim.
+* Each such chain is laid out in a line, 3.68 um a cell, so that every net of it is one short hop. A chain into one pin runs straight out of the macro from the pin, with its last cell next to the pin. A chain into many loads runs west from the gate or the root. The last cell of every chain, which drives the loads, is a ``clkbuf_16``.
+* The last hop into each lane ``clk`` pin carries no non-default rule. The lane's blockage leaves four horizontal tracks at the pin for ``clk``, ``rst_n`` and a data pin, and the tree's double spacing does not fit there.
 
 The lane's insertion delay is read from the lane's own clock report at each corner (``lane_clock_STAGE_CORNER.rpt`` in the lane's reports folder), from its final layout once that exists, else from its clock tree stage. The lane balances its own tree to within 0.08 ns, so the top treats each lane as one sink at its pin plus that delay. ``host_clk`` gets a tree of its own over its 81 flip-flops from the same build.
 
-``flow/scripts/top_clock.tcl`` measures the result at each corner in a session of its own, and ``make top-cts`` fails when the insertion delay from the ``clk`` port exceeds 6.0 ns or the skew across top flip-flops, SRAM clock pins and lane flip-flops exceeds 0.7 ns. The figures below are estimates from placement parasitics, with the lane's abstract and the insertion delay of its final layout (2.687 ns slow, 0.949 ns fast).
+``flow/scripts/top_clock.tcl`` measures the result at each corner in a session of its own, and ``make top-cts`` and ``make top-final`` fail when the insertion delay from the ``clk`` port exceeds 6.0 ns or the skew across top flip-flops, SRAM clock pins and lane flip-flops exceeds 0.7 ns. The figures below are from the routed top with extracted parasitics, and the insertion delay of the lane's final layout (2.652 ns slow, 0.944 ns fast).
 
 ===============================  ==================  ==================
 Sinks                            Slow (ns)           Fast (ns)
 ===============================  ==================  ==================
-top flip-flops (7,005)           4.887 to 5.331      1.856 to 2.021
-SRAM clock pins (12)             5.009 to 5.315      1.937 to 2.035
-lane flip-flops (4 lanes)        5.010 to 5.091      1.841 to 1.928
-insertion delay, most            5.331               2.035
-skew                             0.444               0.195
-``host_clk`` flip-flops (81)     0.925 to 0.930      0.364 to 0.387
+top flip-flops (7,005)           5.254 to 5.670      1.913 to 2.046
+SRAM clock pins (12)             5.489 to 5.782      1.995 to 2.101
+lane flip-flops (4 lanes)        5.394 to 5.601      1.924 to 1.989
+insertion delay, most            5.782               2.101
+skew                             0.528               0.187
+``host_clk`` flip-flops (81)     0.994 to 1.004      0.352 to 0.375
 ===============================  ==================  ==================
 
-The buffers are matched at the slow corner only. The fast corner follows because the lane's tree and the top's scale alike (2.687 to 0.949 ns for the lane). Note that the root delay (six ``clkbuf_4``) makes the top's tree about 1.5 ns deeper than it would be alone, which leaves 0.67 ns of the 6.0 ns limit for routing. Lane gates nearer to the ``clk`` port would give part of that back.
+The buffers are matched at the slow corner only. The fast corner follows because the lane's tree and the top's scale alike. Note that the root delay (eight ``clkbuf_4`` and a ``clkbuf_16``) and the tap repeaters make the top's tree about 2 ns deeper than it would be alone, which leaves 0.22 ns of the 6.0 ns limit. Lane gates nearer to the ``clk`` port would give part of that back.
 
 The lane's Liberty view carries its insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (2.49 to 2.62 ns at the slow corner, by the input slew). The tree builder would read these as sink delays if the lane pins were left in the tree, which has not been tried.
+
+Routing
+-------
+
+The top routes signals on met1 to met5 and clocks on met3 to met5. The global route step routes with the platform's reserve of 20% on every layer, repairs slew and hold with global route parasitics and then, in ``flow/scripts/top_grt_post.tcl``, routes every net again from scratch with a reserve of 15% on met1 to met4, as the lane does. The incremental routes after repair place the new buffers' wires without rip-up, and left 37 to 121 gcell edges over capacity, and the full route with 20% left one or two edges over by a track in the fit unit's clock trees. The same script repairs antennas with a 30% margin on the ratios. ``flow/scripts/top_grt_check.tcl`` stops the flow before detailed routing on any overflow in the last full route, or on negative setup slack. The detailed router repairs the antennas that are left after it, with diodes and jumpers, in up to five rounds.
+
+The antenna rules can only protect a net that ends on a macro pin if the pin has a gate area. The kit's SRAM LEFs have none, so the run-time copies give every SRAM input 0.06 um², and the lane's abstract gives its inputs the same.
+
+The top is filled with filler cells after detailed routing and with metal on met2 to met5 (the platform's ``fill.json``) before the final report. The lane's abstract blocks met1 to met4 only, so the met5 fill and straps cross the lanes. The GDS merge writes no shapes for the DEF's fill, so ``flow/scripts/top_gds.py`` draws it on the kit's fill layers (41/28, 34/28, 51/28 and 59/28 for met2 to met5).
+
+ECO
+^^^
+
+The router's antenna check passes nets into the lanes that the open tool's check, which sign-off runs, fails on met3. The lane's abstract gives each input pin up to 38 um² of met3 inside the lane that reaches its gate only on met4, and the router's check does not count it. ``make top-eco`` runs the open check on the routed top, puts a ``sky130_fd_sc_hd__diode_2`` beside each pin that it flags, legalizes only the new cells, routes the touched nets again on the routed database (``flow/scripts/top_eco.tcl``), and runs the final stages and the GDS again as the flow variant ``eco``. It fails when the router leaves a violation or the open check still finds a net. The sign-off configuration reads the ``eco`` variant.
 
 Building
 --------
 
 ``make top-floorplan`` builds the outline, macros, scan swap, taps, grid and feed points, ``make top-gpl`` the global placement with the top's scan chains and the pins, ``make top-place`` the repaired, detailed placement with its picture (``build/luffing_apl/placed.png``), and ``make top-cts`` the clock tree and the repair after it. The top's chains are stitched after a first global placement, 8 and 9 on ``clk`` and 10 on ``host_clk`` (``SCAN_CHAINS``), and the lane chains 0 to 7 pass through the top as wires. Each placement target writes ``top_STAGE.rpt`` to the reports folder with the slack at both corners and the macro positions, and fails on a macro that is not fixed inside the core, a supply pin off its net, a grid that is not connected or an illegal placement. You can place a netlist other than the synthesized one with ``TOP_NETLIST=FILE``, and a lane abstract from another folder with ``TOP_LANE_VIEWS=DIR``. The flow reads run-time copies of the SRAM views and of the lane LEF from ``build/luffing_apl/views``, which ``make top-views`` writes.
+
+``make top-grt`` runs the global route with its repairs and the check, ``make top-route`` the detailed route and filler cells, and fails on any router or antenna violation that is left. ``make top-final`` adds metal fill, writes the final database, extracts parasitics at each corner (the kit's ``max`` and ``min`` calibre rules, ``6_final_slow.spef`` and ``6_final_fast.spef``), and reports slack and the clock with them. ``make top-gds`` merges the top with the SRAMs' and the lane's GDS into ``6_final.gds``, copies the top's pins to the drawing datatype, adds the metal fill, stops if a macro is missing from the merge, and draws ``build/luffing_apl/final.png``. ``make top-eco`` follows, as described above, and writes the final layout to ``results/sky130hd/luffing_apl/eco``.

@@ -91,8 +91,24 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
 export TOP_CLOCK_MAX_INSERTION = 6.0
 export TOP_CLOCK_MAX_SKEW = 0.7
+# Longest stretch of a lane gate's tap wire between clock buffers, in um
+export TOP_TAP_REPEATER_SPACING = 1000
 
-# Routing
+# Global route
+# After repair, every net is routed again and antennas are repaired, in place of the flow's own pass,
+# which has no ratio margin.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/scripts/top_padding.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/scripts/top_grt_post.tcl
+export TOP_GRT_MIN_SETUP_SLACK = 0.0
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final
+RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export USE_FILL = 1
+export TOP_RCX_SLOW = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export TOP_RCX_FAST = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre

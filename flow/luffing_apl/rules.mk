@@ -6,6 +6,9 @@ TOP_WORK := $(CURDIR)/$(TOP_BUILD)
 TOP_CONFIG := flow/$(TOP)/config.mk
 TOP_RESULTS := $(TOP_WORK)/results/sky130hd/$(TOP)/base
 TOP_REPORTS := $(TOP_WORK)/reports/sky130hd/$(TOP)/base
+TOP_LOGS := $(TOP_WORK)/logs/sky130hd/$(TOP)/base
+TOP_ECO_RESULTS := $(TOP_WORK)/results/sky130hd/$(TOP)/eco
+TOP_ECO_REPORTS := $(TOP_WORK)/reports/sky130hd/$(TOP)/eco
 TOP_STAMP := $(TOP_BUILD)/stamp
 TOP_VIEWS := $(TOP_WORK)/views
 TOP_LANE_VIEWS ?= $(CURDIR)/build/apl_lane/abstract
@@ -14,9 +17,15 @@ TOP_SDC := constraints/$(TOP).flow.sdc constraints/$(TOP).func.sdc
 TOP_SCRIPTS := $(addprefix flow/scripts/,top_plan.tcl top_outline.tcl top_macros.tcl top_pdn.tcl \
     top_power_sources.tcl top_pins.tcl top_padding.tcl scan_swap.tcl scan_stitch.tcl)
 TOP_SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-TOP_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+TOP_TILE_MACRO := sky130_sram_2kbyte_1rw1r_32x512_8
+TOP_TEMPLATE_MACRO := sky130_sram_1kbyte_1rw1r_32x256_8
+TOP_SRAMS := $(TOP_TILE_MACRO) $(TOP_TEMPLATE_MACRO)
 TOP_SRAM_VIEWS := $(foreach sram,$(TOP_SRAMS),$(TOP_VIEWS)/$(sram)_TT_1p8V_25C.flow.lib $(TOP_VIEWS)/$(sram).lef)
 TOP_LANE_LEF := $(TOP_VIEWS)/apl_lane.lef
+
+# Views for the open tools, which read the layout as DEF
+TOP_OPEN_VIEWS = TECH_LEF=$(SKY130_PLATFORM)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(SKY130_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	TOP_LEFS="$(filter %.lef,$(TOP_SRAM_VIEWS)) $(TOP_LANE_LEF)"
 
 # ORFS, with the synthesized netlist taken as made
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -31,13 +40,18 @@ top_lane_insertion = $(shell sed -n 's/.* mean \([0-9.]*\) .*/\1/p' \
 TOP_LANE_INSERTION_SLOW ?= $(call top_lane_insertion,slow)
 TOP_LANE_INSERTION_FAST ?= $(call top_lane_insertion,fast)
 
-.PHONY: top-views top-synth top-floorplan top-gpl top-place top-cts clean-top
+.PHONY: top-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-gds top-eco clean-top
 top-views: $(TOP_SRAM_VIEWS) $(TOP_LANE_LEF)
 top-synth: $(TOP_STAMP)/synth
 top-floorplan: $(TOP_STAMP)/floorplan
 top-gpl: $(TOP_STAMP)/gpl
 top-place: $(TOP_STAMP)/place $(TOP_BUILD)/placed.png
 top-cts: $(TOP_STAMP)/cts
+top-grt: $(TOP_STAMP)/grt
+top-route: $(TOP_STAMP)/route
+top-final: $(TOP_STAMP)/final
+top-gds: $(TOP_STAMP)/gds
+top-eco: $(TOP_STAMP)/eco
 
 # Run-time SRAM views
 # Drop the kit's 0.04 ns slew limit on address and mask pins, which no cell meets; the SDC sets its own.
@@ -110,12 +124,82 @@ $(TOP_STAMP)/cts: $(TOP_STAMP)/place flow/scripts/top_cts.tcl flow/scripts/top_c
 	done
 	@touch $@
 
+# Global route with antenna repair. Detailed routing starts only from a global route without overflow
+# that meets setup (top_grt_check.tcl).
+$(TOP_STAMP)/grt: $(TOP_STAMP)/cts flow/scripts/top_grt_post.tcl flow/scripts/top_grt_check.tcl flow/scripts/top_report.tcl
+	rm -f $(TOP_REPORTS)/congestion*.rpt
+	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl TOP_STAGE=5_1_grt TOP_STAGE_SDC=5_1_grt.sdc \
+		TOP_STAGE_LEGAL=1 TOP_PARASITICS=global_routing
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt_check.tcl
+	@touch $@
+
+# Detailed route and filler cells
+$(TOP_STAMP)/route: $(TOP_STAMP)/grt
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@test ! -s $(TOP_REPORTS)/5_route_drc.rpt || \
+		{ echo "top-route: FAIL, $$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt) router violations left"; exit 1; }
+	@! grep -q 'ANT-0002\] Found [1-9]' $(TOP_LOGS)/5_2_route.log || { echo "top-route: FAIL, antenna violations left"; exit 1; }
+	@echo "top-route: no router or antenna violations"
+	@touch $@
+
+# Metal fill, the final database, parasitics at each corner, and the slack and clock with them. The
+# argument runs the flow in the variant at hand.
+define top_final_stages
+	$(1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	for corner in slow fast; do \
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_extract.tcl TOP_CORNER=$$corner || exit 1; \
+	done
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl TOP_STAGE=6_final TOP_STAGE_SDC=6_final.sdc \
+		TOP_STAGE_LEGAL=1 TOP_PARASITICS=extracted
+	for corner in slow fast; do \
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock.tcl TOP_STAGE=6_final TOP_CORNER=$$corner \
+			TOP_PARASITICS=extracted TOP_LANE_INSERTION_SLOW=$(TOP_LANE_INSERTION_SLOW) \
+			TOP_LANE_INSERTION_FAST=$(TOP_LANE_INSERTION_FAST) || exit 1; \
+	done
+endef
+
+# GDS merged with the lane's and the SRAMs', with the top's pins drawn on metal and the metal fill added,
+# and a picture. The arguments are the flow and its results folder.
+define top_gds_stage
+	$(1) do-gds
+	python3 flow/scripts/top_gds.py $(2)/6_1_merged.gds $(2)/6_final.gds $(2)/6_final.def \
+		$(TOP_TILE_MACRO) $(TOP_TEMPLATE_MACRO) apl_lane
+	QT_QPA_PLATFORM=offscreen $(TOP_OPEN_VIEWS) TOP_DEF=$(2)/6_final.def TOP_IMAGE=$(CURDIR)/$(TOP_BUILD)/final.png \
+		TOP_IMAGE_NETS=1 $(OPENROAD_VIEW) flow/scripts/top_image.tcl
+endef
+
+$(TOP_STAMP)/final: $(TOP_STAMP)/route flow/scripts/top_extract.tcl flow/scripts/top_report.tcl flow/scripts/top_clock.tcl
+	$(call top_final_stages,$(TOP_ORFS))
+	@touch $@
+
+$(TOP_STAMP)/gds: $(TOP_STAMP)/final flow/scripts/top_gds.py flow/scripts/top_image.tcl
+	$(call top_gds_stage,$(TOP_ORFS),$(TOP_RESULTS))
+	@touch $@
+
+# ECO: a diode at each pin where the open tool's antenna check still finds a fault on the routed layout
+# (the router's own check misses faults at the lane pins), placed and routed on the routed database. The
+# final stages then run again as the flow variant eco, whose antenna check must come out clean.
+$(TOP_STAMP)/eco: $(TOP_STAMP)/gds flow/scripts/top_eco.tcl flow/scripts/top_antenna_nets.tcl
+	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
+	$(TOP_OPEN_VIEWS) TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_ANTENNA_REPORT=$(TOP_REPORTS)/antenna_open.rpt \
+		TOP_ANTENNA_NETS=$(TOP_ECO_RESULTS)/antenna_nets.txt $(OPENROAD_VIEW) flow/scripts/top_antenna_nets.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
+		TOP_ECO_ANTENNA_NETS=$(TOP_ECO_RESULTS)/antenna_nets.txt TOP_ECO_RESULTS=$(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	@test ! -s $(TOP_REPORTS)/eco_route_drc.rpt || { echo "top-eco: FAIL, router violations after the ECO"; exit 1; }
+	$(call top_final_stages,$(TOP_ORFS) FLOW_VARIANT=eco)
+	$(call top_gds_stage,$(TOP_ORFS) FLOW_VARIANT=eco,$(TOP_ECO_RESULTS))
+	$(TOP_OPEN_VIEWS) TOP_DEF=$(TOP_ECO_RESULTS)/6_final.def TOP_ANTENNA_REPORT=$(TOP_ECO_REPORTS)/antenna_open.rpt \
+		TOP_ANTENNA_NETS=$(TOP_ECO_REPORTS)/antenna_nets.txt $(OPENROAD_VIEW) flow/scripts/top_antenna_nets.tcl
+	@test ! -s $(TOP_ECO_REPORTS)/antenna_nets.txt || \
+		{ echo "top-eco: FAIL, $$(wc -l < $(TOP_ECO_REPORTS)/antenna_nets.txt) nets still break an antenna rule"; exit 1; }
+	@echo "top-eco: no antenna faults left"
+	@touch $@
+
 $(TOP_BUILD)/placed.png: $(TOP_STAMP)/place flow/scripts/top_image.tcl
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(SKY130_PLATFORM)/lef/sky130_fd_sc_hd.tlef \
-	SC_LEF=$(SKY130_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
-	TOP_LEFS="$(filter %.lef,$(TOP_SRAM_VIEWS)) $(TOP_LANE_LEF)" \
-	TOP_DEF=$(TOP_RESULTS)/3_place.def TOP_IMAGE=$(CURDIR)/$@ \
-	$(OPENROAD_VIEW) flow/scripts/top_image.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_OPEN_VIEWS) TOP_DEF=$(TOP_RESULTS)/3_place.def TOP_IMAGE=$(CURDIR)/$@ \
+		$(OPENROAD_VIEW) flow/scripts/top_image.tcl
 
 clean-top:
 	rm -rf $(TOP_BUILD)/stamp $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

@@ -13,7 +13,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TOP_PARASITICS)] && $::env(TOP_PARASITICS) eq "extracted"} {
+    read_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 # Collect rising arrivals: top flops, SRAM clock pins, and each lane's flops as its clk pin plus the

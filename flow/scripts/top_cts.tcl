@@ -6,6 +6,7 @@ set lane_insertion $::env(TOP_LANE_INSERTION)
 
 # The hook runs inside a procedure, so the procedures below share this as a global
 set ::top_tolerance 0.1
+set chain_pitch 3.68
 estimate_parasitics -placement
 
 # Mean rising arrival of clock pins, at the slow corner
@@ -20,21 +21,56 @@ proc top_mean_arrival {pins} {
 # Insert clock buffers before the load pins until the watched clock pins arrive at the target, and
 # report how many were needed. Each adds about 0.25 ns at the slow corner, so the result lies within
 # 0.15 ns of the target.
-proc top_delay_until {loads watched target location tag} {
+# The chain is laid out in a line along the step, so that each of its nets is one short hop. Stacked on
+# one point, the legalizer scattered the chain and its nets crossed back and forth, which overflowed the
+# gcells beside the lane pins. Into one pin, the newest buffer stays at the location and the older ones,
+# with the lead cells, move one step away with each insertion. Into spread loads, each new buffer goes
+# one step further from the location. The newest buffer drives the loads and is a clkbuf_16, the others
+# are clkbuf_4 (a clkbuf_4 on the root's long wire gave 0.62 ns of slew at the slow corner).
+proc top_delay_until {loads watched target location step tag {lead {}}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign $step dx dy
+    set chain $lead
     set count 0
-    for {set step 0} {$step < 40} {incr step} {
+    for {set round 0} {$round < 40} {incr round} {
         set gap [expr {$target - [top_mean_arrival $watched]}]
         if {$gap < $::top_tolerance} { break }
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $loads -location $location \
-            -buffer_name top_cts_$tag -net_name top_cts_${tag}_net
+        set place $location
+        if {[llength $loads] == 1} {
+            foreach member $chain {
+                lassign [$member getLocation] x y
+                top_place $member [expr {$x / double($dbu) + $dx}] [expr {$y / double($dbu) + $dy}]
+            }
+        } else {
+            set place [list [expr {[lindex $location 0] + ($count + 1) * $dx}] \
+                            [expr {[lindex $location 1] + ($count + 1) * $dy}]]
+        }
+        if {$count > 0} { replace_cell [[lindex $chain end] getName] sky130_fd_sc_hd__clkbuf_4 }
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads -location $place \
+            -buffer_name top_cts_$tag -net_name top_cts_${tag}_net]
+        lappend chain [[ord::get_db_block] findInst [get_full_name $buffer]]
+        top_place [lindex $chain end] {*}$place
         estimate_parasitics -placement
         incr count
     }
     return $count
 }
 
+# Put a cell at a place in um, kept inside the core
+proc top_place {cell x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    set x [expr {min(max(round($x * $dbu), [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(round($y * $dbu), [$core yMin]), [$core yMax] - $height)}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+}
+
 # Place of an instance pin in um, moved out of its macro by a few um
-proc top_pin_outside {iterm} {
+proc top_pin_outside {iterm {distance 4.0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$iterm getAvgXY] found x y
     set box [[$iterm getInst] getBBox]
@@ -47,10 +83,40 @@ proc top_pin_outside {iterm} {
     set distances [list [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]
     set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
     switch $side {
-        0 { set x [expr {$x0 - 4.0}] }
-        1 { set x [expr {$x1 + 4.0}] }
-        2 { set y [expr {$y0 - 4.0}] }
-        3 { set y [expr {$y1 + 4.0}] }
+        0 { set x [expr {$x0 - $distance}] }
+        1 { set x [expr {$x1 + $distance}] }
+        2 { set y [expr {$y0 - $distance}] }
+        3 { set y [expr {$y1 + $distance}] }
+    }
+    list $x $y
+}
+
+# Step of one chain pitch straight out of a macro from one of its pins
+proc top_pin_step {iterm pitch} {
+    lassign [top_pin_outside $iterm] x0 y0
+    lassign [top_pin_outside $iterm [expr {4.0 + $pitch}]] x1 y1
+    list [expr {$x1 - $x0}] [expr {$y1 - $y0}]
+}
+
+# Nearest place in um to a point that lies clear of every macro
+proc top_free_place {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / double($dbu) - 5.0}]
+        set x1 [expr {[$box xMax] / double($dbu) + 5.0}]
+        set y0 [expr {[$box yMin] / double($dbu) - 5.0}]
+        set y1 [expr {[$box yMax] / double($dbu) + 5.0}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set distances [list [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]
+        switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+            0 { set x $x0 }
+            1 { set x $x1 }
+            2 { set y $y0 }
+            3 { set y $y1 }
+        }
     }
     list $x $y
 }
@@ -173,6 +239,23 @@ foreach entry $lanes {
         estimate_parasitics -placement
         incr moved
     }
+
+    # Repeat a long tap wire with clock buffers. The 1.8 mm wire to the far lane's gate missed the slew
+    # limit after routing, and repair then strung plain buffers into the clock (0.8 ns late).
+    if {$moved} {
+        lassign [top_inst_xy $tap] x0 y0
+        lassign [top_inst_xy $gate] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set count [expr {int(ceil($length / $::env(TOP_TAP_REPEATER_SPACING))) - 1}]
+        for {set step 1} {$step <= $count} {incr step} {
+            set fraction [expr {double($step) / ($count + 1)}]
+            set place [top_free_place [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins [$gate getName]/CLK] \
+                -location $place -buffer_name top_cts_reach -net_name top_cts_reach_net
+        }
+        estimate_parasitics -placement
+        puts [format "top_cts: %s tapped %.0f um away, %d repeaters" [$gate getName] $length [expr {max($count, 0)}]]
+    }
     set tap_pin $gate_clock
     if {$moved} { set tap_pin [$tap findITerm A] }
     lappend tap_pins $tap_pin
@@ -185,6 +268,7 @@ global_connect
 
 # Hang each lane on its gate through a buffer at its pin, keeping the gate's own loads apart
 set gate_loads {}
+set pin_buffers {}
 foreach entry $lanes {
     lassign $entry lane gate_net gate
     set loads {}
@@ -193,8 +277,9 @@ foreach entry $lanes {
     }
     dict set gate_loads [$gate getName] $loads
     [$lane findITerm clk] connect $gate_net
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins [$lane getName]/clk] \
-        -location [top_pin_outside [$lane findITerm clk]] -buffer_name top_cts_lane -net_name top_cts_lane_net
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins [$lane getName]/clk] \
+        -location [top_pin_outside [$lane findITerm clk]] -buffer_name top_cts_lane -net_name top_cts_lane_net]
+    dict set pin_buffers [$lane getName] [$block findInst [get_full_name $buffer]]
 }
 estimate_parasitics -placement
 set latest 0.0
@@ -211,7 +296,7 @@ foreach iterm [$root_net getITerms] {
     lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 set count [top_delay_until $loads $flop_pins [expr {$latest + $lane_insertion}] \
-    [top_inst_xy [[$root_net getFirstOutput] getInst]] root]
+    [top_inst_xy [[$root_net getFirstOutput] getInst]] [list -$chain_pitch 0] root]
 puts [format "top_cts: latest lane pin at %.3f ns, %d delay cells at the root of the other branches" $latest $count]
 
 # Aim the lanes and their gates' flops at the middle between the earliest other top flop and the latest
@@ -242,7 +327,7 @@ foreach inst [$block getInsts] {
         set iterm [$inst findITerm $pin_name]
         if {[$iterm getNet] eq "NULL"} continue
         set pin [get_pins [$inst getName]/$pin_name]
-        set count [top_delay_until $pin $pin $target [top_pin_outside $iterm] sram]
+        set count [top_delay_until $pin $pin $target [top_pin_outside $iterm] [top_pin_step $iterm $chain_pitch] sram]
         puts [format "top_cts: %s/%s at %.3f ns after %d delay cells" [$inst getName] $pin_name \
             [get_property $pin arrival_max_rise] $count]
     }
@@ -254,14 +339,21 @@ set lane_target [expr {$target - $lane_insertion}]
 foreach entry $lanes {
     lassign $entry lane gate_net gate
     set gate_flops [top_flop_clocks $gate_net]
-    set count [top_delay_until [dict get $gate_loads [$gate getName]] $gate_flops $target [top_inst_xy $gate] repeat]
+    set count [top_delay_until [dict get $gate_loads [$gate getName]] $gate_flops $target [top_inst_xy $gate] \
+        [list -$chain_pitch 0] repeat]
     puts [format "top_cts: %d flops behind %s at %.3f ns after %d delay cells" [llength $gate_flops] \
         [$gate getName] [top_mean_arrival $gate_flops] $count]
 
     set pin [get_pins [$lane getName]/clk]
-    set count [top_delay_until $pin $pin $lane_target [top_pin_outside [$lane findITerm clk]] lane]
+    set clk [$lane findITerm clk]
+    set count [top_delay_until $pin $pin $lane_target [top_pin_outside $clk] [top_pin_step $clk $chain_pitch] lane \
+        [list [dict get $pin_buffers [$lane getName]]]]
     puts [format "top_cts: %s/clk at %.3f ns, target %.3f ns, after %d delay cells" [$lane getName] \
         [get_property $pin arrival_max_rise] $lane_target $count]
+
+    # Take the tree's wide rule off the last hop into the lane pin. The lane's blockage leaves four
+    # tracks at the pin for clk, rst_n and a data pin, and the rule's double spacing overflowed them.
+    [$clk getNet] setNonDefaultRule NULL
 }
 
 # Report insertion delay and skew over the top's flops, the SRAM clock pins and the lanes' flops

@@ -3,7 +3,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(TOP_STAGE)
 load_design $stage.odb $::env(TOP_STAGE_SDC)
-estimate_parasitics -placement
+set parasitics placement
+if {[info exists ::env(TOP_PARASITICS)]} { set parasitics $::env(TOP_PARASITICS) }
+switch $parasitics {
+    placement { estimate_parasitics -placement }
+    global_routing {
+        if {![grt::have_routes]} { read_guides $::env(RESULTS_DIR)/route.guide }
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -global_routing
+    }
+    extracted {
+        set_propagated_clock [all_clocks]
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
+        }
+    }
+}
 
 set report [open $::env(REPORTS_DIR)/top_$stage.rpt w]
 proc note {report text} {
@@ -19,9 +34,20 @@ foreach corner {slow fast} {
     note $report [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $corner $setup $tns $hold]
 }
 
-# Macros: placed, fixed and inside the core
+# Cells and area, without taps, filler cells or macros
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    incr cells
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+note $report [format "%s: %d cells, %.0f um2 of cells (%s parasitics)" $stage $cells $area $parasitics]
+
+# Macros: placed, fixed and inside the core
 set core [$block getCoreArea]
 set faults 0
 foreach inst [$block getInsts] {

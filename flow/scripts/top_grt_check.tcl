@@ -1,0 +1,42 @@
+# Top global route check
+
+# Count the overflow of the full route after repair, from the last column of the Total row of its
+# congestion table. Its congestion report file can still hold an earlier route's markers.
+set file [open $::env(LOG_DIR)/5_1_grt.log]
+set log [read $file]
+close $file
+set start [string last "top_grt_post: full global route" $log]
+if {$start < 0} {
+    puts "top_grt_check: FAIL, 5_1_grt.log shows no full global route after repair"
+    exit 1
+}
+set log [string range $log $start end]
+if {![regexp {Total wirelength: (\d+)} $log -> wirelength] ||
+    ![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> edges]} {
+    puts "top_grt_check: FAIL, the full global route after repair did not finish"
+    exit 1
+}
+
+# Read the setup slack at the end of the step
+set file [open $::env(LOG_DIR)/5_1_grt.json]
+set metrics [read $file]
+close $file
+if {![regexp {"globalroute__timing__setup__ws"\s*:\s*([-0-9.eE+]+)} $metrics -> setup]} {
+    puts "top_grt_check: FAIL, 5_1_grt.json holds no setup slack"
+    exit 1
+}
+
+# Antenna violations left after repair, from the last check in the log
+set antennas 0
+foreach {line count} [regexp -all -inline {ANT-0002\] Found (\d+) net violations} $log] {
+    set antennas $count
+}
+
+set floor $::env(TOP_GRT_MIN_SETUP_SLACK)
+puts [format "top_grt_check: %d tracks over capacity, %d um of wire, %d antenna nets, setup WNS %.3f ns (floor %.3f ns)" \
+    $edges $wirelength $antennas $setup $floor]
+if {$edges > 0 || $setup < $floor} {
+    puts "top_grt_check: FAIL, detailed routing would not converge or not meet timing"
+    exit 1
+}
+puts "top_grt_check: PASS"

@@ -1,0 +1,20 @@
+# Top global route, second pass and antennas
+
+# Route every net again from scratch
+# Repair adds about 500 buffers after the first route, and the incremental routes that follow each
+# repair left 30 to 120 gcell edges over capacity where the first route had none. The reserve on met1
+# to met4 is 15%, as in the lane, since the platform's 20% left one or two edges over by a track in the
+# fit unit's clock trees.
+set_global_routing_layer_adjustment met1-met4 0.15
+set report $::env(REPORTS_DIR)/congestion_post_reroute.rpt
+file delete $report
+puts "top_grt_post: full global route after repair"
+global_route -congestion_iterations 30 -congestion_report_file $report -verbose
+
+# Repair antennas with a 30% margin on the ratios, because detailed routing takes some nets longer than
+# their global route. The SRAM and lane inputs carry a gate area in the run-time LEFs, so nets into them
+# count.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+write_guides $::env(RESULTS_DIR)/route.guide
