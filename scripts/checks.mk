@@ -32,3 +32,43 @@ pictures:
 	PICTURE_RESOLUTION=1.5 PICTURE_FILE=$(CURDIR)/doc/images/apl_lane.png $(OPENROAD_VIEW) scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
 	PICTURE_RESOLUTION=4 PICTURE_FILE=$(CURDIR)/doc/images/luffing_apl.png $(OPENROAD_VIEW) scripts/picture.tcl
+
+# Hold buffer share of standard-cell area, both levels
+.PHONY: check-hold check-hold-fault
+check-hold:
+	python3 scripts/hold_area.py "$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef" \
+		$(LANE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+
+# The same check on a layout made of hold buffers must fail
+check-hold-fault:
+	! python3 scripts/hold_area.py "$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef" \
+		tests/cases/hold_heavy.def tests/cases/hold_heavy.def 1
+
+# Flat timing across both levels from the sign-off outputs of each, every mode and corner
+SIGNOFF_TOP_OUT = build/signoff/luffing_apl
+SIGNOFF_LANE_OUT = build/signoff/apl_lane
+SRAM_TYPICAL_LIBS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_32x*_TT_1p8V_25C.lib)
+SRAM_LEFS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*_32x*.lef)
+FLAT_CASES = func:ss_100C_1v60 func:ff_n40C_1v95 shift:ss_100C_1v60 shift:ff_n40C_1v95
+.PHONY: check-flat
+check-flat:
+	@mkdir -p build/checks
+	@status=0; for case in $(FLAT_CASES); do \
+		mode=$${case%%:*}; corner=$${case##*:}; \
+		FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_LANE=$(SIGNOFF_LANE_OUT) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+		FLAT_SDC=constraints/luffing_apl.$$mode.sdc FLAT_REPORT=build/checks/flat_$${mode}_$$corner \
+		FLAT_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_TYPICAL_LIBS)" \
+		sta -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep '^flat:' build/checks/flat_$${mode}_$$corner.log; \
+	done; exit $$status
+
+# The flat check with the main clock cut to 6 ns must fail on setup
+.PHONY: check-flat-fault
+check-flat-fault:
+	@mkdir -p build/checks
+	! FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_LANE=$(SIGNOFF_LANE_OUT) FLAT_MODE=func FLAT_CORNER=ss_100C_1v60 \
+		FLAT_SDC=tests/cases/flat_short_period.sdc FLAT_REPORT=build/checks/flat_fault \
+		FLAT_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_TYPICAL_LIBS)" \
+		sta -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_fault.log 2>&1
+	grep -q 'FAIL  setup/func' build/checks/flat_fault.log
+	@grep '^flat:' build/checks/flat_fault.log
