@@ -16,3 +16,38 @@ test-lane:
 		if [ $$status -ne 0 ] || [ "$$(tail -n 1 build/tests/lane_$$seed.log)" != "BENCH PASS" ]; then \
 			echo "lane bench: seed $$seed FAIL"; exit 1; fi; \
 	done
+
+# Scan shift and four-state simulations of the final netlists
+KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+NETLIST_SIM = $(SIM) -DFUNCTIONAL -DUNIT_DELAY=\#0 -nospecify $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	$(SIGNOFF_LANE_OUT)/layout/final.v $(SIGNOFF_TOP_OUT)/layout/final.v
+.PHONY: check-scan check-scan-fault
+check-scan:
+	@mkdir -p build/checks
+	$(NETLIST_SIM) tests/scan_tb.sv --top apl_scan_tb > build/checks/scan.log 2>&1; \
+	status=$$?; grep '^scan:' build/checks/scan.log; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^BENCH PASS' build/checks/scan.log)" -eq 1 ]
+
+check-scan-fault:
+	@mkdir -p build/checks
+	$(NETLIST_SIM) tests/scan_tb.sv --top apl_scan_tb +hold_scan_en_low > build/checks/scan_fault.log 2>&1; \
+	grep '^scan:' build/checks/scan_fault.log | tail -3; grep -q '^BENCH FAIL' build/checks/scan_fault.log
+
+.PHONY: check-xprop check-xprop-fault
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_SIM = $(SIM) tests/models/sky130_fd_sc_hd__sdlclkp_2.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(RTL_FILES)
+check-xprop:
+	@mkdir -p build/checks
+	$(RTL_SIM) tests/xprop_tb.sv --top apl_xprop_tb > build/checks/xprop_rtl.log 2>&1; \
+	status=$$?; grep '^xprop:' build/checks/xprop_rtl.log; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^BENCH PASS' build/checks/xprop_rtl.log)" -eq 1 ]
+	$(NETLIST_SIM) tests/xprop_tb.sv --top apl_xprop_tb > build/checks/xprop.log 2>&1; \
+	status=$$?; grep '^xprop:' build/checks/xprop.log; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^BENCH PASS' build/checks/xprop.log)" -eq 1 ]
+
+check-xprop-fault:
+	@mkdir -p build/checks
+	$(RTL_SIM) tests/xprop_tb.sv --top apl_xprop_tb +skip_reset > build/checks/xprop_fault.log 2>&1; \
+	grep '^xprop:' build/checks/xprop_fault.log | tail -3; grep -q '^BENCH FAIL' build/checks/xprop_fault.log
