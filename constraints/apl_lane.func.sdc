@@ -64,3 +64,8 @@ set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]
 # removal at the lane's registers are timed like data.
 set_input_delay {*}$outside -max $outside_max [get_ports rst_n]
 set_input_delay {*}$outside -min $input_min [get_ports rst_n]
+
+# Output slew
+# Drive every output with a sharp edge, because the top holds the lane's pins
+# to its own 0.5 ns limit after its wires are added.
+set_max_transition 0.3 [all_outputs]
