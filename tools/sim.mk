@@ -51,3 +51,11 @@ check-xprop-fault:
 	@mkdir -p build/checks
 	$(RTL_SIM) tests/xprop_tb.sv --top apl_xprop_tb +skip_reset > build/checks/xprop_fault.log 2>&1; \
 	grep '^xprop:' build/checks/xprop_fault.log | tail -3; grep -q '^BENCH FAIL' build/checks/xprop_fault.log
+
+# Idle standard-cell power against full load
+SRAM_TYPICAL_LIBS ?= $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_32x*_TT_1p8V_25C.lib)
+.PHONY: check-power
+check-power:
+	POWER_TOP=$(SIGNOFF_TOP_OUT) POWER_LANE=$(SIGNOFF_LANE_OUT) POWER_SDC=constraints/luffing_apl.func.sdc \
+	POWER_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TYPICAL_LIBS)" \
+	bash scripts/idle_power.sh "$(NETLIST_SIM) model/apl_model.sv tb/apl_tb_pkg.sv tb/apl_tb.sv"
