@@ -30,14 +30,14 @@ check-floorplan-top: top-place
 pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_BASE_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def \
 	PICTURE_RESOLUTION=1.5 PICTURE_FILE=$(CURDIR)/doc/images/apl_lane.png $(OPENROAD_VIEW) scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(TOP_ECO_RESULTS)/6_final.def \
 	PICTURE_RESOLUTION=4 PICTURE_FILE=$(CURDIR)/doc/images/luffing_apl.png $(OPENROAD_VIEW) scripts/picture.tcl
 
 # Hold buffer share of standard-cell area, both levels
 .PHONY: check-hold check-hold-fault
 check-hold:
 	python3 scripts/hold_area.py "$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef" \
-		$(LANE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+		$(LANE_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.def
 
 # The same check on a layout made of hold buffers must fail
 check-hold-fault:
@@ -72,3 +72,8 @@ check-flat-fault:
 		sta -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_fault.log 2>&1
 	grep -q 'FAIL  setup/func' build/checks/flat_fault.log
 	@grep '^flat:' build/checks/flat_fault.log
+
+# Every level from the checkout to GDS, the sign-off command and the project's checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -1,0 +1,49 @@
+#!/bin/bash
+# Full sign-off of both levels from a clean checkout
+cd "$(dirname "$0")/.."
+mkdir -p build/checks
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+    local name="$1"
+    shift
+    echo "signoff: [$name] $*"
+    local start=$SECONDS
+    if "$@" > "build/checks/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: [$name] pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff: [$name] FAIL ($((SECONDS - start)) s)"
+    fi
+    grep -E '^(SIGNOFF|flat:|hold:|power:|scan:|xprop:|floorplan: .*(FAIL|checks))' "build/checks/$name.log" | tail -n 12 | sed 's/^/    /'
+}
+
+# Layouts of both levels, the lane first
+step lane_layout make lane-abstract
+step top_layout make top-eco
+
+# The sign-off command, lane first, since the top reads its report
+step signoff_lane signoff run signoff/apl_lane.toml --out build/signoff/apl_lane
+step signoff_top signoff run signoff/luffing_apl.toml --out build/signoff/luffing_apl
+
+# Targets that the command does not measure
+step flat make check-flat
+step hold make check-hold
+step power make check-power
+step scan make check-scan
+step xprop make check-xprop
+step floorplan_lane make check-floorplan-lane
+step floorplan_top make check-floorplan-top
+step lane_bench make test-lane
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "signoff: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
