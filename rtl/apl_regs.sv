@@ -3,6 +3,7 @@
 module apl_regs (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_mode,
   input  logic              access_valid,
   input  logic              access_write,
   input  logic [7:0]        access_address,
@@ -145,26 +146,64 @@ module apl_regs (
 
   assign entry = access_address[4:1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      anchor_x0_q       <= '0;
-      anchor_y0_q       <= '0;
-      anchor_template_q <= '0;
-    end else if (perform && is_anchor && !access_address[0]) begin
-      anchor_x0_q[entry]       <= (access_write_data[6:0] > 7'd89) ? 7'd89 : access_write_data[6:0];
-      anchor_y0_q[entry]       <= (access_write_data[15:8] > 8'd209) ? 8'd209 : access_write_data[15:8];
-      anchor_template_q[entry] <= access_write_data[20:16];
-    end
-  end
+  // Anchor table, one clock gate for each word of each entry
+  // Each word is clocked only when the host writes it, because the table
+  // would otherwise take a fifth of the idle power.
+  for (genvar index = 0; index < 16; index++) begin : g_entry
+    logic        origin_clock;
+    logic        design_clock;
+    logic        origin_write;
+    logic        design_write;
+    logic [6:0]  x0_q;
+    logic [7:0]  y0_q;
+    logic [4:0]  template_q;
+    logic [15:0] design_x_q;
+    logic [15:0] design_y_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      anchor_design_x_q <= '0;
-      anchor_design_y_q <= '0;
-    end else if (perform && is_anchor && access_address[0]) begin
-      anchor_design_x_q[entry] <= access_write_data[15:0];
-      anchor_design_y_q[entry] <= access_write_data[31:16];
+    assign origin_write = perform && is_anchor && (entry == index) && !access_address[0];
+    assign design_write = perform && is_anchor && (entry == index) && access_address[0];
+
+    apl_clock_gate u_origin_gate (
+      .clk         (clk),
+      .enable      (origin_write),
+      .test_enable (scan_mode),
+      .clk_gated   (origin_clock)
+    );
+
+    apl_clock_gate u_design_gate (
+      .clk         (clk),
+      .enable      (design_write),
+      .test_enable (scan_mode),
+      .clk_gated   (design_clock)
+    );
+
+    always_ff @(posedge origin_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        x0_q       <= '0;
+        y0_q       <= '0;
+        template_q <= '0;
+      end else begin
+        x0_q       <= (access_write_data[6:0] > 7'd89) ? 7'd89 : access_write_data[6:0];
+        y0_q       <= (access_write_data[15:8] > 8'd209) ? 8'd209 : access_write_data[15:8];
+        template_q <= access_write_data[20:16];
+      end
     end
+
+    always_ff @(posedge design_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        design_x_q <= '0;
+        design_y_q <= '0;
+      end else begin
+        design_x_q <= access_write_data[15:0];
+        design_y_q <= access_write_data[31:16];
+      end
+    end
+
+    assign anchor_x0_q[index]       = x0_q;
+    assign anchor_y0_q[index]       = y0_q;
+    assign anchor_template_q[index] = template_q;
+    assign anchor_design_x_q[index] = design_x_q;
+    assign anchor_design_y_q[index] = design_y_q;
   end
 
   // Read mux

@@ -100,6 +100,7 @@ module luffing_apl (
   apl_regs u_regs (
     .clk               (clk),
     .rst_n             (main_rst_n),
+    .scan_mode         (scan_mode),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),
