@@ -1,0 +1,17 @@
+Runs
+====
+
+``runs.csv`` is the table of every layout run that decided something, for both levels, with the stage reached, setup WNS and TNS at the slow corner, hold at the fast corner, global-route overflow, router violations, cell area and the commit it ran on. The records beside it give the failing paths or report lines of each decisive run, the diagnosis and the fix that followed:
+
+===============================  ==========================================================
+Record                           Subject
+===============================  ==========================================================
+``apl_lane_route.rst``           lane placement, clock tree, global and detailed routing
+``apl_lane_signoff.rst``         lane sign-off
+``luffing_apl_place.rst``        top floorplan and placement
+``luffing_apl_early.rst``        top constraints before routing
+``luffing_apl_cts.rst``          top clock tree with the lanes led by their insertion delay
+``luffing_apl_route.rst``        top routing, antenna ECO and GDS
+``luffing_apl_signoff.rst``      top sign-off
+``checks.rst``                   the project's own checks on the final layouts
+===============================  ==========================================================
