@@ -86,8 +86,7 @@ Known weaknesses
 - A search start and a register write in the same cycle is not forced. The case is reached only by chance.
 - The exact-once rule for a held access is checked through the acknowledge count and the register value. Every register is idempotent, so a second perform that leaves no acknowledge is not seen.
 - The gap check allows 64 cycles beyond row start, search and fit, because the latency from a tile's last beat to its search start is not specified.
-- The search cycle count for n = 0 is taken as L, which the formula gives. The specification does not say it.
 - The lane is tested at ``OFFSETS`` 12 and 16 only, not at a value that gives three passes.
 - ``STATUS[1]`` (fit running) and the collision of a host template access with the template loader are not checked.
-- Scan paths are not exercised.
+- Scan paths are not exercised by this bench. The scan shift check on the final netlists (``tests/scan_tb.sv``) covers every chain.
 - The SRAM models hold ``dout`` between reads. A design that relies on that would pass here.

@@ -20,17 +20,22 @@ module apl_host_port (
 );
 
   // Reset state of each domain, seen from the other
+  logic main_alive_stage_q;
   logic main_alive_host;
   logic host_alive_main;
 
-  apl_sync #(
-    .WIDTH (1)
-  ) u_main_alive_sync (
-    .clk      (host_clk),
-    .rst_n    (host_rst_n),
-    .data_in  (rst_n),
-    .data_out (main_alive_host)
-  );
+  // The main reset clears its host-side state at once and is released through two host_clk flops.
+  // A plain synchronizer took two host_clk edges to see the reset, and an acknowledge already in
+  // flight could rise in between.
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_alive_stage_q <= 1'b0;
+      main_alive_host    <= 1'b0;
+    end else begin
+      main_alive_stage_q <= 1'b1;
+      main_alive_host    <= main_alive_stage_q;
+    end
+  end
 
   apl_sync #(
     .WIDTH (1)

@@ -20,33 +20,31 @@ module apl_ingest (
 );
 
   // Accept and frame at the pins
+  // Read the swath inputs only inside flip-flop processes and enable no clock gate from them. A net
+  // computed from an input can stay stale in Verilator when the bench drives that input from a class,
+  // and the first beat after an idle cycle was lost that way.
   logic        swath_ready_q;
-  logic        accept;
   logic        in_tile_q;
   logic [10:0] beat_count_q;
   logic        fill_buffer_q;
-  logic        tile_end;
-  logic        keep_beat;
-  logic        fill_buffer_next;
+  logic        last_beat;
 
-  assign accept           = swath_valid && swath_ready_q;
-  assign tile_end         = accept && !swath_first && in_tile_q && (beat_count_q == 11'd2047);
-  assign keep_beat        = swath_first || in_tile_q;
-  assign fill_buffer_next = tile_end ? !fill_buffer_q : fill_buffer_q;
+  assign last_beat = in_tile_q && (beat_count_q == 11'd2047);
 
   // Drop ready while the buffer that takes the next beat is still full
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swath_ready_q <= 1'b0;
+    end else if (swath_valid && swath_ready_q && !swath_first && last_beat) begin
+      swath_ready_q <= !buffer_full[!fill_buffer_q];
     end else begin
-      swath_ready_q <= !buffer_full[fill_buffer_next];
+      swath_ready_q <= !buffer_full[fill_buffer_q];
     end
   end
 
   assign swath_ready = swath_ready_q;
 
-  // Input register, clocked on accepted beats only
-  logic         input_clock;
+  // Input register, loaded on accepted beats only
   logic         in_valid_q;
   logic [127:0] in_data_q;
   logic         in_keep_q;
@@ -55,22 +53,15 @@ module apl_ingest (
   logic [10:0]  in_beat_q;
   logic [7:0]   threshold_q;
 
-  apl_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_mode),
-    .clk_gated   (input_clock)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
     end else begin
-      in_valid_q <= accept;
+      in_valid_q <= swath_valid && swath_ready_q;
     end
   end
 
-  always_ff @(posedge input_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_data_q     <= '0;
       in_keep_q     <= 1'b0;
@@ -80,23 +71,23 @@ module apl_ingest (
       in_tile_q     <= 1'b0;
       beat_count_q  <= '0;
       fill_buffer_q <= 1'b0;
-    end else begin
+    end else if (swath_valid && swath_ready_q) begin
       in_data_q     <= swath_data;
-      in_keep_q     <= keep_beat;
-      in_last_q     <= tile_end;
+      in_keep_q     <= swath_first || in_tile_q;
+      in_last_q     <= !swath_first && last_beat;
       in_buffer_q   <= fill_buffer_q;
       in_beat_q     <= swath_first ? 11'd0 : beat_count_q;
-      in_tile_q     <= swath_first || (in_tile_q && !tile_end);
+      in_tile_q     <= swath_first || (in_tile_q && !last_beat);
       beat_count_q  <= swath_first ? 11'd1 : beat_count_q + 11'd1;
-      fill_buffer_q <= fill_buffer_next;
+      fill_buffer_q <= (!swath_first && last_beat) ? !fill_buffer_q : fill_buffer_q;
     end
   end
 
   // Latch the threshold with the tile's first beat
-  always_ff @(posedge input_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_q <= '0;
-    end else if (swath_first) begin
+    end else if (swath_valid && swath_ready_q && swath_first) begin
       threshold_q <= bin_threshold;
     end
   end

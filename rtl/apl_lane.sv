@@ -25,19 +25,14 @@ module apl_lane #(
   localparam int SLICE = OFFSETS + 15;
 
   // Row input register
+  // The input registers are plain enabled flip-flops that read the ports only inside their processes.
+  // A clock gate enabled from a port, or a net computed from one, can miss an edge in a Verilator
+  // model whose bench drives the port from a class. Synthesis may still gate these registers.
   logic         row_valid_q;
   logic         row_first_q;
   logic [1:0]   row_pass_q;
   logic [6:0]   row_col_q;
   logic [127:0] row_data_q;
-  logic         clk_row_in;
-
-  apl_clock_gate u_gate_row_in (
-    .clk         (clk),
-    .enable      (row_valid),
-    .test_enable (scan_mode),
-    .clk_gated   (clk_row_in)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,13 +42,13 @@ module apl_lane #(
     end
   end
 
-  always_ff @(posedge clk_row_in or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_first_q <= 1'b0;
       row_pass_q  <= '0;
       row_col_q   <= '0;
       row_data_q  <= '0;
-    end else begin
+    end else if (row_valid) begin
       row_first_q <= row_first;
       row_pass_q  <= row_pass;
       row_col_q   <= row_col;
@@ -66,14 +61,6 @@ module apl_lane #(
   logic [2:0]  tmpl_pair_q;
   logic [31:0] tmpl_pattern_q;
   logic [31:0] tmpl_mask_q;
-  logic        clk_tmpl_in;
-
-  apl_clock_gate u_gate_tmpl_in (
-    .clk         (clk),
-    .enable      (tmpl_valid),
-    .test_enable (scan_mode),
-    .clk_gated   (clk_tmpl_in)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,12 +70,12 @@ module apl_lane #(
     end
   end
 
-  always_ff @(posedge clk_tmpl_in or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tmpl_pair_q    <= '0;
       tmpl_pattern_q <= '0;
       tmpl_mask_q    <= '0;
-    end else begin
+    end else if (tmpl_valid) begin
       tmpl_pair_q    <= tmpl_pair;
       tmpl_pattern_q <= tmpl_pattern;
       tmpl_mask_q    <= tmpl_mask;

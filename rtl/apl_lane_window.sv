@@ -65,6 +65,18 @@ module apl_lane_window #(
   assign window_valid = window_valid_q;
 
   // Check that a valid row reaches the window on the next edge
-  assert property (@(posedge clk) disable iff (!rst_n) row_valid |=> window_q[15] == $past(slice));
+  // The lane clock stops across a reset, and Verilator applies disable iff only when a two-cycle
+  // property completes, so the check is armed by a register that the reset clears.
+  logic check_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid_q <= 1'b0;
+    end else begin
+      check_valid_q <= row_valid;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) check_valid_q |-> window_q[15] == $past(slice));
 
 endmodule

@@ -16,12 +16,12 @@ module apl_result (
   logic        skid_valid_q;
   logic [31:0] skid_data_q;
   logic        skid_last_q;
-  logic        output_open;
 
-  // take a new beat into the output register whenever it is empty or being taken
-  assign output_open  = result_ready | ~result_valid;
   assign record_ready = ~skid_valid_q;
 
+  // Take a new beat into the output register whenever it is empty or being taken
+  // Read result_ready only inside this process, because a net computed from an input can stay stale
+  // in Verilator when the bench drives that input from a class.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -30,7 +30,7 @@ module apl_result (
       skid_valid_q <= 1'b0;
       skid_data_q  <= 32'd0;
       skid_last_q  <= 1'b0;
-    end else if (output_open) begin
+    end else if (result_ready || !result_valid) begin
       if (skid_valid_q) begin
         result_valid <= 1'b1;
         result_data  <= skid_data_q;

@@ -1308,14 +1308,18 @@ module apl_tb;
                     bench.fail($sformatf("result beat changed while waiting: %h to %h", previous_data, result_data));
             end
 
-            if (result_valid === 1'b1 && result_beat == 0 && current == null) begin
-                if (expected.size() == 0) begin
-                    current = orphan;
-                    bench.fail($sformatf("record beat %h with no tile expected", result_data));
+            // Test the handle apart from the rest, because the compiled
+            // simulator dropped it from the combined condition.
+            if (result_valid === 1'b1 && result_beat == 0) begin
+                if (current == null) begin
+                    if (expected.size() == 0) begin
+                        current = orphan;
+                        bench.fail($sformatf("record beat %h with no tile expected", result_data));
+                    end
+                    else
+                        current = expected.pop_front();
+                    current.first_valid_cycle = cycle;
                 end
-                else
-                    current = expected.pop_front();
-                current.first_valid_cycle = cycle;
             end
 
             if (result_valid === 1'b1 && result_ready === 1'b1)
