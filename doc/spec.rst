@@ -141,7 +141,7 @@ The fit's arithmetic, word widths and cycle count are derived in the document Fi
 Clocks and resets
 -----------------
 
-``clk`` drives the main domain. Root clock gates on ``sky130_fd_sc_hd__sdlclkp`` idle each lane, the tile SRAM read clocks, the template SRAMs and the fit unit when they have no work, and ingest, the register file and the anchor table are clocked only when they are written. The sequencer's control and the synchronizers are never gated. ``host_clk`` drives the host end of the register port. The only crossings are the register handshake, the two reset synchronizers and each domain's reset state synchronized into the other. The register handshake is a four-phase level handshake through two-flop synchronizers, with address, data and read data held stable while the request is up, so a reset of either end alone returns both ends to idle without replaying or losing a transfer that the host still holds.
+``clk`` drives the main domain. Root clock gates on ``sky130_fd_sc_hd__sdlclkp`` idle each lane, the tile SRAM read clocks, the template SRAMs and the fit unit when they have no work, and the ingest write register, the register file and the anchor table are clocked only when they are written. Registers that take their data straight from a port (the swath input register and each lane's input register) are plain flip-flops with enables, so that no clock gate takes its enable from a port. The sequencer's control and the synchronizers are never gated. ``host_clk`` drives the host end of the register port. The only crossings are the register handshake, the two reset synchronizers and each domain's reset state synchronized into the other. The register handshake is a four-phase level handshake through two-flop synchronizers, with address, data and read data held stable while the request is up, so a reset of either end alone returns both ends to idle without replaying or losing a transfer that the host still holds.
 
 In ``shift`` mode both clocks run at 25 MHz, ``scan_en`` and ``scan_mode`` are 1, every clock gate is open and each reset synchronizer is bypassed.
 
