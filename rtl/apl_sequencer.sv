@@ -474,6 +474,7 @@ module apl_sequencer (
   apl_sequencer_collect u_collect (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
     .lane_last       (read_request_q ? band_last : 4'd0),
     .lane_index      (cur_index_q),
     .lane_peak_valid (lane_peak_valid),

@@ -3,6 +3,7 @@
 module apl_sequencer_collect (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_mode,
   input  logic [3:0]        lane_last,
   input  logic [3:0][3:0]   lane_index,
   input  logic [3:0]        lane_peak_valid,
@@ -71,21 +72,39 @@ module apl_sequencer_collect (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_record_q <= '0;
-      hold_index_q  <= '0;
+      hold_index_q <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (lane_peak_valid[k]) begin
-          case (beat_q[k])
-            2'd0:    hold_record_q[k][31:0]  <= lane_peak_data[k];
-            2'd1:    hold_record_q[k][63:32] <= lane_peak_data[k];
-            default: hold_record_q[k][91:64] <= lane_peak_data[k][27:0];
-          endcase
-        end
         if (collected[k]) begin
           hold_index_q[k] <= pending_index_q[k];
         end
       end
+    end
+  end
+
+  // Hold each beat of each lane's record, clocked only as it arrives
+  for (genvar lane = 0; lane < 4; lane++) begin : g_hold
+    for (genvar beat = 0; beat < 3; beat++) begin : g_beat
+      localparam int WIDTH = (beat == 2) ? 28 : 32;
+      logic             beat_clock;
+      logic [WIDTH-1:0] word_q;
+
+      apl_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (lane_peak_valid[lane] && (beat_q[lane] == 2'(beat))),
+        .test_enable (scan_mode),
+        .clk_gated   (beat_clock)
+      );
+
+      always_ff @(posedge beat_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          word_q <= '0;
+        end else begin
+          word_q <= lane_peak_data[lane][WIDTH-1:0];
+        end
+      end
+
+      assign hold_record_q[lane][32*beat +: WIDTH] = word_q;
     end
   end
 
@@ -126,7 +145,16 @@ module apl_sequencer_collect (
   end
 
   // Look up origin and design coordinates, which no write can change during a search
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic offer_clock;
+
+  apl_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (offer_load),
+    .test_enable (scan_mode),
+    .clk_gated   (offer_clock)
+  );
+
+  always_ff @(posedge offer_clock or negedge rst_n) begin
     if (!rst_n) begin
       offer_index_q    <= '0;
       offer_record_q   <= '0;
@@ -134,7 +162,7 @@ module apl_sequencer_collect (
       offer_y0_q       <= '0;
       offer_design_x_q <= '0;
       offer_design_y_q <= '0;
-    end else if (offer_load) begin
+    end else begin
       offer_index_q    <= select_index;
       offer_record_q   <= hold_record_q[select];
       offer_x0_q       <= anchor_x0[select_index];
