@@ -1,7 +1,7 @@
 # Landing steps, sourced by scripts/ci.sh
 
 # Sign-off configuration, RTL rules and the testbench
-step signoff_top_bench signoff run signoff/luffing_apl.toml --only lock,design,bench --out build/ci/signoff_top
+step signoff_top_bench signoff run signoff/luffing_apl.toml --only lock,design,bench,mutants --out build/ci/signoff_top
 step signoff_lane_design signoff run signoff/apl_lane.toml --only lock,design --out build/ci/signoff_lane
 
 # Lane bench at OFFSETS 12 and 16

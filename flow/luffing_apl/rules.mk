@@ -66,6 +66,10 @@ $(TOP_VIEWS)/%.lef: $(TOP_SRAM_DIR)/lef/%.lef
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 	test $$(grep -c 'ANTENNAGATEAREA' $@) -eq $$(grep -c 'DIRECTION INPUT' $@)
 
+# The lane's abstract comes from the lane flow
+$(TOP_LANE_VIEWS)/apl_lane.lef: $(LANE_STAMP)/abstract
+	test -f $@
+
 # Drop the lane abstract's met5 obstruction. The lane routes met1 to met4, and the top's grid crosses it
 # on met5.
 $(TOP_VIEWS)/apl_lane.lef: $(TOP_LANE_VIEWS)/apl_lane.lef
