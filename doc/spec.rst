@@ -24,6 +24,11 @@ Unit                   Level   Function
 ``apl_result``         top     output skid buffer
 =====================  ======  =============================================================================
 
+Size
+----
+
+The lane synthesizes to 16,641 cells and 196,147 um2 at OFFSETS = 12 (3,423 flip-flops), close to the planned 16,000, and OFFSETS 13 to 16 would only add area without a use, so it stays at 12. The top's own logic synthesizes to 22,757 cells and 275,200 um2 (7,086 flip-flops), which corrects the planned 13,000. The fit unit alone takes about 12,300 cells, of which its two result banks, holding the positions and design coordinates of 16 anchors each, take 3,300. Both figures are from the first synthesis runs recorded in ``runs/runs.csv``.
+
 Lane search
 -----------
 

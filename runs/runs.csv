@@ -1,4 +1,5 @@
 run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit,note
+lane_synth,2026-12-23,apl_lane,1_synth,,,,,,196147,90c98c3,"16,641 cells and 3,423 flip-flops at OFFSETS 12; OFFSETS 12 to 16 all meet 12.5 ns in the synthesis estimate (20,910 cells at 16)"
 lane_place_uniform,2026-12-23,apl_lane,3_place,0.928,0.000,,,,233269,8c051b1,uniform placement density; hold not judged before the tree
 lane_cts,2026-12-23,apl_lane,4_cts,0.029,0.000,0.100,,,245344,8c051b1,max_skew 0.1 ns; worst path rst_n recovery through hold buffers
 lane_grt_adjust_060,2026-12-23,apl_lane,5_1_grt,0.104,0.000,0.104,2376,,,8c051b1,density 0.60 and layer reserves 0.6 0.45 0.2 0.15; stopped at the gate
@@ -36,3 +37,5 @@ top_grt,2026-12-24,luffing_apl,5_1_grt,0.805,0.000,0.141,0,,431951,81c1c1a,full 
 top_route,2026-12-24,luffing_apl,5_route,,,,,0,,81c1c1a,router converged in 5 iterations; no antenna violation left
 top_final,2026-12-24,luffing_apl,6_final,1.143,0.000,0.126,0,0,432684,81c1c1a,extracted at both corners; insertion 5.782 and skew 0.528 ns at slow; 2.101 and 0.187 ns at fast
 top_eco,2026-12-24,luffing_apl,6_final,1.143,0.000,0.126,0,0,432704,81c1c1a,8 diodes at lane input pins that the open antenna check flags and the router's check does not
+lane_final_rtlfix,2026-12-24,apl_lane,6_final,0.252,0.000,0.101,0,0,240570,fff3dae,"input registers as enabled flip-flops; met3 reserve 0.05; full sign-off: setup +0.305, hold +0.090, power and IR pass"
+top_grt_rtlfix,2026-12-24,luffing_apl,5_1_grt,1.598,0.000,,4,,,fff3dae,"gated peak collector; 4 edges over by one track below the template SRAMs; stopped at the gate"
