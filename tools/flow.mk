@@ -22,3 +22,6 @@ OPENROAD_VIEW = openroad -exit -no_splash
 
 # Equivalence
 EQCHECK = eqcheck
+
+# Equivalence of the lane netlist with its RTL
+LANE_EQUIVALENCE = tools/lane_eqcheck.sh
