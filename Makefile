@@ -47,7 +47,7 @@ LANE_SUM_gds := $(call lane_sum,,$(SCRIPTS)/lane_gds_pins.py $(SCRIPTS)/lane_ima
 LANE_SUM_abstract := $(call lane_sum,Abstract,$(SCRIPTS)/lane_abstract.tcl $(SCRIPTS)/lane_abstract_lef.tcl constraints/$(LANE).abstract.sdc)
 
 .PHONY: FORCE lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final \
-	lane-gds lane-abstract lane-eqcheck lane-early clean-lane
+	lane-gds lane-abstract lane-equivalence lane-early clean-lane
 FORCE:
 lane-synth: $(LANE_STAMP)/synth
 lane-floorplan: $(LANE_STAMP)/floorplan
@@ -154,10 +154,10 @@ $(LANE_STAMP)/abstract: $(LANE_STAMP)/gds $(call lane_stale,abstract)
 
 # Equivalence of the last lane netlist with the RTL
 LANE_EQ_ODB = $(firstword $(shell ls -t $(addprefix $(LANE_RESULTS)/,6_final.odb 3_place.odb 3_3_place_gp.odb) 2>/dev/null))
-lane-eqcheck:
+lane-equivalence:
 	LANE_EQ_ODB=$(LANE_EQ_ODB) LANE_RTL="$(LANE_RTL)" LANE_RESULTS=$(LANE_RESULTS) \
-	LANE_EQ_DIR=$(LANE_BUILD)/eqcheck SYNTH_LIB=$(SYNTH_LIB) \
-	tools/lane_eqcheck.sh
+	LANE_EQ_DIR=$(LANE_BUILD)/equivalence SYNTH_LIB=$(SYNTH_LIB) \
+	$(LANE_EQUIVALENCE)
 
 # Early sign-off of the constraints and taps on the placed lane
 lane-early: $(LANE_STAMP)/place

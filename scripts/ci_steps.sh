@@ -11,7 +11,7 @@ step lane_bench make test-lane
 step lane_place make lane-place
 
 # Placed lane netlist against the RTL
-step lane_eqcheck make lane-eqcheck
+step lane_equivalence make lane-equivalence
 
 # Floorplan and scan targets, and the check on a bad input
 step floorplan_lane make check-floorplan-lane
