@@ -148,6 +148,7 @@ module apl_fit (
   // gate the peak and solver clocks while they have no work
   apl_clock_gate u_peak_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (peak_valid | peak_busy),
     .test_enable (scan_mode),
     .clk_gated   (peak_clk)
@@ -155,6 +156,7 @@ module apl_fit (
 
   apl_clock_gate u_engine_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (fit_begin | engine_busy_q),
     .test_enable (scan_mode),
     .clk_gated   (engine_clk)

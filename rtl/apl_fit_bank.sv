@@ -20,10 +20,11 @@ module apl_fit_bank (
   logic [31:0] design_q [32];
   logic [31:0] position_q [32];
 
-  // clock each entry only when it is written
+  // clock each entry only when it is written; the entries have no reset, so the gate stays shut in reset
   for (genvar e = 0; e < 32; e++) begin : g_entry
     apl_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (1'b1),
       .enable      (write_enable && ({write_bank, write_index} == 5'(e))),
       .test_enable (scan_mode),
       .clk_gated   (entry_clk[e])

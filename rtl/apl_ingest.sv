@@ -115,6 +115,7 @@ module apl_ingest (
 
   apl_clock_gate u_write_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (write_enable),
     .test_enable (scan_mode),
     .clk_gated   (write_clock)

@@ -95,6 +95,7 @@ module apl_lane_peak #(
 
   apl_clock_gate u_gate_best (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (replace),
     .test_enable (scan_mode),
     .clk_gated   (clk_best)
@@ -126,6 +127,7 @@ module apl_lane_peak #(
 
   apl_clock_gate u_gate_upper_right (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (replace || right_above),
     .test_enable (scan_mode),
     .clk_gated   (clk_upper_right)
@@ -133,6 +135,7 @@ module apl_lane_peak #(
 
   apl_clock_gate u_gate_right (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (replace || right_level),
     .test_enable (scan_mode),
     .clk_gated   (clk_right)
@@ -160,6 +163,7 @@ module apl_lane_peak #(
 
   apl_clock_gate u_gate_lower (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (replace || below),
     .test_enable (scan_mode),
     .clk_gated   (clk_lower)
@@ -167,6 +171,7 @@ module apl_lane_peak #(
 
   apl_clock_gate u_gate_lower_right (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (replace || below || right_below),
     .test_enable (scan_mode),
     .clk_gated   (clk_lower_right)
@@ -199,6 +204,7 @@ module apl_lane_peak #(
 
   apl_clock_gate u_gate_above (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (row_valid),
     .test_enable (scan_mode),
     .clk_gated   (clk_above)
@@ -221,6 +227,7 @@ module apl_lane_peak #(
 
     apl_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (row_valid && (32'(row_pass) < PASSES - 1) && (row_y == 5'(entry))),
       .test_enable (scan_mode),
       .clk_gated   (clk_entry)
@@ -268,6 +275,7 @@ module apl_lane_peak #(
 
   apl_clock_gate u_gate_peak (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (|beat_q),
     .test_enable (scan_mode),
     .clk_gated   (clk_peak)

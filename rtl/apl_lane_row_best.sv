@@ -51,6 +51,7 @@ module apl_lane_row_best #(
 
   apl_clock_gate u_gate_row (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (score_valid),
     .test_enable (scan_mode),
     .clk_gated   (clk_row)

@@ -44,6 +44,7 @@ module apl_lane_score #(
 
   apl_clock_gate u_gate_count (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (window_valid),
     .test_enable (scan_mode),
     .clk_gated   (clk_count)
@@ -102,6 +103,7 @@ module apl_lane_score #(
 
   apl_clock_gate u_gate_score (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (count_valid_q),
     .test_enable (scan_mode),
     .clk_gated   (clk_score)

@@ -31,6 +31,7 @@ module apl_lane_template (
 
     apl_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_valid && (write_pair == 3'(pair))),
       .test_enable (scan_mode),
       .clk_gated   (clk_pair)
@@ -57,6 +58,7 @@ module apl_lane_template (
 
   apl_clock_gate u_gate_active (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (copy),
     .test_enable (scan_mode),
     .clk_gated   (clk_active)

@@ -33,6 +33,7 @@ module apl_lane_window #(
 
   apl_clock_gate u_gate_window (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (row_valid),
     .test_enable (scan_mode),
     .clk_gated   (clk_window)

@@ -165,6 +165,7 @@ module apl_regs (
 
     apl_clock_gate u_origin_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (origin_write),
       .test_enable (scan_mode),
       .clk_gated   (origin_clock)
@@ -172,6 +173,7 @@ module apl_regs (
 
     apl_clock_gate u_design_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (design_write),
       .test_enable (scan_mode),
       .clk_gated   (design_clock)

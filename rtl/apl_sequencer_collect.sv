@@ -91,6 +91,7 @@ module apl_sequencer_collect (
 
       apl_clock_gate u_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (lane_peak_valid[lane] && (beat_q[lane] == 2'(beat))),
         .test_enable (scan_mode),
         .clk_gated   (beat_clock)
@@ -149,6 +150,7 @@ module apl_sequencer_collect (
 
   apl_clock_gate u_offer_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (offer_load),
     .test_enable (scan_mode),
     .clk_gated   (offer_clock)

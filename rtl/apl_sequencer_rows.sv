@@ -42,6 +42,7 @@ module apl_sequencer_rows (
 
   apl_clock_gate u_row_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (row_enable),
     .test_enable (scan_mode),
     .clk_gated   (row_clock)
@@ -92,6 +93,7 @@ module apl_sequencer_rows (
 
   apl_clock_gate u_lane_gate0 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (lane_enable[0]),
     .test_enable (scan_mode),
     .clk_gated   (lane_clock[0])
@@ -99,6 +101,7 @@ module apl_sequencer_rows (
 
   apl_clock_gate u_lane_gate1 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (lane_enable[1]),
     .test_enable (scan_mode),
     .clk_gated   (lane_clock[1])
@@ -106,6 +109,7 @@ module apl_sequencer_rows (
 
   apl_clock_gate u_lane_gate2 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (lane_enable[2]),
     .test_enable (scan_mode),
     .clk_gated   (lane_clock[2])
@@ -113,6 +117,7 @@ module apl_sequencer_rows (
 
   apl_clock_gate u_lane_gate3 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (lane_enable[3]),
     .test_enable (scan_mode),
     .clk_gated   (lane_clock[3])

@@ -45,17 +45,19 @@ module apl_tile_store (
   assign full_count     = {1'b0, full_q[0]} + {1'b0, full_q[1]};
   assign buffer_waiting = full_q[read_buffer_q];
 
-  // Port 0 clock runs for ingest writes only
+  // Port 0 clock runs for ingest writes only, and stays shut in reset: only the SRAM is behind it
   apl_clock_gate u_write_gate (
     .clk         (clk),
+    .rst_n       (1'b1),
     .enable      (write_valid),
     .test_enable (scan_mode),
     .clk_gated   (write_clock)
   );
 
-  // Port 1 clock runs for row reads only
+  // Port 1 clock runs for row reads only, and stays shut in reset
   apl_clock_gate u_read_gate (
     .clk         (clk),
+    .rst_n       (1'b1),
     .enable      (read_request),
     .test_enable (scan_mode),
     .clk_gated   (read_clock)

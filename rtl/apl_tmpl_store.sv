@@ -59,8 +59,10 @@ module apl_tmpl_store (
     end
   end
 
+  // Only the SRAM is behind the port clocks, so they stay shut in reset
   apl_clock_gate u_port0_gate (
     .clk         (clk),
+    .rst_n       (1'b1),
     .enable      (port0_valid_q),
     .test_enable (scan_mode),
     .clk_gated   (port0_clock)
@@ -103,6 +105,7 @@ module apl_tmpl_store (
   // Loader reads both SRAMs at one address
   apl_clock_gate u_port1_gate (
     .clk         (clk),
+    .rst_n       (1'b1),
     .enable      (load_request),
     .test_enable (scan_mode),
     .clk_gated   (port1_clock)
