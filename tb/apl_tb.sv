@@ -49,23 +49,48 @@ module apl_tb;
     wire  [31:0]  reg_rdata;
     wire  [10:0]  scan_out;
 
+    // Drive the inputs on the falling edge of their clock. The compiled simulator left logic behind an
+    // input stale when the input changed between clock edges from a delayed assignment.
+    logic         pin_swath_valid = 1'b0;
+    logic         pin_swath_first = 1'b0;
+    logic [127:0] pin_swath_data = '0;
+    logic         pin_result_ready = 1'b1;
+    logic         pin_reg_req = 1'b0;
+    logic         pin_reg_write = 1'b0;
+    logic [7:0]   pin_reg_addr = '0;
+    logic [31:0]  pin_reg_wdata = '0;
+
+    always @(negedge clk) begin
+        pin_swath_valid = swath_valid;
+        pin_swath_first = swath_first;
+        pin_swath_data = swath_data;
+        pin_result_ready = result_ready;
+    end
+
+    always @(negedge host_clk) begin
+        pin_reg_req = reg_req;
+        pin_reg_write = reg_write;
+        pin_reg_addr = reg_addr;
+        pin_reg_wdata = reg_wdata;
+    end
+
     luffing_apl dut (
         .clk          (clk),
         .host_clk     (host_clk),
         .rst_n        (rst_n),
         .host_rst_n   (host_rst_n),
-        .swath_valid  (swath_valid),
+        .swath_valid  (pin_swath_valid),
         .swath_ready  (swath_ready),
-        .swath_first  (swath_first),
-        .swath_data   (swath_data),
+        .swath_first  (pin_swath_first),
+        .swath_data   (pin_swath_data),
         .result_valid (result_valid),
-        .result_ready (result_ready),
+        .result_ready (pin_result_ready),
         .result_data  (result_data),
         .result_last  (result_last),
-        .reg_req      (reg_req),
-        .reg_write    (reg_write),
-        .reg_addr     (reg_addr),
-        .reg_wdata    (reg_wdata),
+        .reg_req      (pin_reg_req),
+        .reg_write    (pin_reg_write),
+        .reg_addr     (pin_reg_addr),
+        .reg_wdata    (pin_reg_wdata),
         .reg_ack      (reg_ack),
         .reg_rdata    (reg_rdata),
         .scan_en      (1'b0),
@@ -1095,9 +1120,9 @@ module apl_tb;
                     end
                     begin
                         if (offset < 0)
-                            #(2.0 * HOST_PERIOD + offset + 0.5);
+                            #(2.5 * HOST_PERIOD - INPUT_DELAY + offset + 0.5);
                         else begin
-                            wait (reg_req === 1'b1);
+                            wait (pin_reg_req === 1'b1);
                             #(offset);
                         end
                         pulse_reset(kind);
@@ -1290,11 +1315,11 @@ module apl_tb;
 
         if (rst_n && main_reset_seen) begin
             // ingest
-            if (swath_valid && swath_ready === 1'b1) begin
-                bench.accept_beat(swath_first, swath_data);
+            if (pin_swath_valid && swath_ready === 1'b1) begin
+                bench.accept_beat(pin_swath_first, pin_swath_data);
                 accepted_beats++;
             end
-            if (stall_check && swath_valid && swath_ready !== 1'b1) begin
+            if (stall_check && pin_swath_valid && swath_ready !== 1'b1) begin
                 stalls++;
                 if (stalls <= 3)
                     bench.fail("swath_ready low at the full rate");
@@ -1322,11 +1347,11 @@ module apl_tb;
                 end
             end
 
-            if (result_valid === 1'b1 && result_ready === 1'b1)
+            if (result_valid === 1'b1 && pin_result_ready === 1'b1)
                 bench.take_beat(result_data, result_last);
         end
         previous_valid = result_valid;
-        previous_ready = result_ready;
+        previous_ready = pin_result_ready;
         previous_data = result_data;
         previous_last = result_last;
     end
