@@ -57,8 +57,18 @@
   "inc": [],
   "instance": "dut.u_lane0",
   "plusargs": [
-   "+test=workload +seed=1"
-  ]
+   "+test=workload +seed=1",
+   "+test=spread +seed=2",
+   "+test=reset_main +seed=3",
+   "+test=reset_host +seed=4",
+   "+test=reset_both +seed=5",
+   "+test=host +seed=6",
+   "+test=edges +seed=7",
+   "+test=degenerate +seed=8",
+   "+test=backpressure +seed=9",
+   "+test=random +seed=10"
+  ],
+  "seconds": 40
  },
  "spec": "doc/spec.rst",
  "model": "model/apl_model.sv",
