@@ -123,8 +123,20 @@ module apl_sequencer_rows (
     .clk_gated   (lane_clock[3])
   );
 
+  // Clock the repeaters from a gate of their own. The lane's gate runs early by the lane's insertion
+  // delay, and the repeaters behind it needed a chain of some 15 delay cells to meet the top's flops.
+  logic [3:0] repeat_clock;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_repeat
-    always_ff @(posedge lane_clock[lane] or negedge rst_n) begin
+    apl_clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (lane_enable[lane]),
+      .test_enable (scan_mode),
+      .clk_gated   (repeat_clock[lane])
+    );
+
+    always_ff @(posedge repeat_clock[lane] or negedge rst_n) begin
       if (!rst_n) begin
         repeat_row_valid_q[lane]  <= 1'b0;
         repeat_row_first_q[lane]  <= 1'b0;
@@ -142,7 +154,7 @@ module apl_sequencer_rows (
       end
     end
 
-    always_ff @(posedge lane_clock[lane] or negedge rst_n) begin
+    always_ff @(posedge repeat_clock[lane] or negedge rst_n) begin
       if (!rst_n) begin
         repeat_tmpl_pair_q[lane]    <= '0;
         repeat_tmpl_pattern_q[lane] <= '0;
