@@ -76,7 +76,9 @@ export POST_PDN_TCL = $(TOP_ROOT)/flow/scripts/top_power_sources.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk:8 clk:9 host_clk:10
 export PRE_IO_PLACEMENT_TCL = $(TOP_ROOT)/flow/scripts/top_pins.tcl
-export PLACE_DENSITY = 0.55
+# At 0.55 the anchor table and the peak collector's clock gates below the template SRAMs left four met3
+# gcell edges one track over at global route; 0.50 spreads them.
+export PLACE_DENSITY = 0.50
 export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/scripts/top_padding.tcl
 
 # Clock tree

@@ -194,6 +194,52 @@ proc top_flop_clocks {net} {
     return $found
 }
 
+# SRAM clock pins behind a net, through clock buffers and inverters
+proc top_sram_clocks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_sram_* $master]} {
+            lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        } elseif {[regexp {__clk(buf|inv)|__buf_|__inv_} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[top_sram_clocks [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Latest rising arrival of clock pins, at the slow corner
+proc top_max_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+# Repeat a tap wire longer than the spacing with clock buffers. The 1.8 mm wire to the far lane's gate
+# missed the slew limit after routing, and repair then strung plain buffers into the clock (0.8 ns late).
+proc top_repeat_tap {tap gate} {
+    lassign [top_inst_xy $tap] x0 y0
+    lassign [top_inst_xy $gate] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {int(ceil($length / $::env(TOP_TAP_REPEATER_SPACING))) - 1}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set fraction [expr {double($step) / ($count + 1)}]
+        set place [top_free_place [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins [$gate getName]/CLK] \
+            -location $place -buffer_name top_cts_reach -net_name top_cts_reach_net
+    }
+    estimate_parasitics -placement
+    puts [format "top_cts: %s tapped %.0f um away, %d repeaters" [$gate getName] $length [expr {max($count, 0)}]]
+}
+
 # Collect the top's flop clock pins on clk
 set flop_pins {}
 foreach cell [all_registers -edge_triggered -clock clk] {
@@ -203,14 +249,20 @@ foreach cell [all_registers -edge_triggered -clock clk] {
 set target [top_mean_arrival $flop_pins]
 puts [format "top_cts: %d top flops on clk, mean clock arrival %.3f ns" [llength $flop_pins] $target]
 
-# Clock each lane's root gate from high up the tree, beside its lane. Each gate then drives its lane's
-# clk pin first, and its own repeater flops through a delay chain.
+# Clock each lane's root gate from high up the tree, beside its lane, so that it drives its lane's clk
+# pin early.
 set lanes {}
+set strong_gates {}
 foreach entry $::top_lane_clocks {
     lassign $entry lane_name net_name
     set lane [$block findInst $lane_name]
     set gate_net [$block findNet $net_name]
     set gate [[$gate_net getFirstOutput] getInst]
+
+    # Drive the lane's pin buffer from the strongest gate, which the flow's repair had cut to sdlclkp_1
+    # (0.5 ns at the slow corner)
+    replace_cell [$gate getName] sky130_fd_sc_hd__sdlclkp_4
+    lappend strong_gates [$gate getName]
     lassign [top_pin_outside [$lane findITerm clk]] x y
     $gate setLocation [expr {round(($x - 12.0) * $dbu)}] [expr {round($y * $dbu)}]
     $gate setPlacementStatus PLACED
@@ -240,22 +292,7 @@ foreach entry $lanes {
         incr moved
     }
 
-    # Repeat a long tap wire with clock buffers. The 1.8 mm wire to the far lane's gate missed the slew
-    # limit after routing, and repair then strung plain buffers into the clock (0.8 ns late).
-    if {$moved} {
-        lassign [top_inst_xy $tap] x0 y0
-        lassign [top_inst_xy $gate] x1 y1
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        set count [expr {int(ceil($length / $::env(TOP_TAP_REPEATER_SPACING))) - 1}]
-        for {set step 1} {$step <= $count} {incr step} {
-            set fraction [expr {double($step) / ($count + 1)}]
-            set place [top_free_place [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins [$gate getName]/CLK] \
-                -location $place -buffer_name top_cts_reach -net_name top_cts_reach_net
-        }
-        estimate_parasitics -placement
-        puts [format "top_cts: %s tapped %.0f um away, %d repeaters" [$gate getName] $length [expr {max($count, 0)}]]
-    }
+    if {$moved} { top_repeat_tap $tap $gate }
     set tap_pin $gate_clock
     if {$moved} { set tap_pin [$tap findITerm A] }
     lappend tap_pins $tap_pin
@@ -288,36 +325,60 @@ foreach entry $lanes {
 }
 
 # Delay the other branches of the highest tapped net when the tree is too shallow for the lanes to lead
-# it by their insertion delay
+# it by their insertion delay. The lane gates' own flops are left out of the mean, since they get their own
+# delay cells below.
+set repeaters {}
+foreach entry $lanes {
+    foreach pin [top_flop_clocks [lindex $entry 1]] { dict set repeaters [get_full_name $pin] 1 }
+}
+set other_pins {}
+foreach pin $flop_pins {
+    if {![dict exists $repeaters [get_full_name $pin]]} { lappend other_pins $pin }
+}
 set root_net [lindex [lsort -real -index 0 $tap_nets] 0 1]
 set loads {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal] || [lsearch -exact $tap_pins $iterm] >= 0} continue
     lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
-set count [top_delay_until $loads $flop_pins [expr {$latest + $lane_insertion}] \
+set count [top_delay_until $loads $other_pins [expr {$latest + $lane_insertion}] \
     [top_inst_xy [[$root_net getFirstOutput] getInst]] [list -$chain_pitch 0] root]
 puts [format "top_cts: latest lane pin at %.3f ns, %d delay cells at the root of the other branches" $latest $count]
 
-# Aim the lanes and their gates' flops at the middle between the earliest other top flop and the latest
-# SRAM clock pin. The SRAM branches come out of the tree later than the flops, and the lanes can go
-# anywhere in between.
-set repeaters {}
-foreach entry $lanes {
-    foreach pin [top_flop_clocks [lindex $entry 1]] { dict set repeaters [get_full_name $pin] 1 }
-}
+# Aim the lanes, the SRAMs and the lane gates' flops at the middle of the other top flops
 set arrivals {}
-foreach pin $flop_pins {
-    if {![dict exists $repeaters [get_full_name $pin]]} { lappend arrivals [get_property $pin arrival_max_rise] }
-}
-foreach inst [$block getInsts] {
-    if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
-    foreach pin_name {clk0 clk1} { lappend arrivals [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise] }
-}
+foreach pin $other_pins { lappend arrivals [get_property $pin arrival_max_rise] }
 set arrivals [lsort -real $arrivals]
 set target [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
-puts [format "top_cts: top flops and SRAM clock pins from %.3f to %.3f ns, lanes aimed at %.3f ns" \
+puts [format "top_cts: top flops from %.3f to %.3f ns, lanes and SRAMs aimed at %.3f ns" \
     [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+# Clock each SRAM gate whose pins come late from higher up the tree. Below a gate at a leaf, the tree's
+# own branch to spread SRAMs put their pins up to 0.35 ns after the latest flop.
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set pins [top_sram_clocks [[$inst findITerm GCLK] getNet]]
+    if {$pins eq {}} continue
+    replace_cell [$inst getName] sky130_fd_sc_hd__sdlclkp_4
+    lappend strong_gates [$inst getName]
+    estimate_parasitics -placement
+    set net [[$inst findITerm CLK] getNet]
+    set inverted 0
+    set moved 0
+    while {[top_max_arrival $pins] > $target + $::top_tolerance} {
+        set upper [top_upper_net $net]
+        if {$upper eq {}} break
+        lassign $upper net place inverts
+        set inverted [expr {$inverted ^ $inverts}]
+        set tap [top_retap $inst $net $place $inverted]
+        estimate_parasitics -placement
+        incr moved
+    }
+    if {$moved} { top_repeat_tap $tap $inst }
+    puts [format "top_cts: %s clocked %d levels higher, %d SRAM clock pins by %.3f ns" [$inst getName] $moved \
+        [llength $pins] [top_max_arrival $pins]]
+}
+global_connect
 
 # Bring each SRAM clock pin that is early up to the same aim. The SRAMs can sit on short branches behind
 # their gates and be clocked well ahead of the flops.
@@ -333,16 +394,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Delay each lane gate's own flops to the common arrival, and each lane pin to lead it by the lane's own
-# insertion delay
+# Delay any flops of a lane gate's own to the common arrival, and each lane pin to lead it by the lane's
+# own insertion delay
 set lane_target [expr {$target - $lane_insertion}]
 foreach entry $lanes {
     lassign $entry lane gate_net gate
     set gate_flops [top_flop_clocks $gate_net]
-    set count [top_delay_until [dict get $gate_loads [$gate getName]] $gate_flops $target [top_inst_xy $gate] \
-        [list -$chain_pitch 0] repeat]
-    puts [format "top_cts: %d flops behind %s at %.3f ns after %d delay cells" [llength $gate_flops] \
-        [$gate getName] [top_mean_arrival $gate_flops] $count]
+    if {$gate_flops ne {}} {
+        set count [top_delay_until [dict get $gate_loads [$gate getName]] $gate_flops $target [top_inst_xy $gate] \
+            [list -$chain_pitch 0] repeat]
+        puts [format "top_cts: %d flops behind %s at %.3f ns after %d delay cells" [llength $gate_flops] \
+            [$gate getName] [top_mean_arrival $gate_flops] $count]
+    }
 
     set pin [get_pins [$lane getName]/clk]
     set clk [$lane findITerm clk]
@@ -374,6 +437,9 @@ puts "top_cts: $line"
 set report [open $::env(REPORTS_DIR)/top_clock_4_cts.rpt w]
 puts $report $line
 close $report
+
+# Keep the strengthened gates through repair
+foreach name $strong_gates { set_dont_touch [get_cells $name] }
 
 # Repair against the constraints as read with the tree in place
 set ::clock_tree_built 1
