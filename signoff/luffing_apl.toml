@@ -63,9 +63,16 @@ reason = "four-phase register handshake, request into clk and acknowledge into h
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_main_reset_sync.stage2_q", "u_host_reset_sync.stage2_q"]
-to = ["u_host_port.u_main_alive_sync.stage1_q", "u_host_port.u_host_alive_sync.stage1_q"]
-reason = "each domain's reset state, seen by the other through two flip-flops so that a reset of one end returns both to idle"
+from = ["u_host_reset_sync.stage2_q"]
+to = ["u_host_port.u_host_alive_sync.stage1_q"]
+reason = "the host domain's reset state, seen by clk through two flip-flops so that a host reset returns both ends to idle"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_main_reset_sync.stage2_q"]
+to = ["u_host_port.main_alive_stage_q", "u_host_port.main_alive_host"]
+reason = "the main reset clears the host side's view of the main domain at once, and its release passes two host_clk flip-flops"
 
 [[crossing]]
 scheme = "qualified"
