@@ -1,8 +1,8 @@
 # Landing steps, sourced by scripts/ci.sh
 
-# Sign-off configuration, RTL rules and the testbench
-step signoff_top_bench signoff run signoff/luffing_apl.toml --only lock,design,bench,mutants --out build/ci/signoff_top
-step signoff_lane_design signoff run signoff/apl_lane.toml --only lock,design --out build/ci/signoff_lane
+# Sign-off configuration, RTL rules, the testbench, its mutants and coverage
+step signoff_top_bench signoff run signoff/luffing_apl.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
+step signoff_lane_design signoff run signoff/apl_lane.toml --only lock,design,coverage --out build/ci/signoff_lane
 
 # Lane bench at OFFSETS 12 and 16
 step lane_bench make test-lane
