@@ -53,22 +53,23 @@ The flow constraints are the functional ones with both scan pins left free. Plac
 Outline
 -------
 
-The outline follows from the synthesized cell area with the scan flip-flops in, at 50% starting utilization.
+The outline follows from the synthesized cell area with the scan flip-flops in, at 50% starting utilization. It was sized from the first synthesis (196,148 um²) and fixed at RTL freeze, where the synthesized area of the frozen RTL gives 50.4%.
 
-===============================================  ===============
-Item                                             Value
-===============================================  ===============
-Synthesized cells (3,423 flip-flops)             16,636
-Synthesized area                                 196,148 um²
-Scan twins (6.26 um² more a flip-flop)           21,430 um²
-Cell area at the floorplan                       217,578 um²
-Core at 50%                                      435,156 um²
-Core, 1,633 sites x 213 rows                     751.18 x 579.36 um
+===============================================  ===============  ===============
+Item                                             First synthesis  RTL freeze
+===============================================  ===============  ===============
+Synthesized cells (3,423 flip-flops)             16,636           16,652
+Synthesized area                                 196,148 um²      197,945 um²
+Scan twins (6.26 um² more a flip-flop)           21,430 um²       21,428 um²
+Cell area at the floorplan                       217,578 um²      219,373 um²
+Core at 50%                                      435,156 um²      438,746 um²
+Core, 1,633 sites x 213 rows                     751.18 x 579.36 um (435,204 um²)
+Starting utilization                             50.0%            50.4%
 Core margin, 10 sites and 2 rows                 4.6 um, 5.44 um
-Die                                              760.38 x 590.24 um
+Die                                              760.38 x 590.24 um (448,807 um²)
 Aspect (width over height)                       1.29
 Well taps (5,805 cells)                          1.7% of the core
-===============================================  ===============
+===============================================  ===============  ===============
 
 The die is a whole number of sites wide and rows high (1,653 x 217), so every mirrored copy lands on the top's placement grid. It is about 20 um wider and 20 um taller than the first estimate of 740 x 570 um.
 

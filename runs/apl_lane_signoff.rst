@@ -49,3 +49,38 @@ Not checked
 -----------
 
 Power, IR drop, the bench checks and the level checks were not run. The rtl check proves 9,412 of 10,302 compare points. The other 890, all in ``u_score.row_count_q``, rest on 20,000 random cycles. Density is left to the top.
+
+Full run, commit c66f722
+------------------------
+
+``make signoff`` ran the whole command on the lane of the current RTL (clock gates open in reset, the lane's bench as all ten runs of the top bench through ``dut.u_lane0`` to ``u_lane3``). It took six and a half minutes::
+
+    PASS  slack        42 of 42 items passed, 49 s
+    PASS  power        3 of 3 items passed, 223 s
+    PASS  ir           2 of 2 items passed, 240 s
+    PASS  lvs          9 of 9 items passed, 256 s
+    PASS  drc          3 of 3 items passed, 382 s
+    FAIL  gatesim      20 of 21 items passed, 169 s
+            fail pending/*: nothing fails under the pending row apl_lane:gatesim:*: remove the row
+    FAIL  coverage     3 of 4 items passed, 178 s
+            fail pending/*: nothing fails under the pending row apl_lane:coverage:*: remove the row
+    OPEN  mutants      1 of 2 items passed, 325 s
+            fail control: 50 % (at least 70), 10 of 20 caught (2 others proved equivalent)
+    SIGNOFF FAIL apl_lane (not signed off): 24 passed; failed: coverage, gatesim; open: mutants, record
+
+The gate-level runs now pass from every start, and coverage of the lane is 100% of lines and branches, so both old rows were removed. The row-latency assertion of the first full run had fired from random starts because a repeater behind a closed lane gate kept its random start: a reset net that starts low shows the simulator no falling edge. The RTL failed the same way from those starts, and the gates now open in reset.
+
+The mutants in control logic stay open. The top bench reaches the lane only through the sequencer, which changes the lane's template inputs only with ``tmpl_valid`` and resets the lane with the whole block, so a lost reset or an enable stuck at 1 inside the lane does not show at the top's ports. The survivors are the seam and neighbour gate enables of the peak search, three lost resets, the template load condition and the reset term of the clock gates.
+
+=====================================  ============  ============
+Figure                                 Earlier run   This run
+=====================================  ============  ============
+setup slack, ss (ns)                   0.305         0.293
+hold slack, ff (ns)                    0.090         0.085
+clock latency, ss (ns)                 2.732         2.861
+clock skew (ns)                        0.110         0.100
+IR drop (%)                            0.001         0.001
+power, workload (mW)                   2.66          2.65
+=====================================  ============  ============
+
+The rtl check proves 9,438 of 10,302 compare points, and the other 864, all in ``u_score.row_count_q``, rest on 20,000 random cycles. DRC did not check density, which is left to the top.

@@ -1,7 +1,7 @@
 Top sign-off
 ============
 
-``signoff run signoff/luffing_apl.toml --out build/signoff/luffing_apl`` was run twice on the routed top on 2026-12-24, first on the layout that met the clock limits with tap repeaters every 900 um, then on the final layout of the ``eco`` variant (``runs/luffing_apl_route.rst``). Each run took about six minutes. The first ended in ``SIGNOFF FAIL`` with 17 checks passed, the second in ``SIGNOFF OPEN`` with 19 passed and every miss on the pending list.
+``signoff run signoff/luffing_apl.toml --out build/signoff/luffing_apl`` was run three times on the routed top on 2026-12-24. The first two runs were at commit f6d2930, first on the layout that met the clock limits with tap repeaters every 900 um, then on the final layout of the ``eco`` variant (``runs/luffing_apl_route.rst``). Each run took about six minutes. The first ended in ``SIGNOFF FAIL`` with 17 checks passed, the second in ``SIGNOFF OPEN`` with 19 passed and every miss on the pending list.
 
 First run
 ---------
@@ -77,3 +77,38 @@ Not checked
 The kit's DRC and LVS decks did not run on the top, because both need the lane's own sign-off report at ``build/signoff/apl_lane/report.json``, and the lane has been run only in parts so far. As a stand-in, the kit's ``sky130A_mr.drc`` was run by hand on the ``eco`` GDS with its front-end, back-end and off-grid rules and without density, and found no violation in 23 minutes. LVS of the top was not run. The levels check waits for the same report. The bench fails on the RTL in all ten runs, so power, IR drop, coverage, mutants, gate-level simulation and the throughput goal were not measured. Between the two runs a second list of open items (``tb/pending``) stood for a while beside ``signoff/pending``, and sign-off refused to start until it was gone::
 
     SIGNOFF ERROR: there are two lists of open items, tb/pending and signoff/pending; keep one
+
+Third run, commit c66f722
+-------------------------
+
+``make signoff`` rebuilt both levels and ran the command on the lane and then on the top, after the RTL and bench fixes and the new clock tree (``runs/luffing_apl_cts2.rst``). The top's run took 26 minutes::
+
+    PASS  slack        45 of 45 items passed, 136 s
+    PASS  clocks       16 of 16 items passed, 219 s
+    FAIL  crossings    7 of 9 items passed, 77 s
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: u_main_reset_sync.stage2_q (clk) to u_host_port.main_alive_stage_q (host_clk). ...
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail apl_lane: build/signoff/apl_lane/report.json says FAIL
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL luffing_apl (not signed off): 19 passed; failed: coverage, mutants, gatesim, crossings, power, ir, drc, lvs, electrical, levels, goals; open: record
+
+Bench, gate-level runs (20 of 20), coverage (99.7% of lines, 99.6% of branches), mutants (28 of 30, and 18 of 20 in control logic), power, IR drop (0.21%), DRC, LVS, the electrical limits and the throughput goal all passed, and each of them failed only for its old row in ``signoff/pending`` that nothing fails under any more. The rows were removed. The real misses were two:
+
+- crossings: the host port has cleared its view of the main domain at once on a main reset since the acknowledge fix, through two host_clk flip-flops with the main reset on their clear pins, and the configuration still named the old synchronizer. The entry now lists it as a reset crossing, and ``signoff run signoff/luffing_apl.toml --only crossings`` passes (commit c097799).
+- levels: the lane's own report is not PASS (its mutants, see ``runs/apl_lane_signoff.rst``).
+
+=====================================  ============  ============
+Figure                                 Second run    Third run
+=====================================  ============  ============
+setup slack, ss (ns)                   1.226         1.359
+hold slack, ff (ns)                    0.113         0.133
+clock latency, ss (ns)                 5.177         4.934
+clock skew (ns)                        0.429         0.262
+port skew (ns)                         0.205         0.107
+clock slew at tt (ps)                  115.7         134.4
+IR drop (%)                            \-            0.21
+power, workload (mW)                   \-            89.2
+DRC violations                         \-            0
+=====================================  ============  ============
+
+The power figure includes the SRAMs at the limits' 8 mW each. Figures that rest on the SRAMs' typical-only timing view are estimates.

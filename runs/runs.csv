@@ -39,3 +39,17 @@ top_final,2026-12-24,luffing_apl,6_final,1.143,0.000,0.126,0,0,432684,81c1c1a,ex
 top_eco,2026-12-24,luffing_apl,6_final,1.143,0.000,0.126,0,0,432704,81c1c1a,8 diodes at lane input pins that the open antenna check flags and the router's check does not
 lane_final_rtlfix,2026-12-24,apl_lane,6_final,0.252,0.000,0.101,0,0,240570,fff3dae,"input registers as enabled flip-flops; met3 reserve 0.05; full sign-off: setup +0.305, hold +0.090, power and IR pass"
 top_grt_rtlfix,2026-12-24,luffing_apl,5_1_grt,1.598,0.000,,4,,,fff3dae,"gated peak collector; 4 edges over by one track below the template SRAMs; stopped at the gate"
+top_grt_rerun,2026-12-24,luffing_apl,5_1_grt,1.598,0.000,0.150,4,,,301677a,"place density 0.55; four met3 edges one track over below the template SRAMs, as before; stopped at the gate"
+top_grt_ndr_root,2026-12-24,luffing_apl,5_1_grt,1.595,0.000,,187,,,301677a,"trial: tree built with its wide rule on the root nets only; 187 tracks over; dropped"
+top_grt_dens050,2026-12-24,luffing_apl,5_1_grt,1.684,0.000,0.130,0,,424674,301677a,"trial: place density 0.50; no overflow; insertion 5.814 ns at the tree"
+top_cts_gates_open,2026-12-24,luffing_apl,4_cts,,,,,,,526ed0b,"clock gates open in reset, density 0.50; lane insertion 2.814 ns; insertion 6.166 ns over 6.0 at the tile SRAM clk0 pins; stopped at the clock gate"
+top_cts_strong_gates,2026-12-24,luffing_apl,5_1_grt,1.229,0.000,0.131,2,,,526ed0b,"sdlclkp_4 lane and SRAM gates, late SRAM gates clocked higher; insertion 5.904 ns, skew 0.272 ns; 2 tracks over in the fit bank"
+top_cts_root_mean,2026-12-24,luffing_apl,5_1_grt,1.477,0.000,0.131,2,,,526ed0b,"root delay aimed without the lane gates' own flops; insertion 5.478 ns, skew 0.263 ns; 2 tracks over in the fit bank"
+top_grt_narrow,2026-12-24,luffing_apl,5_1_grt,1.467,0.000,,214,,,526ed0b,"trial: wide rule taken off the nets behind gates of up to 64 flops; 214 tracks over; dropped"
+top_grt_bank_pad,2026-12-24,luffing_apl,5_1_grt,1.271,0.000,,5,,,526ed0b,"trial: one site of padding on the fit bank cells; 5 tracks over; dropped"
+top_grt_met3_010,2026-12-24,luffing_apl,5_1_grt,1.477,0.000,,1,,,526ed0b,"trial: met3 reserve 0.10; 1 track over beside lane1's pin among the repeaters' delay chain; dropped"
+lane_final_gates_open,2026-12-24,apl_lane,6_final,0.189,0.000,0.097,0,0,250548,526ed0b,"clock gates open in reset; insertion 2.814 ns at ss (mean)"
+top_grt_repeat_gates,2026-12-24,luffing_apl,5_1_grt,1.392,0.000,0.128,0,,416055,c66f722,"repeaters on gates of their own; insertion 5.070 ns, skew 0.123 ns at the tree; no overflow"
+top_final_repeat_gates,2026-12-24,luffing_apl,6_final,1.353,0.000,0.130,0,0,416839,c66f722,"router converged with no violation; 1 antenna diode by the ECO; insertion 5.327 ns, skew 0.357 ns at ss"
+signoff_lane_full,2026-12-24,apl_lane,signoff,0.293,0.000,0.085,0,0,,c66f722,"24 passed; mutants control 10 of 20 (open), record; coverage and gatesim pass"
+signoff_top_full,2026-12-24,luffing_apl,signoff,1.359,0.000,0.133,0,0,416839,c66f722,"19 passed; crossings entry out of date (fixed in c097799); levels (lane not PASS), record; power, IR, DRC and LVS pass"
