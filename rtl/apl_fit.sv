@@ -115,26 +115,70 @@ module apl_fit (
   end
 
   // latch the search settings into the claimed bank
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic settings_clock;
+  logic cycles_clock;
+  logic mask_clock;
+
+  apl_clock_gate u_settings_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (search_start),
+    .test_enable (scan_mode),
+    .clk_gated   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
     if (!rst_n) begin
       threshold_q <= 9'd0;
       for (int b = 0; b < 2; b++) begin
-        frame_q[b]  <= 8'd0;
-        count_q[b]  <= 5'd0;
-        limit_q[b]  <= 16'd0;
+        frame_q[b] <= 8'd0;
+        count_q[b] <= 5'd0;
+        limit_q[b] <= 16'd0;
+      end
+    end else begin
+      threshold_q           <= start_score_threshold;
+      frame_q[claim_bank_q] <= start_frame;
+      count_q[claim_bank_q] <= start_count;
+      limit_q[claim_bank_q] <= start_residual_limit;
+    end
+  end
+
+  // keep the search's cycle count with its bank
+  apl_clock_gate u_cycles_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (search_end),
+    .test_enable (scan_mode),
+    .clk_gated   (cycles_clock)
+  );
+
+  always_ff @(posedge cycles_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 2; b++) begin
         cycles_q[b] <= 16'd0;
-        mask_q[b]   <= 16'd0;
+      end
+    end else begin
+      cycles_q[search_bank_q] <= search_cycles;
+    end
+  end
+
+  // clear the accept mask at the start and set its bits as the peaks are judged
+  apl_clock_gate u_mask_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (search_start || write_enable),
+    .test_enable (scan_mode),
+    .clk_gated   (mask_clock)
+  );
+
+  always_ff @(posedge mask_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 2; b++) begin
+        mask_q[b] <= 16'd0;
       end
     end else begin
       if (search_start) begin
-        threshold_q            <= start_score_threshold;
-        frame_q[claim_bank_q]  <= start_frame;
-        count_q[claim_bank_q]  <= start_count;
-        limit_q[claim_bank_q]  <= start_residual_limit;
-        mask_q[claim_bank_q]   <= 16'd0;
-      end
-      if (search_end) begin
-        cycles_q[search_bank_q] <= search_cycles;
+        mask_q[claim_bank_q] <= 16'd0;
       end
       if (write_enable) begin
         mask_q[write_bank][write_index] <= write_accept;

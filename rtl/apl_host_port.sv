@@ -11,6 +11,7 @@ module apl_host_port (
   output logic [31:0] reg_rdata,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   output logic        access_valid,
   output logic        access_write,
   output logic [7:0]  access_address,
@@ -140,12 +141,22 @@ module apl_host_port (
   end
 
   // Sample the held command once the synchronized request is up
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic command_clock;
+
+  apl_clock_gate u_command_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      ((state_q == STATE_IDLE) && request_seen),
+    .test_enable (scan_mode),
+    .clk_gated   (command_clock)
+  );
+
+  always_ff @(posedge command_clock or negedge rst_n) begin
     if (!rst_n) begin
       command_write_q      <= 1'b0;
       command_address_q    <= '0;
       command_write_data_q <= '0;
-    end else if ((state_q == STATE_IDLE) && request_seen) begin
+    end else begin
       command_write_q      <= host_write_q;
       command_address_q    <= host_address_q;
       command_write_data_q <= host_write_data_q;
@@ -153,10 +164,20 @@ module apl_host_port (
   end
 
   // Read data settles a cycle before the acknowledge rises
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clock;
+
+  apl_clock_gate u_read_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (((state_q == STATE_ISSUE) || (state_q == STATE_WAIT)) && access_done),
+    .test_enable (scan_mode),
+    .clk_gated   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_data_q <= '0;
-    end else if (((state_q == STATE_ISSUE) || (state_q == STATE_WAIT)) && access_done) begin
+    end else begin
       read_data_q <= access_read_data;
     end
   end
@@ -191,10 +212,20 @@ module apl_host_port (
     end
   end
 
-  always_ff @(posedge host_clk or negedge host_rst_n) begin
+  logic rdata_clock;
+
+  apl_clock_gate u_rdata_gate (
+    .clk         (host_clk),
+    .rst_n       (host_rst_n),
+    .enable      (acknowledge_rise && !host_write_q),
+    .test_enable (scan_mode),
+    .clk_gated   (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock or negedge host_rst_n) begin
     if (!host_rst_n) begin
       reg_rdata_q <= '0;
-    end else if (acknowledge_rise && !host_write_q) begin
+    end else begin
       reg_rdata_q <= read_data_q;
     end
   end

@@ -20,9 +20,6 @@ module apl_ingest (
 );
 
   // Accept and frame at the pins
-  // Read the swath inputs only inside flip-flop processes and enable no clock gate from them. A net
-  // computed from an input can stay stale in Verilator when the bench drives that input from a class,
-  // and the first beat after an idle cycle was lost that way.
   logic        swath_ready_q;
   logic        in_tile_q;
   logic [10:0] beat_count_q;
@@ -61,7 +58,17 @@ module apl_ingest (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic in_clock;
+
+  apl_clock_gate u_in_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (swath_valid && swath_ready_q),
+    .test_enable (scan_mode),
+    .clk_gated   (in_clock)
+  );
+
+  always_ff @(posedge in_clock or negedge rst_n) begin
     if (!rst_n) begin
       in_data_q     <= '0;
       in_keep_q     <= 1'b0;
@@ -71,7 +78,7 @@ module apl_ingest (
       in_tile_q     <= 1'b0;
       beat_count_q  <= '0;
       fill_buffer_q <= 1'b0;
-    end else if (swath_valid && swath_ready_q) begin
+    end else begin
       in_data_q     <= swath_data;
       in_keep_q     <= swath_first || in_tile_q;
       in_last_q     <= !swath_first && last_beat;

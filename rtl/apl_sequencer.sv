@@ -73,6 +73,7 @@ module apl_sequencer (
   apl_sequencer_sort u_sort (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (scan_mode),
     .start     (start),
     .count     (anchor_count),
     .anchor_y0 (anchor_y0),
@@ -151,16 +152,35 @@ module apl_sequencer (
   end
 
   // Next batch's lanes, filled as the loader reaches each lane
+  logic next_fill;
+  logic next_clock;
+
+  assign next_fill = !load_start && load_active_q && (load_pair_q == 3'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid_q <= '0;
+    end else if (load_start) begin
+      next_valid_q <= '0;
+    end else if (next_fill) begin
+      next_valid_q[load_lane_q] <= 1'b1;
+    end
+  end
+
+  apl_clock_gate u_next_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (next_fill),
+    .test_enable (scan_mode),
+    .clk_gated   (next_clock)
+  );
+
+  always_ff @(posedge next_clock or negedge rst_n) begin
+    if (!rst_n) begin
       next_y0_q    <= '0;
       next_x0_q    <= '0;
       next_index_q <= '0;
-    end else if (load_start) begin
-      next_valid_q <= '0;
-    end else if (load_active_q && (load_pair_q == 3'd0)) begin
-      next_valid_q[load_lane_q] <= 1'b1;
+    end else begin
       next_y0_q[load_lane_q]    <= anchor_y0[load_anchor];
       next_x0_q[load_lane_q]    <= anchor_x0[load_anchor];
       next_index_q[load_lane_q] <= load_anchor;
@@ -232,10 +252,6 @@ module apl_sequencer (
       pass_q         <= 1'b0;
       batch_q        <= '0;
       cur_valid_q    <= '0;
-      cur_y0_q       <= '0;
-      cur_x0_q       <= '0;
-      cur_index_q    <= '0;
-      cur_end_q      <= '0;
       cur_last_q     <= '0;
     end else if (batch_enter) begin
       read_request_q <= 1'b1;
@@ -243,13 +259,7 @@ module apl_sequencer (
       pass_q         <= 1'b0;
       batch_q        <= (state_q == STATE_GAP) ? 2'd0 : batch_q + 2'd1;
       cur_valid_q    <= next_valid_q;
-      cur_y0_q       <= next_y0_q;
-      cur_x0_q       <= next_x0_q;
-      cur_index_q    <= next_index_q;
       cur_last_q     <= next_top_y0 + BAND_LAST;
-      for (int k = 0; k < 4; k++) begin
-        cur_end_q[k] <= next_y0_q[k] + BAND_LAST;
-      end
     end else if (stream_end) begin
       read_request_q <= 1'b0;
     end else if (pass_end) begin
@@ -257,6 +267,33 @@ module apl_sequencer (
       pass_q     <= 1'b1;
     end else if (read_request_q) begin
       read_row_q <= (band_next != 4'd0) ? row_next : row_jump;
+    end
+  end
+
+  // Take the next batch's bands as the batch starts
+  logic cur_clock;
+
+  apl_clock_gate u_cur_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (batch_enter),
+    .test_enable (scan_mode),
+    .clk_gated   (cur_clock)
+  );
+
+  always_ff @(posedge cur_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_y0_q    <= '0;
+      cur_x0_q    <= '0;
+      cur_index_q <= '0;
+      cur_end_q   <= '0;
+    end else begin
+      cur_y0_q    <= next_y0_q;
+      cur_x0_q    <= next_x0_q;
+      cur_index_q <= next_index_q;
+      for (int k = 0; k < 4; k++) begin
+        cur_end_q[k] <= next_y0_q[k] + BAND_LAST;
+      end
     end
   end
 

@@ -3,6 +3,7 @@
 module apl_sequencer_sort (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic             start,
   input  logic [4:0]       count,
   input  logic [15:0][7:0] anchor_y0,
@@ -100,10 +101,20 @@ module apl_sequencer_sort (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic order_clock;
+
+  apl_clock_gate u_order_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (active_q),
+    .test_enable (scan_mode),
+    .clk_gated   (order_clock)
+  );
+
+  always_ff @(posedge order_clock or negedge rst_n) begin
     if (!rst_n) begin
       order_q <= '0;
-    end else if (active_q) begin
+    end else begin
       order_q[step_q] <= smallest;
     end
   end

@@ -45,13 +45,23 @@ module apl_tmpl_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic request_clock;
+
+  apl_clock_gate u_request_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (host_valid),
+    .test_enable (scan_mode),
+    .clk_gated   (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       port0_select_n_q   <= 2'b11;
       port0_write_n_q    <= 1'b1;
       port0_address_q    <= '0;
       port0_write_data_q <= '0;
-    end else if (host_valid) begin
+    end else begin
       port0_select_n_q   <= host_mask ? 2'b01 : 2'b10;
       port0_write_n_q    <= !host_write;
       port0_address_q    <= host_address;
@@ -91,10 +101,20 @@ module apl_tmpl_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clock;
+
+  apl_clock_gate u_read_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (read_cycle_q),
+    .test_enable (scan_mode),
+    .clk_gated   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_data_q <= '0;
-    end else if (read_cycle_q) begin
+    end else begin
       read_data_q <= read_mask_q ? port0_mask_data : port0_pattern_data;
     end
   end
@@ -118,11 +138,21 @@ module apl_tmpl_store (
   logic [31:0] load_pattern_q;
   logic [31:0] load_mask_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic capture_clock;
+
+  apl_clock_gate u_capture_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (load_capture),
+    .test_enable (scan_mode),
+    .clk_gated   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_n) begin
     if (!rst_n) begin
       load_pattern_q <= '0;
       load_mask_q    <= '0;
-    end else if (load_capture) begin
+    end else begin
       load_pattern_q <= port1_pattern_data;
       load_mask_q    <= port1_mask_data;
     end

@@ -62,6 +62,7 @@ module luffing_apl (
     .reg_rdata         (reg_rdata),
     .clk               (clk),
     .rst_n             (main_rst_n),
+    .scan_mode         (scan_mode),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),
