@@ -61,6 +61,10 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+
+# Check legality without the collector's padding, which spreads cells for routing alone. The antenna
+# repair of global routing puts its diodes beside the pins, inside that padding.
+set_placement_padding -instances [get_cells {u_sequencer.u_collect.g_hold*}] -left 0 -right 0
 check_placement -verbose
 
 # Route the touched nets again

@@ -6,6 +6,10 @@
 # to met4 is 15%, as in the lane, since the platform's 20% left one or two edges over by a track in the
 # fit unit's clock trees.
 set_global_routing_layer_adjustment met1-met4 0.15
+# Keep 10% on met2 to met4 (the lane keeps 5% on met3). With the port and state registers gated, single
+# edges were left one track over among the gate trees at the lanes' peak pins and below the template
+# SRAMs, and the top's detailed route has converged with room at every try.
+set_global_routing_layer_adjustment met2-met4 0.10
 set report $::env(REPORTS_DIR)/congestion_post_reroute.rpt
 file delete $report
 puts "top_grt_post: full global route after repair"
