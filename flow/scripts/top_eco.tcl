@@ -62,9 +62,11 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Check legality without the collector's padding, which spreads cells for routing alone. The antenna
-# repair of global routing puts its diodes beside the pins, inside that padding.
+# Check legality without the padding, which only guides the legalizer. The antenna repair of global and
+# detailed routing puts its cells beside the pins, inside it, and the DRC deck judges the conb_1 spacing
+# that the padding is for.
 set_placement_padding -instances [get_cells {u_sequencer.u_collect.g_hold*}] -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 
 # Route the touched nets again

@@ -1,7 +1,7 @@
 # Top global route check
 
-# Count the overflow of the full route after repair, from the last column of the Total row of its
-# congestion table. Its congestion report file can still hold an earlier route's markers.
+# Count the overflow of the last route after repair, from the last column of the last Total row of a
+# congestion table. The congestion report files can still hold an earlier route's markers.
 set file [open $::env(LOG_DIR)/5_1_grt.log]
 set log [read $file]
 close $file
@@ -11,11 +11,14 @@ if {$start < 0} {
     exit 1
 }
 set log [string range $log $start end]
-if {![regexp {Total wirelength: (\d+)} $log -> wirelength] ||
-    ![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> edges]} {
+set lengths [regexp -all -inline {Total wirelength: (\d+)} $log]
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log]
+if {$lengths eq {} || $totals eq {}} {
     puts "top_grt_check: FAIL, the full global route after repair did not finish"
     exit 1
 }
+set wirelength [lindex $lengths end]
+set edges [lindex $totals end]
 
 # Read the setup slack at the end of the step
 set file [open $::env(LOG_DIR)/5_1_grt.json]

@@ -19,6 +19,14 @@ global_route -congestion_iterations 30 -congestion_report_file $report -verbose
 # their global route. The SRAM and lane inputs carry a gate area in the run-time LEFs, so nets into them
 # count.
 repair_antennas -iterations 5 -ratio_margin 30
+
+# Repair slew again with the diodes on the nets, 20% inside the limit. Sign-off's extraction read the
+# long nets into the lane pins up to 15% slower than the global route (0.576 ns against 0.5 ns).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 write_guides $::env(RESULTS_DIR)/route.guide
