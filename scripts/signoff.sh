@@ -28,8 +28,9 @@ step lane_layout make lane-abstract
 step top_layout make top-eco
 
 # The sign-off command, lane first, since the top reads its report
-step signoff_lane signoff run signoff/apl_lane.toml --out build/signoff/apl_lane
-step signoff_top signoff run signoff/luffing_apl.toml --out build/signoff/luffing_apl
+# SIGNOFF_ARGS can add --record, which renews runs/signoff.csv
+step signoff_lane signoff run signoff/apl_lane.toml --out build/signoff/apl_lane ${SIGNOFF_ARGS:-}
+step signoff_top signoff run signoff/luffing_apl.toml --out build/signoff/luffing_apl ${SIGNOFF_ARGS:-}
 
 # Targets that the command does not measure
 step flat make check-flat
