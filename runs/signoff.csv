@@ -1,0 +1,38 @@
+name,figure,value
+apl_lane,bench_anchor_cycles,97
+apl_lane,bench_idle_end_ns,243606
+apl_lane,bench_idle_start_ns,241106
+apl_lane,bench_load_end_ns,220794
+apl_lane,bench_load_start_ns,118394
+apl_lane,bench_spread_anchor_cycles,113
+apl_lane,cell_area_um2,243285
+apl_lane,core_area_um2,435204
+apl_lane,die_area_um2,448807
+apl_lane,excepted_endpoints,0
+apl_lane,exceptions,4
+apl_lane,hold_slack_ns,0.084802
+apl_lane,period_ns,12.5
+apl_lane,power_mw,2.64942
+apl_lane,setup_slack_ns,0.293413
+apl_lane,synth_cells,16652
+apl_lane,timed_endpoints,20712
+apl_lane,wire_length_um,1.0202e+06
+luffing_apl,bench_anchor_cycles,97
+luffing_apl,bench_idle_end_ns,243606
+luffing_apl,bench_idle_start_ns,241106
+luffing_apl,bench_load_end_ns,220794
+luffing_apl,bench_load_start_ns,118394
+luffing_apl,bench_spread_anchor_cycles,113
+luffing_apl,cell_area_um2,418792
+luffing_apl,core_area_um2,5.75013e+06
+luffing_apl,die_area_um2,5.85122e+06
+luffing_apl,excepted_endpoints,7975
+luffing_apl,exceptions,20
+luffing_apl,hold_slack_ns,0.121415
+luffing_apl,max_delays_ns,72.5
+luffing_apl,period_ns,12.5
+luffing_apl,power_mw,86.4118
+luffing_apl,setup_slack_ns,1.60045
+luffing_apl,synth_cells,20595
+luffing_apl,timed_endpoints,39607
+luffing_apl,wire_length_um,2.57449e+06
