@@ -21,12 +21,12 @@ The architecture plan was reviewed against the requirements before design work, 
      - A 670 x 520 um lane holds 174,200 um2 at 50%, against about 232,000 um2 of mapped cells.
      - high
      - Outline sized from the synthesized area at 50% utilization.
-     - First synthesis (16,641 cells, 196,147 um2), and the RTL at freeze (197,945 um2, 50.4% starting utilization in the 760.38 x 590.24 um outline). The lane routed without violation and passed timing, power, IR drop, DRC and LVS in its full sign-off run at c66f722. Closed.
+     - First synthesis (16,641 cells, 196,147 um2), and the RTL at freeze (197,945 um2, 50.4% starting utilization in the 760.38 x 590.24 um outline). The lane routed without violation and passed its full sign-off run (SIGNOFF PASS at 97c6b11). Closed.
    * - R3
      - Template SRAMs at the north end of a 520 um spine leave about 160 tracks for about 375 wires of lanes 2 and 3.
      - high
      - 700 um spine with the template SRAMs against its west side and a logic strip of at least 200 um. Peak records leave the lane as three 32-bit beats.
-     - Global route of the top without overflow and detailed route without violation at c66f722 (placement density 0.50, ``runs/luffing_apl_cts2.rst``), and the floorplan check (34 of 34 items). Closed.
+     - Global route of the top without overflow and detailed route without violation at c66f722 (placement density 0.50, ``runs/luffing_apl_cts2.rst``), and the floorplan check (34 of 34 items). The top of commit 97c6b11 also routed clean and passed sign-off. Closed.
    * - R4
      - Toggle handshake: a reset of one end alone puts the toggles out of step and replays or loses a transfer.
      - high
@@ -66,7 +66,7 @@ The architecture plan was reviewed against the requirements before design work, 
      - Ungated register file, anchor table, row register and repeaters take 19 to 28% of full-load power while idle.
      - medium
      - Register groups clocked on their writes, row register and repeaters gated with the lanes.
-     - Idle power check: 31.4% of full load at f6d2930, 23.1% at c66f722 after the anchor table, peak collector and repeaters were gated. Open: the port and state registers of the sequencer, ingest, template store, fit, host port and result unit (about 1,200 cells) still run on the free clock.
+     - Idle power check: 31.4% of full load at f6d2930, 23.1% at c66f722 after the anchor table, peak collector and repeaters were gated, and 14.0% at 421a144 after the port and state registers of the ingest, sort, sequencer, template store, fit and host port were gated (``runs/luffing_apl_power.rst``). Closed.
    * - C1
      - With hold set while tiles arrive, both buffers fill. When hold clears, the second search starts at once and returns its peaks while the fit still works on the first frame, so peaks or coordinates of two frames mix. A long stall of ``result_ready`` does the same.
      - high

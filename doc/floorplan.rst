@@ -145,39 +145,39 @@ The lane is a macro of 760.38 x 590.24 um (aspect 1.29), with a core of 751.18 x
 Clock
 -----
 
-``clk`` enters on the south edge at the middle of the spine. Its root gates (``sky130_fd_sc_hd__sdlclkp_2``) idle the lanes, the tile SRAM read and write clocks, the template SRAM ports, ingest, the register file and the fit unit. The tree is built once over the top's flip-flops and the 12 SRAM clock pins, through every gate, with the four lane ``clk`` pins held out and the skew bounded at 0.25 ns. It is then completed by ``flow/scripts/top_cts.tcl``, so that three kinds of sink arrive together: the top's flip-flops, the SRAM clock pins and the lanes' own flip-flops.
+``clk`` enters on the south edge at the middle of the spine. Its gates (``sky130_fd_sc_hd__sdlclkp_2`` in the RTL) idle the lanes and their repeaters, the tile SRAM read and write clocks, the template SRAM ports, the port and state registers of ingest, sort, sequencer, template store, fit and host port, the anchor table, the peak collector and the fit bank. Each gate is open while the block's reset is asserted, except those in front of an SRAM or of the fit bank, which have no reset behind them. The tree is built once over the top's flip-flops and the 12 SRAM clock pins, through every gate, with the four lane ``clk`` pins held out and the skew bounded at 0.25 ns. It is then completed by ``flow/scripts/top_cts.tcl``, so that three kinds of sink arrive together: the top's flip-flops, the SRAM clock pins and the lanes' own flip-flops.
 
-* Each lane's root gate (``u_sequencer.u_rows.u_lane_gateK``) is moved beside its lane's ``clk`` pin and is clocked from a tap of its own high in the tree, placed next to the cell that it taps, so that the long wire to the gate does not load the tree above it. The tap climbs the tree until the gate is early enough or reaches the first cell behind the ``clk`` port. It is a ``clkbuf_16``, or a ``clkinv_16`` where the tapped net has the opposite polarity, since the tree mixes buffers and inverters.
+* Each lane's root gate (``u_sequencer.u_rows.u_lane_gateK``) becomes an ``sdlclkp_4``, is moved beside its lane's ``clk`` pin and is clocked from a tap of its own high in the tree, placed next to the cell that it taps, so that the long wire to the gate does not load the tree above it. The tap climbs the tree until the gate is early enough or reaches the first cell behind the ``clk`` port. It is a ``clkbuf_16``, or a ``clkinv_16`` where the tapped net has the opposite polarity, since the tree mixes buffers and inverters.
 * A tap wire longer than 1,000 um (``TOP_TAP_REPEATER_SPACING``) is split evenly by ``clkbuf_16`` repeaters. The taps sit near the middle of the spine, so the wires to the gates of ``u_lane3`` (1.8 mm) and ``u_lane2`` (1.2 mm) get one repeater each. Without them the routed wire to ``u_lane3`` missed the 0.5 ns slew limit, and repair put plain buffers into the clock.
 * Each lane's ``clk`` pin hangs on its gate through a ``clkbuf_8`` at the pin.
-* Where even the highest tap leaves a lane too late, the other branches of the root net are delayed until the top's flip-flops trail the latest lane pin by the lane's insertion delay.
-* The lanes are then aimed at the middle between the earliest top flip-flop and the latest SRAM clock pin, because the SRAM branches come out of the tree later than the flip-flops. Clock buffers (``clkbuf_4``, about 0.25 ns each at the slow corner) are added in front of each lane pin, in front of each gate's own 206 flip-flops, and in front of any SRAM clock pin that is early, until each is within 0.1 ns of its aim.
+* Where even the highest tap leaves a lane too late, the other branches of the root net are delayed until the top's flip-flops trail the latest lane pin by the lane's insertion delay. The mean is taken over the top's flip-flops alone.
+* The lanes and the SRAM clock pins are then aimed at the middle between the earliest and the latest top flip-flop. An SRAM gate whose pins come later than that becomes an ``sdlclkp_4`` and is clocked from higher up the tree, as the lane gates are. Clock buffers (``clkbuf_4``, about 0.25 ns each at the slow corner) are added in front of each lane pin and in front of any SRAM clock pin that is early, until each is within 0.1 ns of its aim. The lanes' repeaters have gates of their own in the main tree, so they need no chain.
 * Each such chain is laid out in a line, 3.68 um a cell, so that every net of it is one short hop. A chain into one pin runs straight out of the macro from the pin, with its last cell next to the pin. A chain into many loads runs west from the gate or the root. The last cell of every chain, which drives the loads, is a ``clkbuf_16``.
 * The last hop into each lane ``clk`` pin carries no non-default rule. The lane's blockage leaves four horizontal tracks at the pin for ``clk``, ``rst_n`` and a data pin, and the tree's double spacing does not fit there.
 
 The lane's insertion delay is read from the lane's own clock report at each corner (``lane_clock_STAGE_CORNER.rpt`` in the lane's reports folder), from its final layout once that exists, else from its clock tree stage. The lane balances its own tree to within 0.08 ns, so the top treats each lane as one sink at its pin plus that delay. ``host_clk`` gets a tree of its own over its 81 flip-flops from the same build.
 
-``flow/scripts/top_clock.tcl`` measures the result at each corner in a session of its own, and ``make top-cts`` and ``make top-final`` fail when the insertion delay from the ``clk`` port exceeds 6.0 ns or the skew across top flip-flops, SRAM clock pins and lane flip-flops exceeds 0.7 ns. The figures below are from the routed top with extracted parasitics, and the insertion delay of the lane's final layout (2.652 ns slow, 0.944 ns fast).
+``flow/scripts/top_clock.tcl`` measures the result at each corner in a session of its own, and ``make top-cts`` and ``make top-final`` fail when the insertion delay from the ``clk`` port exceeds 6.0 ns or the skew across top flip-flops, SRAM clock pins and lane flip-flops exceeds 0.7 ns. The figures below are from the routed top of commit 25f3a13 with extracted parasitics, and the insertion delay of the lane's final layout (2.814 ns slow, 1.021 ns fast).
 
 ===============================  ==================  ==================
 Sinks                            Slow (ns)           Fast (ns)
 ===============================  ==================  ==================
-top flip-flops (7,005)           5.254 to 5.670      1.913 to 2.046
-SRAM clock pins (12)             5.489 to 5.782      1.995 to 2.101
-lane flip-flops (4 lanes)        5.394 to 5.601      1.924 to 1.989
-insertion delay, most            5.782               2.101
-skew                             0.528               0.187
-``host_clk`` flip-flops (81)     0.994 to 1.004      0.352 to 0.375
+top flip-flops (7,005)           5.003 to 5.269      1.819 to 1.945
+SRAM clock pins (12)             5.023 to 5.138      1.829 to 1.878
+lane flip-flops (4 lanes)        4.786 to 5.139      1.738 to 1.859
+insertion delay, most            5.269               1.945
+skew                             0.483               0.207
+``host_clk`` flip-flops (81)     1.276 to 1.298      0.456 to 0.470
 ===============================  ==================  ==================
 
-The buffers are matched at the slow corner only. The fast corner follows because the lane's tree and the top's scale alike. Note that the root delay (eight ``clkbuf_4`` and a ``clkbuf_16``) and the tap repeaters make the top's tree about 2 ns deeper than it would be alone, which leaves 0.22 ns of the 6.0 ns limit. Lane gates nearer to the ``clk`` port would give part of that back.
+The buffers are matched at the slow corner only. The fast corner follows because the lane's tree and the top's scale alike. Note that the root delay (six ``clkbuf_4`` and a ``clkbuf_16``) and the tap repeaters make the top's tree about 1.7 ns deeper than it would be alone, which leaves 0.73 ns of the 6.0 ns limit. The lane rows in the table are the lane pins plus the lane's mean insertion delay.
 
 The lane's Liberty view carries its insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (2.49 to 2.62 ns at the slow corner, by the input slew). The tree builder would read these as sink delays if the lane pins were left in the tree, which has not been tried.
 
 Routing
 -------
 
-The top routes signals on met1 to met5 and clocks on met3 to met5. The global route step routes with the platform's reserve of 20% on every layer, repairs slew and hold with global route parasitics and then, in ``flow/scripts/top_grt_post.tcl``, routes every net again from scratch with a reserve of 15% on met1 to met4, as the lane does. The incremental routes after repair place the new buffers' wires without rip-up, and left 37 to 121 gcell edges over capacity, and the full route with 20% left one or two edges over by a track in the fit unit's clock trees. The same script repairs antennas with a 30% margin on the ratios. ``flow/scripts/top_grt_check.tcl`` stops the flow before detailed routing on any overflow in the last full route, or on negative setup slack. The detailed router repairs the antennas that are left after it, with diodes and jumpers, in up to five rounds.
+The top routes signals on met1 to met5 and clocks on met3 to met5. The global route step routes with the platform's reserve of 20% on every layer, repairs slew and hold with global route parasitics and then, in ``flow/scripts/top_grt_post.tcl``, routes every net again from scratch with a reserve of 15% on met1 and 10% on met2 to met4 (the lane keeps 5% on met3). The incremental routes after repair place the new buffers' wires without rip-up, and left 37 to 121 gcell edges over capacity, and the full route with higher reserves left single edges over by a track among the gate trees of the fit bank, the anchor table and the peak collector. The same script repairs antennas with a 30% margin on the ratios, then repairs slew once more with a 20% margin, since the diodes load long nets into the lane pins and sign-off's extraction read such nets up to 15% slower than the global route. Placement runs at a density of 0.50, and the peak collector's hold registers, which sit at each lane's peak pins, are padded by a site on each side. ``flow/scripts/top_grt_check.tcl`` stops the flow before detailed routing on any overflow in the last full route, or on negative setup slack. The detailed router repairs the antennas that are left after it, with diodes and jumpers, in up to five rounds.
 
 The antenna rules can only protect a net that ends on a macro pin if the pin has a gate area. The kit's SRAM LEFs have none, so the run-time copies give every SRAM input 0.06 um², and the lane's abstract gives its inputs the same.
 

@@ -13,7 +13,7 @@ The fit results of two records were also checked against an independent integer 
 Top testbench
 -------------
 
-The top testbench (``tb/apl_tb.sv`` with ``tb/apl_tb_pkg.sv``) drives ``luffing_apl`` as ``dut`` with ``clk`` at the period given by ``+period_ns`` (12.5 ns) and ``host_clk`` at 20 ns. The phase of ``host_clk`` is not a multiple of either period and changes with ``+seed``. Scan inputs are held at 0. Every input changes 1 ns after the clock edge that launches it, as it would from a flip-flop.
+The top testbench (``tb/apl_tb.sv`` with ``tb/apl_tb_pkg.sv``) drives ``luffing_apl`` as ``dut`` with ``clk`` at the period given by ``+period_ns`` (12.5 ns) and ``host_clk`` at 20 ns. The phase of ``host_clk`` is not a multiple of either period and changes with ``+seed``. Scan inputs are held at 0. The bench sets each input 1 ns after the clock edge that launches it, and the pins follow at the falling edge of their own clock (``clk`` for the swath and result ports, ``host_clk`` for the register port), where the monitors also read them. The compiled simulator left logic behind an input stale when the input changed between clock edges from a delayed assignment, and the netlists and the RTL as the mutation check reads it then failed runs that the RTL passed.
 
 Each run starts with both resets held for 100 ns while the swath inputs toggle at random and a register write is already requested, so the design starts from whatever state the simulator gives it.
 
@@ -70,12 +70,26 @@ The workload run prints ``FIGURE anchor_cycles N``, the largest ceil(search cycl
 Lane testbench
 --------------
 
-The lane testbench (``tests/lane_tb.sv``, top ``apl_lane_tb``) drives two ``apl_lane`` instances, one with ``OFFSETS`` = 16 and one with 12, from the same rows and templates, and compares each peak record with the model. It streams 19 batches back to back: a centered peak, seam peaks at offsets 11, 12, 15 and 16, ties across passes and within one row, an exact match at offset 27 and at offset 24 past the tile edge that must never be chosen, a best at x = 23, an empty care mask, the origin x0 = 89 and y0 = 209, a band inside a wider union with idle rows before, between and after its passes, and six random batches. The shadow template of each batch is written while the previous one streams, after the previous batch has swapped its own template in.
+The lane testbench (``tests/lane_tb.sv``, top ``apl_lane_tb``) drives two ``apl_lane`` instances, one with ``OFFSETS`` = 16 and one with the default of 12, from the same rows and templates, and compares each peak record with the model. The lanes' outputs must be low during a reset. The default run streams 19 batches back to back: a centered peak, seam peaks at offsets 11, 12, 15 and 16, ties across passes and within one row, an exact match at offset 27 and at offset 24 past the tile edge that must never be chosen, a best at x = 23, an empty care mask, the origin x0 = 89 and y0 = 209, a band inside a wider union with idle rows before, between and after its passes, and six random batches. The shadow template of each batch is written while the previous one streams, after the previous batch has swapped its own template in.
+
+=========  ===================================================================================================
+Run        What it adds
+=========  ===================================================================================================
+seams      146 batches with no idle rows: an exact match at x = 11, 12, 15 and 16 in every window row, and ties
+           between x = 11 or 15 and the right, lower-right or upper-right neighbour across the seam
+junk       10 batches with idle rows and gaps, random values on every row and template input whenever its valid
+           is low, and template writes at random spacing
+reset      six resets that cut a batch short (window filling, pass 0, a half-written template, pass 1, the record
+           in flight, the record beats), each followed by a batch checked against the model with 0, 5 or all
+           template pairs written
+=========  ===================================================================================================
+
+The lane's sign-off counts this bench as an extra bench at the default ``OFFSETS`` (``LANE_NETLIST`` leaves out the 16-offset lane, since a lane netlist takes no parameter), beside the top bench through the four lane instances.
 
 Running the benches
 -------------------
 
-Both benches build with the simulator in its two-state compiled mode (``--binary --timing``) and in the four-state simulator, from the file list in ``design.json`` with the two SRAM models of ``tb/models``. You select a top run with ``+test=NAME +seed=N``. The lane bench takes ``+seed=N`` only. The commands for each simulator are listed in ``tools/``.
+Both benches build with the simulator in its two-state compiled mode (``--binary --timing``) and in the four-state simulator, from the file list in ``design.json`` with the two SRAM models of ``tb/models``. You select a run with ``+test=NAME +seed=N``, and the lane bench's default run with ``+seed=N`` alone. Sign-off also runs the top bench on the netlists from three random starts and from all ones. The commands for each simulator are listed in ``tools/``.
 
 The SRAM models in ``tb/models`` sample every input on the rising edge and perform the write and the read after the falling edge, with read data 3 ns after it. A read on port 1 of the word that port 0 writes in the same cycle returns X. Their contents are not initialised.
 
@@ -90,3 +104,5 @@ Known weaknesses
 - ``STATUS[1]`` (fit running) and the collision of a host template access with the template loader are not checked.
 - Scan paths are not exercised by this bench. The scan shift check on the final netlists (``tests/scan_tb.sv``) covers every chain.
 - The SRAM models hold ``dout`` between reads. A design that relies on that would pass here.
+- The lane's mutants in control logic are caught only with the lane bench: the top bench alone catches 10 of 20, because the sequencer changes the lane's inputs only with their valids and resets it with the whole block. A release run of sign-off, which counts no extra bench, would fail that bar.
+- Mutants that survive the benches and are not proved equivalent: in the lane, the seam entry 16 rewrite, the template load condition and the ``row_first_q`` reset (no change at the pins with ``scan_mode`` at 0), and the lost resets of ``active_zero_q`` and ``window_valid_q`` (every reset spans clock edges while the gates are open, and both reload cleared values); at the top, the lost resets of the fit's ``mask_q`` and ``valid1_q``, the reset term of one clock gate, the host reset synchronizer's bypass input (scan mode only), a seam gate enable stuck at 1 in a lane, and one bit of the fit's cycle-count load.

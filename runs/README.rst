@@ -12,6 +12,7 @@ Record                           Subject
 ``luffing_apl_early.rst``        top constraints before routing
 ``luffing_apl_cts.rst``          top clock tree with the lanes led by their insertion delay
 ``luffing_apl_cts2.rst``         top clock tree and global route after the RTL fixes
+``luffing_apl_power.rst``        idle power: register gates at the top, and the route they needed
 ``luffing_apl_route.rst``        top routing, antenna ECO and GDS
 ``luffing_apl_signoff.rst``      top sign-off
 ``checks.rst``                   the project's own checks on the final layouts

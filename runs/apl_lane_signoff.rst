@@ -84,3 +84,15 @@ power, workload (mW)                   2.66          2.65
 =====================================  ============  ============
 
 The rtl check proves 9,438 of 10,302 compare points, and the other 864, all in ``u_score.row_count_q``, rest on 20,000 random cycles. DRC did not check density, which is left to the top.
+
+Full run with the lane bench, commit 97c6b11
+--------------------------------------------
+
+With the lane bench as an extra bench (seam, junk-input and mid-batch reset runs, ``doc/verification.rst``), ``SIGNOFF_ARGS=--record make signoff`` gave::
+
+    PASS  coverage     3 of 3 items passed, 133 s
+    PASS  gatesim      20 of 20 items passed, 174 s
+    PASS  mutants      2 of 2 items passed, 299 s
+    SIGNOFF PASS apl_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+The mutants are 28 of 30 and 17 of 20 in control logic. The layout and its figures are those of the run above (setup +0.293 ns, hold +0.085 ns). Its figures are written to ``runs/signoff.csv``. The control bar is met only with the extra bench, which a release run does not count.

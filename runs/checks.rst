@@ -1,7 +1,7 @@
 Project checks on the final layouts
 ===================================
 
-These checks cover the targets that the sign-off command does not measure. ``make signoff`` ran them on 2026-12-24 on the layouts of commit c66f722 (both levels), from the sign-off outputs of each level (final netlists and extracted parasitics). The figures of the first pass, on the top of commit f6d2930, are kept at the end for comparison.
+These checks cover the targets that the sign-off command does not measure. ``make signoff`` ran them on 2026-12-24 on the layouts of commit 97c6b11 (RTL of 421a144), from the sign-off outputs of each level (final netlists and extracted parasitics), and all passed. The figures of the run at commit c66f722 and of the first pass, on the top of commit f6d2930, are kept below for comparison.
 
 Flat timing
 -----------
@@ -9,30 +9,28 @@ Flat timing
 ``make check-flat`` links the top's final netlist over the lane's, with each lane copy's parasitics read under its instance, in both modes at ss and ff::
 
     flat: pass  setup/func/ss_100C_1v60  worst setup slack 0.293 ns
-    flat: pass  hold/func/ss_100C_1v60  worst hold slack 0.456 ns
-    flat: pass  insertion/func/ss_100C_1v60  largest insertion delay 5.364 ns, limit 6.0
-    flat: pass  skew/func/ss_100C_1v60  skew 0.362 ns across lane flops, top flops and SRAM clock pins, limit 0.7
+    flat: pass  hold/func/ss_100C_1v60  worst hold slack 0.501 ns
+    flat: pass  insertion/func/ss_100C_1v60  largest insertion delay 5.274 ns, limit 6.0
+    flat: pass  skew/func/ss_100C_1v60  skew 0.480 ns across lane flops, top flops and SRAM clock pins, limit 0.7
     flat: pass  hold/func/ff_n40C_1v95  worst hold slack 0.085 ns
-    flat: pass  insertion/func/ff_n40C_1v95  largest insertion delay 1.979 ns, limit 6.0
-    flat: pass  skew/func/ff_n40C_1v95  skew 0.198 ns across lane flops, top flops and SRAM clock pins, limit 0.7
-    flat: pass  setup/shift/ss_100C_1v60  worst setup slack 16.507 ns
-    flat: pass  hold/shift/ff_n40C_1v95  worst hold slack 0.085 ns
+    flat: pass  insertion/func/ff_n40C_1v95  largest insertion delay 1.971 ns, limit 6.0
+    flat: pass  skew/func/ff_n40C_1v95  skew 0.238 ns across lane flops, top flops and SRAM clock pins, limit 0.7
+    flat: pass  setup/shift/ss_100C_1v60  worst setup slack 16.468 ns
+    flat: pass  hold/shift/ff_n40C_1v95  worst hold slack 0.081 ns
 
 Insertion delay per branch of ``clk`` at ss, in ns:
 
 ==============  ======  =====  =====  =====
 Branch          Pins    Min    Mean   Max
 ==============  ======  =====  =====  =====
-top             7005    5.089  5.181  5.364
-u_lane0         3423    5.002  5.058  5.107
-u_lane1         3423    5.051  5.107  5.156
-u_lane2         3423    5.044  5.101  5.149
-u_lane3         3423    5.008  5.065  5.113
-u_tile_sram0-3  2 each  5.071  5.12   5.184
-u_tmpl_sram0-1  2 each  5.080  5.13   5.181
+top             7005    5.006  5.126  5.274
+u_lane0         3423    4.901  4.957  5.006
+u_lane1         3423    5.135  5.192  5.241
+u_lane2         3423    5.129  5.185  5.234
+u_lane3         3423    4.793  4.850  4.899
+u_tile_sram0-3  2 each  5.038  5.09   5.141
+u_tmpl_sram0-1  2 each  5.027  5.12   5.216
 ==============  ======  =====  =====  =====
-
-The worst setup path of the flat design is the lane's own (+0.293 ns, as in the lane's sign-off run), and the worst hold path at ff is also inside a lane (+0.085 ns).
 
 Hold buffers
 ------------
@@ -40,19 +38,19 @@ Hold buffers
 ``make check-hold``::
 
     hold: apl_lane: 987 hold buffers, 7249 of 243240 um2, 2.98%
-    hold: luffing_apl: 393 hold buffers, 1490 of 416128 um2, 0.36%
-    hold: pass  both levels with 4 lanes: 30488 of 1389086 um2, 2.19%, limit under 8.0%
+    hold: luffing_apl: 681 hold buffers, 3043 of 418124 um2, 0.73%
+    hold: pass  both levels with 4 lanes: 32041 of 1391082 um2, 2.30%, limit under 8.0%
 
 Idle power
 ----------
 
 ``make check-power`` runs the workload on the final netlists, dumps one tile time of full load and the marked idle window, and weighs both at the typical corner with extracted parasitics::
 
-    power: full load 39.390 mW of standard cells (50.131 mW with macros)
-    power: idle 9.098 mW of standard cells (9.188 mW with macros)
-    power: FAIL  idle standard-cell power is 23.1% of full load, limit 15%
+    power: full load 36.578 mW of standard cells (47.319 mW with macros)
+    power: idle 5.118 mW of standard cells (5.208 mW with macros)
+    power: pass  idle standard-cell power is 14.0% of full load, limit 15%
 
-The first pass gave 31.4%. In the idle window the lanes, the fit bank, the anchor table and the collector draw almost nothing. What is left is the clock tree (4.4 mW, 2.5 mW of it in the leaf buffers) and about 1,200 cells on the free clock, most of them enabled flip-flops (4.5 mW of flip-flop power), which hold the port and state registers: the ingest input register (128 bits, 0.48 mW), the sort order (64 bits, 0.24 mW) and some twenty 32-bit registers of the sequencer, template store, fit, host port and result unit (0.12 mW each). Reaching 15% needs clock gates on those register groups. By estimate from the breakdown, that would stop about 4 mW of flip-flop and leaf power. A synthesis trial with automatic clock gating added no gate (211 bits with an enable taken as late or untimed, 8 in small sets), so the gates would have to be written in the RTL. The miss is listed in ``signoff/pending``.
+In the idle window the clock tree takes 3.5 mW and the flip-flops 1.6 mW. The register gates that brought the figure down from 23.1% are described in ``runs/luffing_apl_power.rst``.
 
 Scan and four-state simulation
 ------------------------------
@@ -60,6 +58,15 @@ Scan and four-state simulation
 ``make check-scan`` shifts a marker and a 256-bit pattern through all eleven chains of the final netlists: 1,711 or 1,712 flip-flops on each lane chain, 3,502 and 3,503 on chains 8 and 9 and 81 on chain 10, with every bit intact. It fails with ``scan_en`` held low.
 
 ``make check-xprop`` finds no unknown control output after both resets, on the RTL and on the final netlist. On the RTL it fails when the reset is skipped. On the netlist the kit's cell models did not show the unknowns even then, so that half of the check is weaker than the RTL half.
+
+Run at commit c66f722
+---------------------
+
+Flat timing passed in both modes at ss and ff (setup +0.293 ns, hold +0.085 ns, insertion 5.364 ns, skew 0.362 ns), hold buffers were 2.19%, scan and four-state simulation passed, and the idle power check failed::
+
+    power: full load 39.390 mW of standard cells (50.131 mW with macros)
+    power: idle 9.098 mW of standard cells (9.188 mW with macros)
+    power: FAIL  idle standard-cell power is 23.1% of full load, limit 15%
 
 First pass, commit f6d2930
 --------------------------
@@ -104,7 +111,7 @@ Idle power, first pass
     power: idle 14.337 mW of standard cells (14.427 mW with macros)
     power: FAIL  idle standard-cell power is 31.4% of full load, limit 15%
 
-In the idle window, flip-flop clock power is 8.3 mW and the clock tree 6.1 mW. The anchor table (3.2 mW), the peak collector (1.4 mW) and the sort (0.35 mW) were clocked by the free clock. The anchor table is now gated by its write enables, and the figure has not been measured again.
+In the idle window, flip-flop clock power is 8.3 mW and the clock tree 6.1 mW. The anchor table (3.2 mW), the peak collector (1.4 mW) and the sort (0.35 mW) were clocked by the free clock. The anchor table was gated by its write enables after this run.
 
 Scan and four-state simulation, first pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Top sign-off
 ============
 
-``signoff run signoff/luffing_apl.toml --out build/signoff/luffing_apl`` was run three times on the routed top on 2026-12-24. The first two runs were at commit f6d2930, first on the layout that met the clock limits with tap repeaters every 900 um, then on the final layout of the ``eco`` variant (``runs/luffing_apl_route.rst``). Each run took about six minutes. The first ended in ``SIGNOFF FAIL`` with 17 checks passed, the second in ``SIGNOFF OPEN`` with 19 passed and every miss on the pending list.
+``signoff run signoff/luffing_apl.toml --out build/signoff/luffing_apl`` was run five times on the routed top on 2026-12-24. The first two runs were at commit f6d2930, first on the layout that met the clock limits with tap repeaters every 900 um, then on the final layout of the ``eco`` variant (``runs/luffing_apl_route.rst``). Each run took about six minutes. The first ended in ``SIGNOFF FAIL`` with 17 checks passed, the second in ``SIGNOFF OPEN`` with 19 passed and every miss on the pending list.
 
 First run
 ---------
@@ -112,3 +112,48 @@ DRC violations                         \-            0
 =====================================  ============  ============
 
 The power figure includes the SRAMs at the limits' 8 mW each. Figures that rest on the SRAMs' typical-only timing view are estimates.
+
+Fourth run, commit 9b8b561
+--------------------------
+
+After the register gates of commit 421a144 (``runs/luffing_apl_power.rst``) the top passed 28 checks. Electrical failed at ss in both modes::
+
+    fail slew/func/ss_100C_1v60: 10 pins over; worst ANTENNA_140/DIODE 0.5757 ns (at most 0.5), u_lane2/tmpl_pattern[16] 0.5757 ns (at most 0.5)
+
+The nets were long wires into lane pins, loaded by the global route's antenna diodes after the flow's own slew repair. A second slew repair with a 20% margin after the diodes (commit 25f3a13) fixed them. Levels failed because the lane's report was not PASS.
+
+Fifth run, commit 97c6b11
+-------------------------
+
+``SIGNOFF_ARGS=--record make signoff`` rebuilt both levels and ran the command on the lane and the top with ``--record``, and then the project's checks. The whole run took 42 minutes, the top's part 25::
+
+    PASS  crossings    10 of 10 items passed, 81 s
+    PASS  electrical   19 of 19 items passed, 140 s
+    PASS  slack        45 of 45 items passed, 141 s
+    PASS  coverage     3 of 3 items passed, 253 s
+    PASS  gatesim      20 of 20 items passed, 298 s
+    PASS  power        4 of 4 items passed, 503 s
+    PASS  mutants      2 of 2 items passed, 555 s
+    PASS  ir           2 of 2 items passed, 632 s
+    PASS  lvs          12 of 12 items passed, 933 s
+    PASS  drc          3 of 3 items passed, 1476 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS luffing_apl: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=====================================  ============  ============
+Figure                                 Third run     Fifth run
+=====================================  ============  ============
+setup slack, ss (ns)                   1.359         1.600
+hold slack, ff (ns)                    0.133         0.121
+clock latency, ss (ns)                 4.934         4.882
+clock skew (ns)                        0.262         0.255
+port skew (ns)                         0.107         0.095
+clock slew at tt (ps)                  134.4         115.0
+IR drop (%)                            0.21          0.21
+power, workload (mW)                   89.2          86.4
+mutants, all and control               28, 18       27, 17
+DRC violations                         0             0
+=====================================  ============  ============
+
+The record check compares later runs with the figures written to ``runs/signoff.csv`` by this run.

@@ -53,3 +53,12 @@ top_grt_repeat_gates,2026-12-24,luffing_apl,5_1_grt,1.392,0.000,0.128,0,,416055,
 top_final_repeat_gates,2026-12-24,luffing_apl,6_final,1.353,0.000,0.130,0,0,416839,c66f722,"router converged with no violation; 1 antenna diode by the ECO; insertion 5.327 ns, skew 0.357 ns at ss"
 signoff_lane_full,2026-12-24,apl_lane,signoff,0.293,0.000,0.085,0,0,,c66f722,"24 passed; mutants control 10 of 20 (open), record; coverage and gatesim pass"
 signoff_top_full,2026-12-24,luffing_apl,signoff,1.359,0.000,0.133,0,0,416839,c66f722,"19 passed; crossings entry out of date (fixed in c097799); levels (lane not PASS), record; power, IR, DRC and LVS pass"
+top_grt_gated_regs,2026-12-24,luffing_apl,5_1_grt,1.764,0.000,,1,,,421a144,"port and state registers gated; one met3 edge over below the template SRAMs; insertion 5.328 ns at the tree; stopped at the gate"
+top_grt_met3_010_b,2026-12-24,luffing_apl,5_1_grt,1.764,0.000,,1,,,421a144,"met3 reserve 0.10; one edge over at lane1's peak pins; stopped at the gate"
+top_grt_met24_010,2026-12-24,luffing_apl,6_final,1.692,0.000,0.136,1,0,,421a144,"trial: met2 to met4 reserve 0.10; one edge over; routed anyway to measure power: idle 13.4% (4.875 of 36.306 mW)"
+top_grt_dens048,2026-12-24,luffing_apl,5_1_grt,1.053,0.000,,221,,,421a144,"trial: place density 0.48; 221 tracks over below the template SRAMs' south-west corner; dropped"
+top_grt_collect_pad,2026-12-24,luffing_apl,5_1_grt,1.893,0.000,,0,,,421a144,"trial: a site of padding on the collector's hold registers, met2 to met4 reserve 0.10; no overflow"
+top_final_gated_regs,2026-12-24,luffing_apl,6_final,1.506,0.000,0.129,0,0,,9b8b561,"collector padding in every legalization, met2 to met4 0.10; insertion 5.259 ns, skew 0.458 ns; sign-off: 28 passed, electrical failed (10 pins at up to 0.576 ns on diode-loaded lane nets)"
+top_final_slew_repair,2026-12-24,luffing_apl,6_final,1.507,0.000,0.117,0,0,,25f3a13,"trial: repair_design with a 20% slew margin after the antenna diodes (81 buffers); sign-off slack and electrical pass"
+top_final_signoff,2026-12-24,luffing_apl,signoff,1.600,0.000,0.121,0,0,418792,97c6b11,"SIGNOFF PASS, 30 checks; insertion 5.274 ns and skew 0.480 ns flat at ss; idle power 14.0%"
+lane_final_signoff,2026-12-24,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,97c6b11,"SIGNOFF PASS, 27 checks, with the lane bench as an extra bench (mutants 28 of 30, 17 of 20 in control)"
