@@ -147,3 +147,68 @@ The rows below were found while the design was taken to the release bars, after 
      - low
      - The specification describes the design as built. The idle figure includes these flip-flops.
      - ``make check-power``.
+
+Power and area recovery
+-----------------------
+
+Release 1.1 puts nine more register groups of the top behind clock gates, because 396 flip-flops of the top sat on the free clock and the branches that fed only them took 1.22 mW of the 5.28 mW in the worst frame gap (release 1.0 power report). The change was reviewed before it was built, by reading the requirements, the plan and the RTL change, and by running the old and the new units side by side in the simulator (700,000 random cycles over three seeds with random resets, 1,682 searches, no mismatch with ``scan_mode`` low).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case or property
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Every gated register takes the same next value as before in every cycle. The sort's gate opens while ``done_q`` is set, so the clear of ``done_q`` is kept. The search gate opens on every term that can change one of its registers.
+     - none
+     - None needed.
+     - Side-by-side simulation, every bench run, and sign-off equivalence of the netlist with the RTL.
+   * - D2
+     - In scan capture every gate is open, so the gated groups load on every capture cycle, as the existing gates do. Their enable logic is not tested in capture.
+     - low
+     - None. The chains keep their length.
+     - ``make check-scan``.
+   * - D3
+     - The gate latches its enable before the rising edge, so an enable path has one period less the gate's own clock delay. The search and index gates take their enable from the lanes' peak outputs through the collector.
+     - low
+     - Timed by the flow and sign-off as clock-gating checks.
+     - Sign-off slack at ss and ff, and ``make check-flat``.
+   * - D4
+     - ``result_data`` and ``result_last`` now sit behind a gate while ``result_valid`` does not, so the gate's delay shows at the output port registers.
+     - medium
+     - The tree balances the gated branch.
+     - Sign-off port budgets and skew at port registers.
+   * - D5
+     - The settings gate opened on every performed write, also on every template and anchor table write in the frame gap before the first frame.
+     - low
+     - Its enable decodes the six settings addresses.
+     - ``make check-power``, window gap1.
+   * - D6
+     - The idle target depends on the tree builder taking the leaf buffers of the gated flip-flops behind their gates.
+     - low
+     - None.
+     - ``make check-power`` on the routed layout, all windows.
+   * - D7
+     - Where a process still tests the condition that its gate carries (search, count, pending, index, column, sort and skid gates), an enable held at 1 changes no output, so such a mutant survives. The search counter's increment condition is one (``rtl/apl_sequencer.sv``, ``cycles_q``).
+     - low
+     - Listed in the verification plan's known weaknesses. ``make check-power-fault`` shows what open gates cost.
+     - Sign-off mutants, 27 of 30 and 16 of 20 in control.
+   * - D8
+     - Nine gates join the free tree in place of the leaves of 251 flip-flops. The pending, index and search gates add clock nets beside the lanes' peak pins, where the collector's gates once crowded the routing.
+     - medium
+     - The collector padding and the met2 to met4 reserve are kept.
+     - Global route without overflow, insertion report and skew.
+   * - D9
+     - Every new enable comes from reset flip-flops of the ``clk`` domain. No enable uses a port or a ``host_clk`` signal, so no crossing is added.
+     - none
+     - None needed.
+     - ``make check-xprop``, sign-off crossings.
+   * - D10
+     - Register names and polarity are unchanged, and ``apl_result`` gains only an internal ``scan_mode`` input.
+     - none
+     - None needed.
+     - Sign-off equivalence.

@@ -156,7 +156,7 @@ The fit's arithmetic, word widths and cycle count are derived in the document Fi
 Clocks and resets
 -----------------
 
-``clk`` drives the main domain. Root clock gates on ``sky130_fd_sc_hd__sdlclkp`` idle each lane, the tile SRAM read clocks, the template SRAMs and the fit unit when they have no work, and the ingest write register and the anchor table are clocked only when they are written. The register file's control, threshold, limit, counter and template select registers are enabled flip-flops on the free clock. Registers that take their data straight from a port (the swath input register and each lane's input register) are plain flip-flops with enables, so that no clock gate takes its enable from a port. The sequencer's control and the synchronizers are never gated. ``host_clk`` drives the host end of the register port. The only crossings are the register handshake, the two reset synchronizers and each domain's reset state synchronized into the other. The register handshake is a four-phase level handshake through two-flop synchronizers, with address, data and read data held stable while the request is up, so a reset of either end alone returns both ends to idle without replaying or losing a transfer that the host still holds.
+``clk`` drives the main domain. Root clock gates on ``sky130_fd_sc_hd__sdlclkp`` idle each lane, the tile SRAM read clocks, the template SRAMs and the fit unit when they have no work, and the ingest write register and the anchor table are clocked only when they are written. The register file's control, threshold, limit and template select registers are clocked only when one of them is written, and its frame and cycle counters only as a search starts or ends. The result stage clocks its output beat and its skid register only while a beat is offered or waits, and the sequencer's search counters, band columns, sort and collector index registers only while they can change. Registers that take their data straight from a port (the swath input register and each lane's input register) are plain flip-flops with enables, so that no clock gate takes its enable from a port. The sequencer's control and the synchronizers are never gated. ``host_clk`` drives the host end of the register port. The only crossings are the register handshake, the two reset synchronizers and each domain's reset state synchronized into the other. The register handshake is a four-phase level handshake through two-flop synchronizers, with address, data and read data held stable while the request is up, so a reset of either end alone returns both ends to idle without replaying or losing a transfer that the host still holds.
 
 In ``shift`` mode both clocks run at 25 MHz, ``scan_en`` and ``scan_mode`` are 1, every clock gate is open and each reset synchronizer is bypassed.
 
@@ -169,13 +169,14 @@ Between frames, when no tile is being taken in, searched or fitted and no record
 Unit                    Clocked in a frame gap                                                Gated in a frame gap
 ======================  ====================================================================  =====================================================================
 ``apl_lane`` (four)     nothing                                                               whole lane, from 31 cycles after the search ends
-``apl_sequencer``       state, loader and row control, search counters, lane clock enables    lane repeaters, row register, band registers, sort order, collector beat registers
+``apl_sequencer``       state, loader and row control, lane clock enables                     lane repeaters, row register, band registers, search counters, sort,
+                                                                                              collector beat and index registers
 ``apl_ingest``          ready, valid and threshold registers                                  input register and SRAM write register, until a beat is accepted
 ``apl_tile_store``      buffer flags                                                          both SRAM port clocks
 ``apl_tmpl_store``      valid and read flags                                                  request, read data and capture registers, both SRAM port clocks
-``apl_regs``            control, thresholds, limits, counters and template select             anchor table, word by word
+``apl_regs``            write refused flag                                                    anchor table, word by word, settings, frame and cycle counters
 ``apl_fit``             bank and engine state                                                 peak unit, solver, bank settings, accept masks and anchor banks
-``apl_result``          output register and skid buffer, holding the last beat                nothing
+``apl_result``          valid flags                                                           output beat and skid buffer, holding the last beat
 ``apl_host_port``       handshake state and both two-flop synchronizers (``clk``), request,   command and read data registers (``clk``), ``reg_rdata`` (``host_clk``)
                         held command, acknowledge synchronizer, main reset state and
                         ``reg_ack`` (``host_clk``)

@@ -84,7 +84,22 @@ module apl_regs (
   logic [15:0] residual_limit_q;
   logic [4:0]  anchor_count_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the control word and thresholds only on a performed write to one of them
+  logic settings_clock;
+  logic settings_write;
+
+  assign settings_write = perform && (access_address inside {ADDRESS_CONTROL, ADDRESS_BIN_THRESHOLD,
+      ADDRESS_SCORE_THRESHOLD, ADDRESS_RESIDUAL_LIMIT, ADDRESS_ANCHOR_COUNT, ADDRESS_TEMPLATE_SELECT});
+
+  apl_clock_gate u_settings_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (settings_write),
+    .test_enable (scan_mode),
+    .clk_gated   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
     if (!rst_n) begin
       control_hold_q    <= 1'b0;
       bin_threshold_q   <= '0;
@@ -92,7 +107,7 @@ module apl_regs (
       residual_limit_q  <= '0;
       anchor_count_q    <= '0;
       template_select_q <= '0;
-    end else if (perform) begin
+    end else begin
       case (access_address)
         ADDRESS_CONTROL:         control_hold_q    <= access_write_data[0];
         ADDRESS_BIN_THRESHOLD:   bin_threshold_q   <= access_write_data[7:0];
@@ -120,19 +135,28 @@ module apl_regs (
   logic [7:0]  frame_count_q;
   logic [15:0] search_cycles_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_count_q <= '0;
-    end else if (search_start) begin
-      frame_count_q <= frame_count_q + 8'd1;
-    end
-  end
+  // Clock the counters only as a search starts or ends
+  logic count_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  apl_clock_gate u_count_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (search_start || search_end),
+    .test_enable (scan_mode),
+    .clk_gated   (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
+      frame_count_q   <= '0;
       search_cycles_q <= '0;
-    end else if (search_end) begin
-      search_cycles_q <= search_cycles;
+    end else begin
+      if (search_start) begin
+        frame_count_q <= frame_count_q + 8'd1;
+      end
+      if (search_end) begin
+        search_cycles_q <= search_cycles;
+      end
     end
   end
 

@@ -317,7 +317,6 @@ module apl_sequencer (
       row_hit_q     <= '0;
       row_first_q   <= '0;
       row_pass_q    <= 1'b0;
-      row_col_q     <= '0;
       load_read_q   <= 1'b0;
       load_lane_q_t <= '0;
       load_pair_q_t <= '0;
@@ -326,10 +325,28 @@ module apl_sequencer (
       row_hit_q     <= read_request_q ? band_hit : 4'd0;
       row_first_q   <= band_first;
       row_pass_q    <= pass_q;
-      row_col_q     <= band_col;
       load_read_q   <= load_request_q;
       load_lane_q_t <= load_target_lane_q;
       load_pair_q_t <= load_target_pair_q;
+    end
+  end
+
+  // Clock the band columns only when they change
+  logic col_clock;
+
+  apl_clock_gate u_col_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (band_col != row_col_q),
+    .test_enable (scan_mode),
+    .clk_gated   (col_clock)
+  );
+
+  always_ff @(posedge col_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      row_col_q <= '0;
+    end else begin
+      row_col_q <= band_col;
     end
   end
 
@@ -404,7 +421,18 @@ module apl_sequencer (
   end
 
   // Count from the first row read to the collection of the last peak beat, both included
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens on every condition below that can change a register.
+  logic search_clock;
+
+  apl_clock_gate u_search_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (start || (collected != 4'd0) || row_read_q || ((row_read_q || counting_q) && !collected_all_q)),
+    .test_enable (scan_mode),
+    .clk_gated   (search_clock)
+  );
+
+  always_ff @(posedge search_clock or negedge rst_n) begin
     if (!rst_n) begin
       records_left_q  <= '0;
       collected_all_q <= 1'b0;

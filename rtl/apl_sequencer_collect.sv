@@ -27,7 +27,17 @@ module apl_sequencer_collect (
   // Note each lane's anchor as its last row leaves, because the record comes after the batch has moved on
   logic [3:0][3:0] pending_index_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pending_clock;
+
+  apl_clock_gate u_pending_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (lane_last != 4'd0),
+    .test_enable (scan_mode),
+    .clk_gated   (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock or negedge rst_n) begin
     if (!rst_n) begin
       pending_index_q <= '0;
     end else begin
@@ -70,7 +80,18 @@ module apl_sequencer_collect (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the anchor numbers only as a record is collected
+  logic index_clock;
+
+  apl_clock_gate u_index_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (collected != 4'd0),
+    .test_enable (scan_mode),
+    .clk_gated   (index_clock)
+  );
+
+  always_ff @(posedge index_clock or negedge rst_n) begin
     if (!rst_n) begin
       hold_index_q <= '0;
     end else begin

@@ -76,7 +76,18 @@ module apl_sequencer_sort (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the sort only from its start until done has dropped
+  logic sort_clock;
+
+  apl_clock_gate u_sort_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (start || active_q || done_q),
+    .test_enable (scan_mode),
+    .clk_gated   (sort_clock)
+  );
+
+  always_ff @(posedge sort_clock or negedge rst_n) begin
     if (!rst_n) begin
       active_q <= 1'b0;
       step_q   <= '0;

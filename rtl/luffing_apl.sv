@@ -511,6 +511,7 @@ module luffing_apl (
   apl_result u_result (
     .clk          (clk),
     .rst_n        (main_rst_n),
+    .scan_mode    (scan_mode),
     .record_valid (record_valid),
     .record_ready (record_ready),
     .record_data  (record_data),
