@@ -30,10 +30,10 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Slew limit
-# The design limit is the standard cells' own limit at ss. The kit's 0.04 ns limit on the SRAM address and
-# mask pins is met by no cell, so the flow's copy of the SRAM view drops it and those pins fall back to the
-# view's default of 0.5 ns, as the other SRAM inputs do. A design limit of 0.5 ns cost the top about 10,000
-# repair buffers. Sign-off holds the listed SRAM pins to this limit, and make check-flat to 0.5 ns.
+# The design limit is the standard cells' own limit at ss. A design limit of 0.5 ns cost the top about
+# 10,000 repair buffers. The kit's 0.04 ns limit on the SRAM address and mask pins is met by no cell, so the
+# flow's copy of the SRAM view holds every SRAM input to the view's default of 0.5 ns in its place.
+# Sign-off holds the listed SRAM pins to the design limit, and make check-flat every SRAM input to 0.5 ns.
 set_max_transition 1.5 [current_design]
 
 # Swath port, image preprocessor

@@ -71,15 +71,16 @@ check-flat:
 		grep '^flat:' build/checks/flat_$${mode}_$$corner.log; \
 	done; exit $$status
 
-# The flat check with the main clock cut to 6 ns must fail on setup
+# The flat check with the main clock cut to 6 ns and the SRAM slew limit cut to 0.05 ns must fail on both
 .PHONY: check-flat-fault
 check-flat-fault:
 	@mkdir -p build/checks
-	! FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_LANE=$(SIGNOFF_LANE_OUT) FLAT_MODE=func FLAT_CORNER=ss_100C_1v60 \
+	! FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_LANE=$(SIGNOFF_LANE_OUT) FLAT_MODE=func FLAT_CORNER=ss_100C_1v60 FLAT_SRAM_SLEW_LIMIT=0.05 \
 		FLAT_SDC=tests/cases/flat_short_period.sdc FLAT_REPORT=build/checks/flat_fault \
 		FLAT_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_TYPICAL_LIBS)" \
 		sta -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_fault.log 2>&1
 	grep -q 'FAIL  setup/func' build/checks/flat_fault.log
+	grep -q 'FAIL  sram_slew/func' build/checks/flat_fault.log
 	@grep '^flat:' build/checks/flat_fault.log
 
 # The power check with every clock gate held open through the idle windows must fail

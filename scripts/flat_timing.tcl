@@ -56,6 +56,31 @@ verdict hold [expr {$hold >= 0.0}] [format "worst hold slack %.3f ns" $hold]
 report_checks -path_delay max -group_path_count 3 -format end > $env(FLAT_REPORT).setup
 report_checks -path_delay min -group_path_count 3 -format end > $env(FLAT_REPORT).hold
 
+# SRAM input slew
+# The design limit is the cells' 1.5 ns, and sign-off holds the SRAM address and mask pins to it. The
+# SRAM view's own default of 0.5 ns holds here, on every data and control input.
+set sram_limit [expr {[info exists env(FLAT_SRAM_SLEW_LIMIT)] ? $env(FLAT_SRAM_SLEW_LIMIT) : 0.5}]
+set sram_pins [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ sky130_sram_*"] -filter "direction == input"]
+set sram_worst 0.0
+set sram_count 0
+foreach pin $sram_pins {
+    if {[string match */clk* [get_full_name $pin]]} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $sram_worst} {
+        set sram_worst $slew
+        set sram_worst_pin [get_full_name $pin]
+    }
+    incr sram_count
+}
+if {$sram_count == 0} {
+    verdict sram_slew 0 "no SRAM input pin found"
+} else {
+    verdict sram_slew [expr {$sram_worst <= $sram_limit}] \
+        [format "largest slew %.3f ns at %s over %d SRAM inputs, limit %.2f" $sram_worst $sram_worst_pin $sram_count $sram_limit]
+}
+
 # Insertion delay per branch of the main clock, functional mode only
 if {$mode eq "func"} {
     set branches [dict create]

@@ -52,7 +52,7 @@ name = [
     "u_tmpl_sram0.u_macro/addr0", "u_tmpl_sram0.u_macro/addr1", "u_tmpl_sram0.u_macro/wmask0",
     "u_tmpl_sram1.u_macro/addr0", "u_tmpl_sram1.u_macro/addr1", "u_tmpl_sram1.u_macro/wmask0",
 ]
-reason = "the SRAM view sets a 0.04 ns slew limit on its address and mask pins that no sky130hd cell can drive; they are held to the SDC's 0.5 ns limit instead"
+reason = "the SRAM view sets a 0.04 ns slew limit on its address and mask pins that no sky130hd cell can drive; they are held to the SDC's design limit of 1.5 ns here, and make check-flat holds every SRAM input to the view's own 0.5 ns default"
 
 # Clock and reset crossings
 [[crossing]]

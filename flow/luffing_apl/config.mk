@@ -11,8 +11,9 @@ export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE = $(TOP_ROOT)/constraints/luffing_apl.flow.sdc
 
 # Views
-# The SRAM views are run-time copies (build/luffing_apl/views): the Liberty without the kit's 0.04 ns slew
-# limit on address and mask pins, the LEF with an antenna gate area on every input. The lane LEF is a copy
+# The SRAM views are run-time copies (build/luffing_apl/views): the Liberty with a 0.5 ns slew limit on
+# every input in place of the kit's 0.04 ns on address and mask pins, the LEF with an antenna gate area on
+# every input. The lane LEF is a copy
 # without the met5 obstruction of its abstract.
 SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 TOP_VIEWS ?= $(TOP_ROOT)/build/luffing_apl/views

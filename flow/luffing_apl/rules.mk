@@ -54,11 +54,14 @@ top-gds: $(TOP_STAMP)/gds
 top-eco: $(TOP_STAMP)/eco
 
 # Run-time SRAM views
-# Drop the kit's 0.04 ns slew limit on address and mask pins, which no cell meets; the SDC sets its own.
+# Replace the kit's 0.04 ns slew limit on address and mask pins, which no cell meets, by the view's own
+# default of 0.5 ns on every input. Repair then holds the SRAM inputs to it, whereas the design limit is
+# the cells' 1.5 ns.
 $(TOP_VIEWS)/%_TT_1p8V_25C.flow.lib: $(TOP_SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : 0.5 ;/' $< > $@
 	! grep -q 'max_transition *: *0\.04' $@
+	test $$(grep -c '^ *max_transition : 0.5 ;' $@) -eq $$(grep -c '^ *direction *: *input' $@)
 
 # Give every input an antenna gate area, which the kit's LEF leaves out, so that the router protects the nets.
 $(TOP_VIEWS)/%.lef: $(TOP_SRAM_DIR)/lef/%.lef

@@ -20,11 +20,12 @@ global_route -congestion_iterations 30 -congestion_report_file $report -verbose
 # count.
 repair_antennas -iterations 5 -ratio_margin 30
 
-# Repair slew again with the diodes on the nets, 20% inside the limit. Sign-off's extraction read the
-# long nets into the lane pins up to 15% slower than the global route (0.576 ns against 0.5 ns).
+# Repair slew again with the diodes on the nets, 35% inside the limit. Sign-off's extraction read long
+# nets up to 37% slower than this repair's target (1.645 ns on a 1.5 mm net along the lanes, with the
+# design limit at 1.5 ns and a 20% margin).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -verbose
+repair_design -slew_margin 35 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt
 check_placement -verbose
