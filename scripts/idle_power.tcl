@@ -169,6 +169,15 @@ foreach window $windows {
     }
 }
 
+# Release targets, reported beside the requirement's limit
+set target_load_mw 33.0
+set target_idle 13.5
+set load_mw [expr {$load * 1e3}]
+puts [format "power: target full load at most %.1f mW: %s, %.3f mW" $target_load_mw \
+    [expr {$load_mw <= $target_load_mw ? "met" : "missed"}] $load_mw]
+puts [format "power: target idle at most %.1f%% of full load: %s, worst %s %.1f%%" $target_idle \
+    [expr {$worst_share <= $target_idle ? "met" : "missed"}] $worst $worst_share]
+
 set summary "idle [join $shares {, }] of full load"
 if {[llength $over] == 0} {
     puts "power: pass  $summary, worst $worst, limit 15%"
