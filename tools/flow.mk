@@ -20,6 +20,9 @@ OPENROAD_EXE = /usr/local/bin/laypnr
 # Pictures, which the router does not draw
 OPENROAD_VIEW = openroad -exit -no_splash
 
+# Hand-off constraints, timed as sign-off times the layout
+HANDOFF_TIMER = openroad -no_splash -no_init -exit -threads 1
+
 # Equivalence
 EQCHECK = eqcheck
 
