@@ -172,15 +172,19 @@ Views
    * - ``apl_lane/apl_lane_CORNER.lib``, ``.spef``
      - the lane's timing model and parasitics at each corner
    * - ``constraints/``
-     - the constraints of each mode (func, shift) at both levels as signed off, the lane's abstract and flow constraints, its budget derivation, and the constraints that the top's timing models were written from
+     - the constraints of each mode (func, shift) at both levels as signed off, the lane's abstract and flow constraints and the constraints that the top's timing models were written from, one file a corner (``luffing_apl.func.ss_100C_1v60.sdc``), and the lane's budget derivation
    * - ``insertion_delay.rpt``
      - the insertion delay per clock branch, in both modes at ss and ff
    * - ``check/liberty_slow.rpt``, ``liberty_fast.rpt``
      - the check of the top's timing model against flat timing
+   * - ``check/sdc_luffing_apl.rpt``, ``sdc_apl_lane.rpt``
+     - the check of the constraint files against the constraints they were written from
 
-Each timing model was written in a session with only its corner loaded, from the functional constraints without ``set_driving_cell`` and with the scan pins left free. The models carry the setup and hold of each input, the clock to output of each output and the insertion delay of each clock port. They leave out the clock uncertainty (your own constraints add it), and their clock-to-output arcs carry no on-chip variation derate. They also leave out the exceptions that end inside the block, such as the maximum delays between the two clock domains, which the block meets on its own. The hand-off checks the top's models against flat timing of the final layout on the same paths: at ss and ff, setup and hold at the swath, result and register ports and clock to output agree within 2% or 5 ps (964 figures a corner). The typical model and the reset and scan ports are not checked this way.
+Each timing model was written in a session with only its corner loaded, from the view constraints of that corner (``constraints/luffing_apl.views.CORNER.sdc``), which are the functional constraints without ``set_driving_cell`` and with the scan pins left free. The models carry the setup and hold of each input, the clock to output of each output and the insertion delay of each clock port. They leave out the clock uncertainty (your own constraints add it), and their clock-to-output arcs carry no on-chip variation derate. They also leave out the exceptions that end inside the block, such as the maximum delays between the two clock domains, which the block meets on its own. The hand-off checks the top's models against flat timing of the final layout on the same paths: at ss and ff, setup and hold at the swath, result and register ports and clock to output agree within 2% or 5 ps (964 figures a corner). The typical model and the reset and scan ports are not checked this way.
 
-The signed-off constraints take their external delays from the mean clock arrival at the block's registers, through the procedure ``at_mean_arrival`` of the sign-off command's constraint helper, which they source. That helper is not part of the hand-off. At the chip level, use the timing models, which already hold the delays that these constraints give.
+The external delays of the signed-off constraints count from the mean clock arrival at the block's registers, which the project's own files find while they are read. The files in ``constraints/`` name that register instead, as ``-reference_pin`` on its clock pin, so you can read them in any timer without other files. Because the register nearest the mean arrival differs from corner to corner, and the timer credits the clock path that the reference pin shares with the register at the other end of a path, each file is valid at its own corner alone. Use the file of the corner that you time. The first lines of each file name its source, level and corner. The files are resolved as sign-off times the layout: OpenROAD reads the signed-off layout database of the level, the corner's Liberty views in sign-off's list and sign-off's parasitics at that corner. The mean arrival therefore leaves out the clock pins of the SRAMs and lanes, and the lanes are timed by their timing views. The lane's abstract and flow constraints contain the lane's functional constraints in place of the ``source`` line of the project's files. At the chip level, use the timing models, which already hold the delays that these constraints give.
+
+The hand-off times every port of each file against its source in the same kind of session, with only that corner's views loaded. The worst setup and the worst hold slack of the paths from each input and to each output must agree within 1 ps, and a port that has paths under only one of the two fails. The check also compares each reference pin with the register that sign-off recorded as nearest the mean arrival in the same mode and at the same corner, and fails on any difference or on a missing record. The view, abstract and flow constraints are not signed off, so their pins are reported without that comparison. ``make handoff-sdc-check`` runs this check alone.
 
 Estimates and limits
 --------------------

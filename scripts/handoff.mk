@@ -25,6 +25,9 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_PVT_slow := ss_100C_1v60
 HANDOFF_PVT_typical := tt_025C_1v80
 HANDOFF_PVT_fast := ff_n40C_1v95
+HANDOFF_ROLE_ss_100C_1v60 := slow
+HANDOFF_ROLE_tt_025C_1v80 := typical
+HANDOFF_ROLE_ff_n40C_1v95 := fast
 HANDOFF_RCX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # Product files
@@ -33,10 +36,16 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF)/$(TOP)/,$(TOP).gds $(TOP).v $(TOP).l
 HANDOFF_LANE_FILES := $(addprefix $(HANDOFF)/$(LANE)/,$(LANE).v $(LANE).lef $(LANE).gds \
 	$(foreach corner,$(HANDOFF_CORNERS),$(LANE)_$(corner).lib $(LANE)_$(corner).spef))
 HANDOFF_MODES = $(shell python3 -c 'import sys, tomllib; [print(*mode["sdc"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]]' $(1))
-HANDOFF_SDC_FILES := $(addprefix $(HANDOFF)/constraints/,$(notdir $(call HANDOFF_MODES,signoff/$(TOP).toml) \
-	$(call HANDOFF_MODES,signoff/$(LANE).toml)) $(TOP).views.sdc $(LANE).abstract.sdc $(LANE).flow.sdc lane_budgets.rst)
+HANDOFF_TOP_SDCS := $(call HANDOFF_MODES,signoff/$(TOP).toml) $(HANDOFF_WORK)/constraints/$(TOP).views.sdc
+HANDOFF_LANE_SDCS := $(call HANDOFF_MODES,signoff/$(LANE).toml) constraints/$(LANE).abstract.sdc constraints/$(LANE).flow.sdc
+HANDOFF_SIGNOFF_CORNERS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PVT_$(corner)))
+handoff_written = $(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),$(HANDOFF)/constraints/$(basename $(notdir $(1))).$(corner).sdc)
+HANDOFF_TOP_SDC_FILES := $(foreach sdc,$(HANDOFF_TOP_SDCS),$(call handoff_written,$(sdc)))
+HANDOFF_LANE_SDC_FILES := $(foreach sdc,$(HANDOFF_LANE_SDCS),$(call handoff_written,$(sdc)))
+HANDOFF_SDC_FILES := $(HANDOFF_TOP_SDC_FILES) $(HANDOFF_LANE_SDC_FILES) $(HANDOFF)/constraints/lane_budgets.rst
 HANDOFF_CHECK_CORNERS := slow fast
-HANDOFF_CHECK_FILES := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF)/check/liberty_$(corner).rpt)
+HANDOFF_CHECK_FILES := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF)/check/liberty_$(corner).rpt) \
+	$(HANDOFF)/check/sdc_$(TOP).rpt $(HANDOFF)/check/sdc_$(LANE).rpt
 HANDOFF_FILES := $(HANDOFF_TOP_FILES) $(HANDOFF_LANE_FILES) $(HANDOFF_SDC_FILES) $(HANDOFF_CHECK_FILES)
 
 # Note on each file for the manifest: path in the hand-off, content, source and run
@@ -46,7 +55,7 @@ HANDOFF_TOP_RUN := top layout, eco variant (make top-eco)
 HANDOFF_LANE_RUN := lane layout (make lane-abstract)
 HANDOFF_RUN := hand-off session on the final top (make handoff)
 
-.PHONY: handoff handoff-views handoff-check handoff-check-fault
+.PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-sdc-check handoff-sdc-check-fault
 handoff: handoff-views
 	$(MAKE) --no-print-directory insertion-report
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --notes $(HANDOFF_NOTES) $(HANDOFF_FILES:$(HANDOFF)/%=%)
@@ -55,6 +64,8 @@ handoff: handoff-views
 handoff-views: $(HANDOFF_FILES)
 
 handoff-check: $(HANDOFF_CHECK_FILES)
+
+handoff-sdc-check: $(HANDOFF)/check/sdc_$(TOP).rpt $(HANDOFF)/check/sdc_$(LANE).rpt
 
 # Top layout and netlists
 $(HANDOFF)/$(TOP)/$(TOP).gds: $(HANDOFF_TOP_RESULTS)/6_final.gds
@@ -100,16 +111,16 @@ $(HANDOFF)/$(TOP)/$(TOP)_%.spef: $(HANDOFF_TOP_RESULTS)/6_final_%.spef
 
 # View constraints: the functional ones without the port drivers and with the scan pins left free, so that
 # the view holds the arcs of both modes
-$(HANDOFF)/constraints/$(TOP).views.sdc: constraints/$(TOP).func.sdc
+$(HANDOFF_WORK)/constraints/$(TOP).views.sdc: constraints/$(TOP).func.sdc
 	@mkdir -p $(@D)
 	{ echo "# Top level, constraints for the timing views"; echo; echo "set top_scan_free 1"; \
 		sed -e '1,/^$$/d' -e '/^ *set_driving_cell /d' $<; } > $@
 	test $$(grep -c '^ *set_driving_cell ' $<) -eq 1
 	! grep -q 'set_driving_cell' $@
-	$(call handoff_note,constraints/$(TOP).views.sdc,constraints of the timing views of the top: functional mode without port drivers$(comma) scan pins free,$<,$(HANDOFF_RUN))
 
-# Top timing views, one session a corner
-$(HANDOFF)/$(TOP)/$(TOP)_%.lib: $(HANDOFF)/constraints/$(TOP).views.sdc $(HANDOFF)/$(TOP)/$(TOP)_%.spef \
+# Top timing views, one session a corner, from the view constraints of that corner
+.SECONDEXPANSION:
+$(HANDOFF)/$(TOP)/$(TOP)_%.lib: $(HANDOFF)/constraints/$(TOP).views.$$(HANDOFF_PVT_$$*).sdc $(HANDOFF)/$(TOP)/$(TOP)_%.spef \
     $(HANDOFF_TOP_ODB) $(HANDOFF_LANE_VIEWS)/$(LANE)_%.lib flow/scripts/handoff_liberty.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_SESSION) HANDOFF_CORNER=$* HANDOFF_SDC=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_VIEW=$@ \
@@ -135,11 +146,38 @@ $(HANDOFF)/$(LANE)/$(LANE)_%.spef: $(HANDOFF_LANE_RESULTS)/6_final_%.spef
 	cp $< $@
 	$(call handoff_note,$(LANE)/$(LANE)_$*.spef,parasitics of the lane at $(HANDOFF_PVT_$*); read once for each instance u_lane0 to u_lane3,$<,$(HANDOFF_LANE_RUN))
 
-# Constraints as signed off, and the lane's budgets
-$(HANDOFF)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-	$(call handoff_note,constraints/$*.sdc,$(if $(filter %.func %.shift,$*),sign-off constraints$(comma) mode $(lastword $(subst ., ,$*)),lane constraints for $(if $(filter %.abstract,$*),its timing views,placement and routing)); they source the SDC helper of the sign-off command for at_mean_arrival,$<,checkout at the commit above)
+
+# Constraints as signed off, one file for each corner
+# Each session loads what sign-off times at that corner: the layout database and parasitics of the level, and at
+# the top the SRAMs' typical views and the lane's timing view of the corner, in sign-off's order.
+HANDOFF_SIGNOFF := build/signoff
+HANDOFF_SIGNOFF_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+handoff_libs = $(SKY130_LIB)/sky130_fd_sc_hd__$(2).lib \
+	$(if $(filter $(TOP),$(1)),$(HANDOFF_SIGNOFF_SRAM_LIBS) $(HANDOFF_LANE_VIEWS)/$(LANE)_$(HANDOFF_ROLE_$(2)).lib)
+handoff_source = $(if $(filter views,$(2)),$(HANDOFF_WORK)/constraints/$(1).views.sdc,constraints/$(1).$(2).sdc)
+handoff_origin = $(if $(filter views,$(2)),constraints/$(1).func.sdc with the scan pins free and without port drivers,constraints/$(1).$(2).sdc)
+
+# Write the file of level $(1) for the stem MODE.CORNER
+handoff_write = @mkdir -p $(@D) $(HANDOFF_LOGS) && \
+	HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(subst .,,$(suffix $*)) HANDOFF_SDC=$< \
+	HANDOFF_ORIGIN="$(call handoff_origin,$(1),$(basename $*))" HANDOFF_WRITTEN=$@ \
+	HANDOFF_LIBS="$(call handoff_libs,$(1),$(subst .,,$(suffix $*)))" HANDOFF_DB=$(HANDOFF_SIGNOFF)/$(1)/layout/final.odb \
+	HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(subst .,,$(suffix $*)).spef \
+	$(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1).$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(1).$*.log; exit 1; }; \
+	grep '^handoff_sdc:' $(HANDOFF_LOGS)/sdc_$(1).$*.log && \
+	{ ! grep -n 'at_mean_arrival\|mean_clock_arrival\|^ *source ' $@ || { rm $@; exit 1; }; }
+
+$(HANDOFF)/constraints/$(TOP).%.sdc: $$(call handoff_source,$(TOP),$$(basename $$*)) constraints/$(TOP).func.sdc \
+    $$(call handoff_libs,$(TOP),$$(subst .,,$$(suffix $$*))) $(HANDOFF_SIGNOFF)/$(TOP)/layout/final.odb \
+    $(HANDOFF_SIGNOFF)/$(TOP)/parasitics/$$(subst .,,$$(suffix $$*)).spef scripts/handoff_sdc.tcl
+	$(call handoff_write,$(TOP))
+	$(call handoff_note,constraints/$(TOP).$*.sdc,constraints of the top$(comma) $(if $(filter views,$(basename $*)),of its timing views,mode $(basename $*)) at $(subst .,,$(suffix $*)) with the reference pins written out,$(call handoff_origin,$(TOP),$(basename $*)),$(HANDOFF_RUN))
+
+$(HANDOFF)/constraints/$(LANE).%.sdc: $$(call handoff_source,$(LANE),$$(basename $$*)) constraints/$(LANE).func.sdc \
+    $$(call handoff_libs,$(LANE),$$(subst .,,$$(suffix $$*))) $(HANDOFF_SIGNOFF)/$(LANE)/layout/final.odb \
+    $(HANDOFF_SIGNOFF)/$(LANE)/parasitics/$$(subst .,,$$(suffix $$*)).spef scripts/handoff_sdc.tcl
+	$(call handoff_write,$(LANE))
+	$(call handoff_note,constraints/$(LANE).$*.sdc,constraints of the lane$(comma) $(if $(filter func shift,$(basename $*)),mode $(basename $*),for $(if $(filter abstract,$(basename $*)),its timing views,placement and routing)) at $(subst .,,$(suffix $*)) with the reference pins written out,$(call handoff_origin,$(LANE),$(basename $*)),$(HANDOFF_RUN))
 
 $(HANDOFF)/constraints/lane_budgets.rst: doc/lane_budgets.rst
 	@mkdir -p $(@D)
@@ -147,7 +185,7 @@ $(HANDOFF)/constraints/lane_budgets.rst: doc/lane_budgets.rst
 	$(call handoff_note,constraints/lane_budgets.rst,lane boundary budgets and floorplan (document),$<,checkout at the commit above)
 
 # Liberty check: the top's views at ss and ff against flat timing of both levels
-$(HANDOFF)/check/liberty_%.rpt: $(HANDOFF)/constraints/$(TOP).views.sdc $(HANDOFF)/$(TOP)/$(TOP)_%.lib \
+$(HANDOFF)/check/liberty_%.rpt: $(HANDOFF)/constraints/$(TOP).views.$$(HANDOFF_PVT_$$*).sdc $(HANDOFF)/$(TOP)/$(TOP)_%.lib \
     $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF_LANE_RESULTS)/6_final.v $(HANDOFF_TOP_RESULTS)/6_final_%.spef \
     $(HANDOFF_LANE_RESULTS)/6_final_%.spef scripts/handoff_liberty_check.py scripts/handoff_flat_ports.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/check
@@ -158,16 +196,44 @@ $(HANDOFF)/check/liberty_%.rpt: $(HANDOFF)/constraints/$(TOP).views.sdc $(HANDOF
 	cp $(HANDOFF_WORK)/check/liberty_$*.rpt $@
 	$(call handoff_note,check/liberty_$*.rpt,Liberty check at $(HANDOFF_PVT_$*): setup and hold of the swath$(comma) result and register inputs and clock to output against flat timing,$(word 2,$^),$(HANDOFF_RUN))
 
+# Constraints check: the slack of every port under each written file against its source, in the same sessions,
+# and each reference pin against the register that sign-off chose
+HANDOFF_SDC_JOBS ?= 4
+HANDOFF_MODE_NAMES = $(shell python3 -c 'import sys, tomllib; [print(mode["name"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]]' $(1))
+handoff_pairs = $(foreach sdc,$(2),$(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),\
+	$(sdc)=$(HANDOFF)/constraints/$(basename $(notdir $(sdc))).$(corner).sdc))
+handoff_sdc_check = python3 scripts/handoff_sdc_check.py --level $(1) --timer "$(HANDOFF_TIMER)" --jobs $(HANDOFF_SDC_JOBS) \
+	--database $(HANDOFF_SIGNOFF)/$(1)/layout/final.odb --parasitics $(HANDOFF_SIGNOFF)/$(1)/parasitics \
+	--signoff $(HANDOFF_SIGNOFF)/$(1)/timing $(addprefix --signed ,$(call HANDOFF_MODE_NAMES,signoff/$(1).toml)) \
+	$(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),--libs $(corner)="$(call handoff_libs,$(1),$(corner))")
+
+$(HANDOFF)/check/sdc_$(TOP).rpt: $(HANDOFF_TOP_SDCS) $(HANDOFF_TOP_SDC_FILES) scripts/handoff_sdc_check.py scripts/handoff_sdc_ports.tcl \
+    $(HANDOFF_SIGNOFF)/$(TOP)/layout/final.odb
+	@mkdir -p $(@D) $(HANDOFF_WORK)/check
+	$(call handoff_sdc_check,$(TOP)) --work $(HANDOFF_WORK)/check/sdc_$(TOP) --report $(HANDOFF_WORK)/check/sdc_$(TOP).rpt \
+		$(call handoff_pairs,$(TOP),$(HANDOFF_TOP_SDCS))
+	cp $(HANDOFF_WORK)/check/sdc_$(TOP).rpt $@
+	$(call handoff_note,check/sdc_$(TOP).rpt,constraints check of the top: slack of every port under each written file against its source and each reference pin against the sign-off record$(comma) every mode and corner,$(HANDOFF_SIGNOFF)/$(TOP)/layout/final.odb,$(HANDOFF_RUN))
+
+$(HANDOFF)/check/sdc_$(LANE).rpt: $(HANDOFF_LANE_SDCS) $(HANDOFF_LANE_SDC_FILES) scripts/handoff_sdc_check.py scripts/handoff_sdc_ports.tcl \
+    $(HANDOFF_SIGNOFF)/$(LANE)/layout/final.odb
+	@mkdir -p $(@D) $(HANDOFF_WORK)/check
+	$(call handoff_sdc_check,$(LANE)) --work $(HANDOFF_WORK)/check/sdc_$(LANE) --report $(HANDOFF_WORK)/check/sdc_$(LANE).rpt \
+		$(call handoff_pairs,$(LANE),$(HANDOFF_LANE_SDCS))
+	cp $(HANDOFF_WORK)/check/sdc_$(LANE).rpt $@
+	$(call handoff_note,check/sdc_$(LANE).rpt,constraints check of the lane: slack of every port under each written file against its source and each reference pin against the sign-off record$(comma) every mode and corner,$(HANDOFF_SIGNOFF)/$(LANE)/layout/final.odb,$(HANDOFF_RUN))
+
 # The same check on a view written from constraints without on-chip variation must fail
-handoff-check-fault: $(HANDOFF_TOP_ODB) $(HANDOFF)/constraints/$(TOP).views.sdc $(HANDOFF)/$(TOP)/$(TOP)_slow.spef
+HANDOFF_FAULT_VIEWS := $(HANDOFF)/constraints/$(TOP).views.ss_100C_1v60.sdc
+handoff-check-fault: $(HANDOFF_TOP_ODB) $(HANDOFF_FAULT_VIEWS) $(HANDOFF)/$(TOP)/$(TOP)_slow.spef
 	@mkdir -p $(HANDOFF_WORK)/fault
-	sed -f tests/cases/handoff_no_derate.sed $(HANDOFF)/constraints/$(TOP).views.sdc > $(HANDOFF_WORK)/fault/views.sdc
+	sed -f tests/cases/handoff_no_derate.sed $(HANDOFF_FAULT_VIEWS) > $(HANDOFF_WORK)/fault/views.sdc
 	! grep -q set_timing_derate $(HANDOFF_WORK)/fault/views.sdc
 	$(HANDOFF_SESSION) HANDOFF_CORNER=slow HANDOFF_SDC=$(HANDOFF_WORK)/fault/views.sdc \
 		HANDOFF_SPEF=$(HANDOFF)/$(TOP)/$(TOP)_slow.spef HANDOFF_VIEW=$(HANDOFF_WORK)/fault/$(TOP)_slow.lib \
 		HANDOFF_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(HANDOFF_SRAM_LIBS) $(HANDOFF_LANE_VIEWS)/$(LANE)_slow.lib" \
 		$(HANDOFF_OPENROAD) flow/scripts/handoff_liberty.tcl > $(HANDOFF_WORK)/fault/liberty.log 2>&1
-	! python3 scripts/handoff_liberty_check.py --corner ss_100C_1v60 --sdc $(HANDOFF)/constraints/$(TOP).views.sdc \
+	! python3 scripts/handoff_liberty_check.py --corner ss_100C_1v60 --sdc $(HANDOFF_FAULT_VIEWS) \
 		--liberty $(HANDOFF_WORK)/fault/$(TOP)_slow.lib --libs "$(SKY130_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(HANDOFF_SRAM_LIBS)" \
 		--top-netlist $(HANDOFF_TOP_RESULTS)/6_final.v --lane-netlist $(HANDOFF_LANE_RESULTS)/6_final.v \
 		--top-spef $(HANDOFF_TOP_RESULTS)/6_final_slow.spef --lane-spef $(HANDOFF_LANE_RESULTS)/6_final_slow.spef \
@@ -175,3 +241,23 @@ handoff-check-fault: $(HANDOFF_TOP_ODB) $(HANDOFF)/constraints/$(TOP).views.sdc 
 	grep -q 'FAIL  setup/ss_100C_1v60' $(HANDOFF_WORK)/fault/check.log
 	@grep -v 'FAIL  [a-z]*/' $(HANDOFF_WORK)/fault/check.log
 	@echo "handoff-check-fault: the check failed on the view without on-chip variation, as it must"
+
+# The constraints check on a written file with one budget moved, one reference pin dropped and the scan ports'
+# reference pin moved must fail on those two ports and that pin alone
+HANDOFF_SDC_FAULT := $(HANDOFF_WORK)/fault/sdc
+HANDOFF_SDC_FAULT_FILE := $(HANDOFF)/constraints/$(TOP).func.ss_100C_1v60.sdc
+HANDOFF_SDC_FAULTY := $(HANDOFF_SDC_FAULT)/$(notdir $(HANDOFF_SDC_FAULT_FILE))
+handoff-sdc-check-fault: constraints/$(TOP).func.sdc $(HANDOFF_SDC_FAULT_FILE) tests/cases/handoff_sdc_budget.sed
+	@mkdir -p $(HANDOFF_SDC_FAULT)
+	sed -f tests/cases/handoff_sdc_budget.sed $(HANDOFF_SDC_FAULT_FILE) > $(HANDOFF_SDC_FAULTY)
+	grep -q -- '-max 5.5 \[get_ports result_ready\]' $(HANDOFF_SDC_FAULTY)
+	grep -q -- '-clock clk -min 0.0 \[get_ports swath_ready\]' $(HANDOFF_SDC_FAULTY)
+	test "$$(grep -o -- '-clock clk -reference_pin \[get_pins {[^}]*}' $(HANDOFF_SDC_FAULTY) | sort -u | wc -l)" -eq 2
+	! $(call handoff_sdc_check,$(TOP)) --work $(HANDOFF_SDC_FAULT)/work --report $(HANDOFF_SDC_FAULT)/check.rpt \
+		$<=$(HANDOFF_SDC_FAULTY) > $(HANDOFF_SDC_FAULT)/check.log
+	@cat $(HANDOFF_SDC_FAULT)/check.log
+	grep -q '^func/ss_100C_1v60  *result_ready  *input  setup .* FAIL$$' $(HANDOFF_SDC_FAULT)/check.rpt
+	grep -q '^func/ss_100C_1v60  *swath_ready  *output hold .* FAIL$$' $(HANDOFF_SDC_FAULT)/check.rpt
+	grep -q '^func/ss_100C_1v60  *clk  *u_fit\.u_bank\.g_entry\[11\]\.design_entry_q\[28\]\S* .* FAIL$$' $(HANDOFF_SDC_FAULT)/check.rpt
+	test -z "$$(grep ' FAIL$$' $(HANDOFF_SDC_FAULT)/check.rpt | grep -v ' \(result_ready\|swath_ready\) \| clk  *u_fit\.u_bank\.g_entry\[11\]\.')"
+	@echo "handoff-sdc-check-fault: the check failed on the moved budget, the dropped reference pin and the moved one, as it must"
