@@ -136,7 +136,7 @@ proc top_upper_net {net} {
     if {$driver eq "NULL"} { return {} }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {__clkinv|__inv_} $master]} {
+    if {[regexp {__clkinv|__inv_|__bufinv_} $master]} {
         set inverts 1
     } elseif {[regexp {__clkbuf|__buf_|__bufbuf_} $master]} {
         set inverts 0
@@ -181,7 +181,7 @@ proc top_flop_clocks {net} {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isBlock]} continue
-        if {[regexp {__clk(buf|inv)|__buf_|__bufbuf_|__inv_} [$master getName]]} {
+        if {[regexp {__clk(buf|inv)|__buf_|__bufbuf_|__bufinv_|__inv_} [$master getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[top_flop_clocks [$output getNet]]
@@ -203,7 +203,7 @@ proc top_sram_clocks {net} {
         set master [[$inst getMaster] getName]
         if {[string match sky130_sram_* $master]} {
             lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        } elseif {[regexp {__clk(buf|inv)|__buf_|__bufbuf_|__inv_} $master]} {
+        } elseif {[regexp {__clk(buf|inv)|__buf_|__bufbuf_|__bufinv_|__inv_} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[top_sram_clocks [$output getNet]]
