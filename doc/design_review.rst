@@ -212,3 +212,70 @@ Release 1.1 puts nine more register groups of the top behind clock gates, becaus
      - none
      - None needed.
      - Sign-off equivalence.
+
+A second change puts the fit solver's words (273 flip-flops), coefficients (192), plain sums (84) and divisor (76) behind gates of their own, cascaded after the solver's engine gate, because they changed in few cycles of a fit but were clocked in every one (0.541, 0.386, 0.136 and 0.123 mW at full load). It was reviewed in the same way before it was built, with the old and new solver run side by side for 300 fits, 93 refits and 6 resets in mid-fit, comparing every output and the gated registers, unknowns included, with no mismatch. The side-by-side bench failed on two versions with a term taken out of an enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case or property
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Each enable is the union of its process's own conditions, and each process still tests them, so every gated register takes the same value in every cycle, also around ``start``, ``PC_DECIDE``, ``PC_SUMS`` with ``dropped`` and ``divider_done``.
+     - none
+     - None needed.
+     - Side-by-side simulation, every bench run, sign-off equivalence.
+   * - F2
+     - Every enable comes from registers of the solver, its accumulator and its divider. ``start`` is the net that the engine gate already uses, and no chip port is in any cone.
+     - none
+     - None needed.
+     - Review of the RTL.
+   * - F3
+     - A gate behind the engine gate latches its enable while the engine clock is low, also in cycles with the engine gate closed, so it cannot glitch and takes the clear on ``start``.
+     - none
+     - None needed.
+     - Side-by-side simulation.
+   * - F4
+     - The gates' setup checks are taken at an earlier clock than their launching flip-flops, by the depth of the new subtrees.
+     - low
+     - None expected.
+     - Sign-off slack at ss and ff in both modes.
+   * - F5
+     - ``scan_mode`` opens the new gates in shift and capture, and no flip-flop is added, so the chains keep their length.
+     - low
+     - None.
+     - ``make check-scan``.
+   * - F6
+     - The gated arrays have no reset, as before, and show the same unknowns after reset.
+     - none
+     - None needed.
+     - ``make check-xprop`` on the RTL and the netlists.
+   * - F7
+     - Register names are unchanged, also of ``det_zero_q`` and ``pending_tag_q``, which left the shared processes.
+     - low
+     - None.
+     - Sign-off equivalence.
+   * - F8
+     - The enables are high in 10.4% (sums), 3.1% (words) and 1.4% (coefficients) of engine cycles, so the saving of the first three gates was estimated at 1.0 to 1.6 mW, close to what the target needs.
+     - medium
+     - The divisor got a gate too.
+     - ``make check-power``.
+   * - F9
+     - One more gate stage in front of 549 flip-flops can make the fit branch the latest and move the aim of the lanes and SRAMs in the tree script.
+     - medium
+     - Check the insertion delay of the fit branch after the tree is built.
+     - ``make insertion-report``, flat timing, skew.
+   * - F10
+     - The new gates sit behind the engine gate, which is closed in a frame gap, so they cost nothing there.
+     - none
+     - None needed.
+     - ``make check-power``.
+   * - F11
+     - The specification and the floorplan document did not name the new gates.
+     - low
+     - Both updated.
+     - Review.

@@ -246,6 +246,7 @@ module apl_fit (
   apl_fit_solve u_solve (
     .clk            (engine_clk),
     .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
     .start          (fit_begin),
     .accept_mask    (mask_q[fit_bank_q]),
     .residual_limit (limit_q[fit_bank_q]),

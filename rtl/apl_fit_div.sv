@@ -3,6 +3,7 @@
 module apl_fit_div (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        load_divisor,
   input  logic [75:0] divisor,
   input  logic        start,
@@ -80,12 +81,26 @@ module apl_fit_div (
 
   assign signed_quotient = negative_q ? (~low_q + 32'd1) : low_q;
 
-  always_ff @(posedge clk) begin
+  // Clock the divisor only as one is loaded
+  logic divisor_clock;
+
+  apl_clock_gate u_divisor_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (load_divisor || (start && plain)),
+    .test_enable (scan_mode),
+    .clk_gated   (divisor_clock)
+  );
+
+  always_ff @(posedge divisor_clock) begin
     if (load_divisor) begin
       divisor_q <= divisor;
     end else if (start && plain) begin
       divisor_q <= {63'd0, plain_divisor};
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (start) begin
       remainder_q <= {23'd0, dividend[85:32]};
       low_q       <= dividend[31:0];

@@ -3,6 +3,7 @@
 module apl_fit_solve (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic             start,
   input  logic [15:0]      accept_mask,
   input  logic [15:0]      residual_limit,
@@ -488,9 +489,22 @@ module apl_fit_solve (
 
   assign unused_sum = ^sum[80:78];
 
-  // keep the centered words
-  always_ff @(posedge clk) begin
-    if (sum_valid && sum_dest == DEST_WORD) begin
+  // keep the centered words, clocked only as one is written
+  logic word_write;
+  logic word_clock;
+
+  assign word_write = sum_valid && sum_dest == DEST_WORD;
+
+  apl_clock_gate u_word_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (word_write),
+    .test_enable (scan_mode),
+    .clk_gated   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    if (word_write) begin
       word_q[sum_slot] <= sum[38:0];
     end
   end
@@ -503,6 +517,7 @@ module apl_fit_solve (
   apl_fit_div u_div (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
     .load_divisor  (sum_valid && sum_dest == DEST_DIVISOR),
     .divisor       (sum[75:0]),
     .start         (divider_start),
@@ -522,6 +537,20 @@ module apl_fit_solve (
     if (sum_valid && sum_dest == DEST_DIVIDEND) begin
       pending_tag_q <= sum_slot;
     end
+  end
+
+  // keep the coefficients, clocked only as the divider delivers one
+  logic coefficient_clock;
+
+  apl_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (divider_done),
+    .test_enable (scan_mode),
+    .clk_gated   (coefficient_clock)
+  );
+
+  always_ff @(posedge coefficient_clock) begin
     if (divider_done) begin
       coefficient_q[divider_tag] <= divider_quotient;
     end
@@ -560,8 +589,21 @@ module apl_fit_solve (
     end
   end
 
-  // accumulate the plain sums as the first passes run
-  always_ff @(posedge clk) begin
+  // accumulate the plain sums as the first passes run, clocked only in the steps that change them
+  logic sums_clear;
+  logic sums_clock;
+
+  assign sums_clear = ((pc_q == PC_IDLE || pc_q == PC_DONE) && start) || pc_q == PC_DECIDE;
+
+  apl_clock_gate u_sums_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (sums_clear || (pc_q == PC_SUMS && !dropped)),
+    .test_enable (scan_mode),
+    .clk_gated   (sums_clock)
+  );
+
+  always_ff @(posedge sums_clock) begin
     if ((pc_q == PC_IDLE || pc_q == PC_DONE) && start) begin
       for (int i = 0; i < 4; i++) begin
         sum_q[i] <= 21'd0;
@@ -580,6 +622,9 @@ module apl_fit_solve (
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (sum_valid && sum_dest == DEST_DIVISOR) begin
       det_zero_q <= (sum[75:0] == 76'd0);
     end
