@@ -145,10 +145,10 @@ The lane is a macro of 760.38 x 590.24 um (aspect 1.29), with a core of 751.18 x
 Clock
 -----
 
-``clk`` enters on the south edge at the middle of the spine. Its gates (``sky130_fd_sc_hd__sdlclkp_2`` in the RTL) idle the lanes and their repeaters, the tile SRAM read and write clocks, the template SRAM ports, the port and state registers of ingest, sort, sequencer, template store, fit and host port, the anchor table, the peak collector and the fit bank. Each gate is open while the block's reset is asserted, except those in front of an SRAM or of the fit bank, which have no reset behind them. The tree is built once over the top's flip-flops and the 12 SRAM clock pins, through every gate, with the four lane ``clk`` pins held out and the skew bounded at 0.25 ns. It is then completed by ``flow/scripts/top_cts.tcl``, so that three kinds of sink arrive together: the top's flip-flops, the SRAM clock pins and the lanes' own flip-flops.
+``clk`` enters on the south edge at the middle of the spine. Its gates (``sky130_fd_sc_hd__sdlclkp_2`` in the RTL) idle the lanes and their repeaters, the tile SRAM read and write clocks, the template SRAM ports, the port and state registers of ingest, sort, sequencer, template store, fit and host port, the anchor table, the peak collector and the fit bank, the register file's settings and counters, the result stage's beat and skid registers, the sequencer's search counters, band columns and collector index registers, and the fit solver's words, coefficients, sums and divisor, which sit behind the solver's own gate. Each gate is open while the block's reset is asserted, except those in front of an SRAM or of the fit bank, which have no reset behind them. The tree is built once over the top's flip-flops and the 12 SRAM clock pins, through every gate, with the four lane ``clk`` pins held out and the skew bounded at 0.25 ns. It is then completed by ``flow/scripts/top_cts.tcl``, so that three kinds of sink arrive together: the top's flip-flops, the SRAM clock pins and the lanes' own flip-flops.
 
 * Each lane's root gate (``u_sequencer.u_rows.u_lane_gateK``) becomes an ``sdlclkp_4``, is moved beside its lane's ``clk`` pin and is clocked from a tap of its own high in the tree, placed next to the cell that it taps, so that the long wire to the gate does not load the tree above it. The tap climbs the tree until the gate is early enough or reaches the first cell behind the ``clk`` port. It is a ``clkbuf_16``, or a ``clkinv_16`` where the tapped net has the opposite polarity, since the tree mixes buffers and inverters.
-* A tap wire longer than 1,000 um (``TOP_TAP_REPEATER_SPACING``) is split evenly by ``clkbuf_16`` repeaters. The taps sit near the middle of the spine, so the wires to the gates of ``u_lane3`` (1.8 mm) and ``u_lane2`` (1.2 mm) get one repeater each. Without them the routed wire to ``u_lane3`` missed the 0.5 ns slew limit, and repair put plain buffers into the clock.
+* A tap wire longer than 1,000 um (``TOP_TAP_REPEATER_SPACING``) is split evenly by ``clkbuf_16`` repeaters. The taps sit near the middle of the spine, so the wires to the gates of ``u_lane3`` (1.8 mm) and ``u_lane2`` (1.2 mm) get one repeater each. Without them the routed wire to ``u_lane3`` missed the 0.5 ns slew limit of release 1.0, and repair put plain buffers into the clock.
 * Each lane's ``clk`` pin hangs on its gate through a ``clkbuf_8`` at the pin.
 * Where even the highest tap leaves a lane too late, the other branches of the root net are delayed until the top's flip-flops trail the latest lane pin by the lane's insertion delay. The mean is taken over the top's flip-flops alone.
 * The lanes and the SRAM clock pins are then aimed at the middle between the earliest and the latest top flip-flop. An SRAM gate whose pins come later than that becomes an ``sdlclkp_4`` and is clocked from higher up the tree, as the lane gates are. Clock buffers (``clkbuf_4``, about 0.25 ns each at the slow corner) are added in front of each lane pin and in front of any SRAM clock pin that is early, until each is within 0.1 ns of its aim. The lanes' repeaters have gates of their own in the main tree, so they need no chain.
@@ -177,7 +177,7 @@ The lane's Liberty view carries its insertion delay as ``min_clock_tree_path`` a
 Routing
 -------
 
-The top routes signals on met1 to met5 and clocks on met3 to met5. The global route step routes with the platform's reserve of 20% on every layer, repairs slew and hold with global route parasitics and then, in ``flow/scripts/top_grt_post.tcl``, routes every net again from scratch with a reserve of 15% on met1 and 10% on met2 to met4 (the lane keeps 5% on met3). The incremental routes after repair place the new buffers' wires without rip-up, and left 37 to 121 gcell edges over capacity, and the full route with higher reserves left single edges over by a track among the gate trees of the fit bank, the anchor table and the peak collector. The same script repairs antennas with a 30% margin on the ratios, then repairs slew once more with a 20% margin, since the diodes load long nets into the lane pins and sign-off's extraction read such nets up to 15% slower than the global route. Placement runs at a density of 0.50, and the peak collector's hold registers, which sit at each lane's peak pins, are padded by a site on each side. ``flow/scripts/top_grt_check.tcl`` stops the flow before detailed routing on any overflow in the last full route, or on negative setup slack. The detailed router repairs the antennas that are left after it, with diodes and jumpers, in up to five rounds.
+The top routes signals on met1 to met5 and clocks on met3 to met5. The global route step routes with the platform's reserve of 20% on every layer, repairs slew and hold with global route parasitics and then, in ``flow/scripts/top_grt_post.tcl``, routes every net again from scratch with a reserve of 15% on met1 and 10% on met2 to met4 (the lane keeps 5% on met3). The incremental routes after repair place the new buffers' wires without rip-up, and left 37 to 121 gcell edges over capacity, and the full route with higher reserves left single edges over by a track among the gate trees of the fit bank, the anchor table and the peak collector. The same script repairs antennas with a 30% margin on the ratios, then repairs slew once more with a 20% margin, since the diodes load long nets into the lane pins. The flow's constraints set the design slew limit to 1.2 ns, 20% inside sign-off's 1.5 ns, because sign-off's extraction read single long nets along the lanes up to 37% slower than the repair's target at global route. Placement runs at a density of 0.50, and the peak collector's hold registers, which sit at each lane's peak pins, are padded by a site on each side. ``flow/scripts/top_grt_check.tcl`` stops the flow before detailed routing on any overflow in the last full route, or on negative setup slack. The detailed router repairs the antennas that are left after it, with diodes and jumpers, in up to five rounds.
 
 The antenna rules can only protect a net that ends on a macro pin if the pin has a gate area. The kit's SRAM LEFs have none, so the run-time copies give every SRAM input 0.06 um², and the lane's abstract gives its inputs the same.
 

@@ -20,12 +20,11 @@ global_route -congestion_iterations 30 -congestion_report_file $report -verbose
 # count.
 repair_antennas -iterations 5 -ratio_margin 30
 
-# Repair slew again with the diodes on the nets, 35% inside the limit. Sign-off's extraction read long
-# nets up to 37% slower than this repair's target (1.645 ns on a 1.5 mm net along the lanes, with the
-# design limit at 1.5 ns and a 20% margin).
+# Repair slew again with the diodes on the nets, 20% inside the flow's limit, which is itself 20% inside
+# sign-off's. Sign-off's extraction read single long nets up to 37% slower than such a repair's target.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 35 -verbose
+repair_design -slew_margin 20 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt
 check_placement -verbose
