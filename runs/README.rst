@@ -17,4 +17,6 @@ Record                           Subject
 ``luffing_apl_signoff.rst``      top sign-off
 ``checks.rst``                   the project's own checks on the final layouts
 ``release_1_0.rst``               the release 1.0 run: both levels at the release bars, project checks, hand-off
+``luffing_apl_recovery.rst``      release 1.1: repair buffers, idle and full-load power of the top, with each layout built
+``release_1_1.rst``               the release 1.1 run: both levels at the release bars, project checks, hand-off
 ===============================  ==========================================================

@@ -66,3 +66,9 @@ release_1_0_lane_first,2026-12-24,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,
 release_1_0_top_first,2026-12-24,luffing_apl,signoff,1.600,0.000,0.121,0,0,418792,75fda41,"release run in a fresh clone: SIGNOFF FAIL, levels only (the lane's verdict); 30 checks passed, all 13 project steps passed"
 release_1_0_lane,2026-12-24,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,24ddb74,"release 1.0: SIGNOFF PASS at the release bars, 29 checks, record compared; outline goal passed; mutants 29 of 30 and 17 of 20"
 release_1_0_top,2026-12-24,luffing_apl,signoff,1.600,0.000,0.121,0,0,418792,24ddb74,"release 1.0: SIGNOFF PASS at the release bars, 31 checks, record compared (power 87.46 mW against 86.41); idle power worst 14.4%"
+top_slew_place,2026-12-24,luffing_apl,3_place,1.146,0.000,0.400,,,327864,9512fc7,"design slew limit 1.5 ns in a copy of the placement's constraints: 24,104 cells against 33,830; timing-driven repair +4.1% of area against +24.3%"
+top_slew_gates,2026-12-24,luffing_apl,signoff-slack,1.497,0.000,0.085,0,0,348489,bbc6f0e,"slew limit 1.5 ns and nine new gates (settings gate not yet decoded): 25,846 cells; power 34.118 mW full load, idle 10.5%; SRAM data inputs at 1.023 ns at ss"
+top_sram_slew,2026-12-24,luffing_apl,signoff-slack,0.542,0.000,0.124,0,0,347496,c047fde,"SRAM inputs held to 0.5 ns, slew repair 35% inside after global route: 26,590 cells; power 34.325 mW, idle 10.6%; flat check passed"
+top_no_kept_repairs,2026-12-24,luffing_apl,signoff-slack,0.250,0.000,0.114,0,0,355189,c047fde,"GPL_KEEP_OVERFLOW=0: 25,222 cells but more area; power 34.792 mW, idle 11.1%; dropped"
+top_solver_gates,2026-12-24,luffing_apl,signoff-slack,0.939,0.000,0.111,0,0,348918,c7ad42e,"fit solver gates: 26,648 cells; power 32.857 mW, idle 11.9%; electrical failed on one pin at 1.541 ns"
+top_flow_slew_1_2,2026-12-24,luffing_apl,signoff-slack,1.056,0.000,0.128,0,0,350411,0071e60,"flow slew limit 1.2 ns: 26,921 cells; power 32.720 mW, idle 11.5%; slack and electrical passed"

@@ -22,16 +22,16 @@ luffing_apl,bench_idle_start_ns,241106
 luffing_apl,bench_load_end_ns,220794
 luffing_apl,bench_load_start_ns,118394
 luffing_apl,bench_spread_anchor_cycles,113
-luffing_apl,cell_area_um2,418792
+luffing_apl,cell_area_um2,350421
 luffing_apl,core_area_um2,5.75013e+06
 luffing_apl,die_area_um2,5.85122e+06
-luffing_apl,excepted_endpoints,7975
+luffing_apl,excepted_endpoints,8001
 luffing_apl,exceptions,20
-luffing_apl,hold_slack_ns,0.121415
+luffing_apl,hold_slack_ns,0.127792
 luffing_apl,max_delays_ns,72.5
 luffing_apl,period_ns,12.5
-luffing_apl,power_mw,86.4118
-luffing_apl,setup_slack_ns,1.60045
-luffing_apl,synth_cells,20595
-luffing_apl,timed_endpoints,39607
-luffing_apl,wire_length_um,2.57449e+06
+luffing_apl,power_mw,83.221
+luffing_apl,setup_slack_ns,1.05556
+luffing_apl,synth_cells,19759
+luffing_apl,timed_endpoints,39633
+luffing_apl,wire_length_um,2.46571e+06
