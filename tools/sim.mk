@@ -70,21 +70,21 @@ check-xprop-fault:
 	$(RTL_SIM) tests/xprop_tb.sv --top apl_xprop_tb +skip_reset > $(XPROP_OUT)/xprop_fault.log 2>&1; \
 	grep '^xprop:' $(XPROP_OUT)/xprop_fault.log | tail -3; grep -q '^BENCH FAIL' $(XPROP_OUT)/xprop_fault.log
 
-# Netlists must fail with the reset skipped, and with the CONTROL register's reset pin tied off
-XPROP_FAULT_TOP = $(XPROP_OUT)/xprop_control_no_reset.v
+# Netlists must fail with the reset skipped, and with the reset pin of STATUS's write refused flag tied off
+XPROP_FAULT_TOP = $(XPROP_OUT)/xprop_status_no_reset.v
 check-xprop-netlist-fault:
 	@mkdir -p $(XPROP_OUT)
 	$(NETLIST_SIM) tests/xprop_tb.sv --top apl_xprop_tb +skip_reset > $(XPROP_OUT)/xprop_netlist_skip.log 2>&1; \
 	grep '^xprop:' $(XPROP_OUT)/xprop_netlist_skip.log | tail -3; grep -q '^BENCH FAIL' $(XPROP_OUT)/xprop_netlist_skip.log
-	sed -f tests/cases/control_no_reset.sed $(SIGNOFF_TOP_OUT)/layout/final.v > $(XPROP_FAULT_TOP)
+	sed -f tests/cases/status_no_reset.sed $(SIGNOFF_TOP_OUT)/layout/final.v > $(XPROP_FAULT_TOP)
 	[ "$$(grep -c "RESET_B(1'b1)" $(XPROP_FAULT_TOP))" -eq 1 ]
 	@for start in $(XPROP_STARTS); do \
 		log=$(XPROP_OUT)/xprop_netlist_fault_$$start.log; $(XPROP_START_OPTIONS); \
-		echo "xprop: CONTROL without reset, flip-flops start $$start"; \
+		echo "xprop: STATUS write refused flag without reset, flip-flops start $$start"; \
 		$(filter-out $(SIGNOFF_TOP_OUT)/layout/final.v,$(NETLIST_SIM)) $(XPROP_FAULT_TOP) $$options \
 			tests/xprop_tb.sv --top apl_xprop_tb > $$log 2>&1; \
 		grep '^xprop:' $$log | tail -3; \
-		grep -q '^xprop: .*read data .* at address 00' $$log && grep -q '^BENCH FAIL' $$log || exit 1; \
+		grep -q '^xprop: .*read data .* at address 01' $$log && grep -q '^BENCH FAIL' $$log || exit 1; \
 	done
 
 # Idle standard-cell power against full load, over the workload's quiet spans and its marked window
