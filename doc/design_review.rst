@@ -131,7 +131,7 @@ The rows below were found while the design was taken to the release bars, after 
      - The netlist half of the four-state reset check could not fail. A skipped reset started low, so the cell models cleared every flip-flop at time 0, and no register was read back.
      - medium
      - Skipped resets start high, every register outside the template window is read back as 0, and the netlists run from unknown and from all-ones starts.
-     - ``make check-xprop``, and ``make check-xprop-netlist-fault`` with a top netlist whose ``CONTROL`` register takes no reset (``tests/cases/control_no_reset.sed``).
+     - ``make check-xprop``, and ``make check-xprop-netlist-fault`` with a top netlist whose ``STATUS`` write refused flag takes no reset (``tests/cases/status_no_reset.sed``). Up to release 1.0 the bad input was the ``CONTROL`` register without reset. Since release 1.1 that register sits behind a gate that is open in reset and takes its zero data then, so the bad input no longer showed an unknown.
    * - G7
      - The idle power figure (14.0% against 15%) came from one 2.5 us window.
      - low

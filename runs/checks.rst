@@ -66,7 +66,7 @@ Scan and four-state simulation
     xprop: netlists, flip-flops start ones
     xprop: 0 unknown or wrong values
 
-In the runs before 24ddb74 the netlist half could not fail: a skipped reset started low, so the cell models cleared every flip-flop at time 0, and no register was read back. ``make check-xprop-netlist-fault`` now shows it failing on the skipped reset (412 unknown or wrong values) and on a top netlist whose ``CONTROL`` register takes no reset (read as ``0000000X`` from the unknown start and ``00000001`` from the all-ones start).
+In the runs before 24ddb74 the netlist half could not fail: a skipped reset started low, so the cell models cleared every flip-flop at time 0, and no register was read back. ``make check-xprop-netlist-fault`` now shows it failing on the skipped reset (412 unknown or wrong values) and on a top netlist whose ``CONTROL`` register takes no reset (read as ``0000000X`` from the unknown start and ``00000001`` from the all-ones start). In release 1.1 ``CONTROL`` sits behind a clock gate that is open in reset, so it takes its zero data during reset even without its reset pin, and that bad input passed in the first release 1.1 run. The bad input is now the ``STATUS`` write refused flag without reset, read as ``0000000X`` and ``00000004``.
 
 Run at commit c66f722
 ---------------------
