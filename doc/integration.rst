@@ -3,6 +3,17 @@ Integration
 
 luffing_apl is delivered as a hard block for sky130hd. You place it as one macro, feed its power grid from your rings, balance your clock tree against its insertion delay and time it from its Liberty views. This guide gives what you need for each of these steps. The functional behaviour at the ports is described in the interface document (``doc/interface.rst``), and the floorplan inside the block in the floorplan document (``doc/floorplan.rst``).
 
+Changes in release 1.1
+----------------------
+
+The outline, the pins, the power grid with its 180 feed points and the clock ports are those of release 1.0, so a floorplan made for release 1.0 still fits. What changed for you:
+
+- The block places 26,925 standard cells at its own level in place of 35,592, and sign-off's power estimate of the workload fell from 87.46 to 83.22 mW with the SRAMs (release runs). Standard-cell power at full load is 32.720 mW in place of 36.602 mW, and 11.5% of it in the worst frame gap in place of 14.4% (``make check-power``).
+- The clock insertion delay moved by up to 0.26 ns, and the skew fell from 0.480 to 0.346 ns at ss. Take the new figures below, and the new Liberty views, which carry them.
+- The design slew limit is the cells' own 1.5 ns. Every SRAM input stays within 0.5 ns.
+- The constraint files in the hand-off no longer need the sign-off command's helper. There is one file for each mode and corner (Views, below).
+- The port budgets are unchanged.
+
 Outline and pins
 ----------------
 
@@ -28,7 +39,7 @@ The block has one supply, VDD at 1.8 V, and one ground, VSS. Its grid ends in ea
 * VSS straps are centred at y = 38.08 + 54.4 k um, for k = 0 to 44.
 * VDD straps are centred at y = 65.28 + 54.4 k um, for k = 0 to 44.
 
-You must feed every strap at both ends, on the west edge and on the east edge, for example from vertical met5 or met4 rings along both edges with a via stack at each strap end. Sign-off computes the block's static IR drop with ideal sources at those 180 points. Of a budget of 3% per rail, the block takes 1% inside each lane and 2% at its own level, which leaves the chip's own share to your grid. In the release 1.0 run the lane dropped 0.001% and the top 0.206% on VDD and 0.193% on VSS, because the straps are short and fed at both ends.
+You must feed every strap at both ends, on the west edge and on the east edge, for example from vertical met5 or met4 rings along both edges with a via stack at each strap end. Sign-off computes the block's static IR drop with ideal sources at those 180 points. Of a budget of 3% per rail, the block takes 1% inside each lane and 2% at its own level, which leaves the chip's own share to your grid. In the release 1.1 run the lane dropped 0.001% and the top 0.202% on VDD and 0.189% on VSS, because the straps are short and fed at both ends.
 
 Clocks
 ------
@@ -49,20 +60,20 @@ The insertion delays below are from the flat final layout (both levels' netlists
 ==============================  =========  ===========================  ===========================
 Branch                          Sinks      ss, min / mean / max (ns)    ff, min / mean / max (ns)
 ==============================  =========  ===========================  ===========================
-``clk``, top flip-flops         7,005      5.006 / 5.126 / 5.274        1.853 / 1.922 / 1.971
-``clk``, ``u_lane0``            3,423      4.901 / 4.957 / 5.006        1.759 / 1.818 / 1.853
-``clk``, ``u_lane1``            3,423      5.135 / 5.192 / 5.241        1.842 / 1.902 / 1.937
-``clk``, ``u_lane2``            3,423      5.129 / 5.185 / 5.234        1.850 / 1.909 / 1.944
-``clk``, ``u_lane3``            3,423      4.793 / 4.850 / 4.899        1.733 / 1.792 / 1.828
-``clk``, SRAM ``clk0`` pins     6          5.038 to 5.216               1.871 to 1.942
-``clk``, SRAM ``clk1`` pins     6          5.027 to 5.141               1.849 to 1.938
-``clk``, every sink             20,709     4.793 / 5.073 / 5.274        1.733 / 1.878 / 1.971
-``host_clk``, flip-flops        81         1.267 / 1.284 / 1.292        0.461 / 0.469 / 0.476
+``clk``, top flip-flops         7,005      5.134 / 5.276 / 5.400        1.911 / 1.972 / 2.038
+``clk``, ``u_lane0``            3,423      5.086 / 5.143 / 5.191        1.827 / 1.886 / 1.922
+``clk``, ``u_lane1``            3,423      5.157 / 5.213 / 5.262        1.853 / 1.912 / 1.947
+``clk``, ``u_lane2``            3,423      5.130 / 5.187 / 5.235        1.853 / 1.913 / 1.948
+``clk``, ``u_lane3``            3,423      5.054 / 5.111 / 5.159        1.831 / 1.891 / 1.926
+``clk``, SRAM ``clk0`` pins     6          5.208 to 5.356               1.954 to 1.998
+``clk``, SRAM ``clk1`` pins     6          5.154 to 5.378               1.905 to 2.006
+``clk``, every sink             20,709     5.054 / 5.202 / 5.400        1.827 / 1.925 / 2.038
+``host_clk``, flip-flops        81         1.503 / 1.516 / 1.525        0.547 / 0.561 / 0.570
 ==============================  =========  ===========================  ===========================
 
-The skew across the main domain, over every top flip-flop, lane flip-flop and SRAM clock pin, is 0.480 ns at ss and 0.238 ns at ff, against the block's limit of 0.7 ns. The report lists each SRAM pin on its own row.
+The skew across the main domain, over every top flip-flop, lane flip-flop and SRAM clock pin, is 0.346 ns at ss and 0.211 ns at ff, against the block's limit of 0.7 ns. The report lists each SRAM pin on its own row.
 
-To balance the chip's tree, aim the chip registers that talk to the block at the mean of ``clk``, 5.07 ns at ss and 1.88 ns at ff after the edge at the input of your driver. The port budgets below are counted from the same mean. The Liberty views give the block's own view of this as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock port, by the port's input transition: 4.20 to 4.68 ns at ss and 1.48 to 1.72 ns at ff for ``clk`` at the smallest transition. They count from the port itself, without a driving cell and without the derate, so they lie about 0.4 ns below the flat figures at ss. If your tree builder reads them, add your driver's delay and your own on-chip variation.
+To balance the chip's tree, aim the chip registers that talk to the block at the mean of ``clk``, 5.20 ns at ss and 1.93 ns at ff after the edge at the input of your driver. The port budgets below are counted from the same mean. The Liberty views give the block's own view of this as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock port, by the port's input transition: 4.31 to 5.31 ns at ss and 1.57 to 1.96 ns at ff for ``clk`` at the smallest transition. They count from the port itself, without a driving cell and without the derate, so they differ from the flat figures above. If your tree builder reads them, add your driver's delay and your own on-chip variation.
 
 Port budgets
 ------------
@@ -196,6 +207,6 @@ Known weaknesses
 
 - The SRAMs have no built-in test and are on no scan chain.
 - The template SRAMs keep their contents through a reset, and nothing in the block initialises them, so the templates must be loaded after power-up.
-- The idle power margin is small: 14.4% of full load in the worst frame gap against a limit of 15%, most of it in the tree of the free clock.
+- Most of the idle power is in the tree of the free clock: 11.5% of full load in the worst frame gap against a limit of 15% (release 1.1 run).
 - The top is built at ``OFFSETS`` = 12 only. Three-pass lanes (8 and 10) are tested on the lane alone.
 - The register port's timing in the testbench follows the RTL's synchronizers cycle for cycle. In silicon a synchronizer can take one cycle more, which the interface document allows for.

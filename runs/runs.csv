@@ -72,3 +72,6 @@ top_sram_slew,2026-12-24,luffing_apl,signoff-slack,0.542,0.000,0.124,0,0,347496,
 top_no_kept_repairs,2026-12-24,luffing_apl,signoff-slack,0.250,0.000,0.114,0,0,355189,c047fde,"GPL_KEEP_OVERFLOW=0: 25,222 cells but more area; power 34.792 mW, idle 11.1%; dropped"
 top_solver_gates,2026-12-24,luffing_apl,signoff-slack,0.939,0.000,0.111,0,0,348918,c7ad42e,"fit solver gates: 26,648 cells; power 32.857 mW, idle 11.9%; electrical failed on one pin at 1.541 ns"
 top_flow_slew_1_2,2026-12-24,luffing_apl,signoff-slack,1.056,0.000,0.128,0,0,350411,0071e60,"flow slew limit 1.2 ns: 26,921 cells; power 32.720 mW, idle 11.5%; slack and electrical passed"
+release_1_1_first,2026-12-24,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,f6ef06e,"release run in a fresh clone: SIGNOFF PASS at both levels, 12 of 13 project steps; xprop_fault failed because CONTROL now takes its zero data through a gate open in reset"
+release_1_1_lane,2026-12-24,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,41cd3d7,"release 1.1: SIGNOFF PASS at the release bars, 29 checks, record compared; lane unchanged"
+release_1_1_top,2026-12-24,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,41cd3d7,"release 1.1: SIGNOFF PASS at the release bars, 31 checks, record compared; 26,925 placed cells; full load 32.720 mW, idle worst 11.5%; 13 of 13 project steps"
