@@ -48,6 +48,7 @@ Framing rules:
 
 - After a reset, and after each complete tile, ingest expects a first beat. Beats offered with ``swath_first`` low are then accepted and discarded, so a source that was not reset together with the block realigns at its next tile.
 - A beat with ``swath_first`` high that arrives inside a tile restarts the tile in the same buffer. The partial tile is dropped and gives no result record.
+- New in release 1.2: both cases leave a trace. Either sets the framing error flag ``STATUS[5]``, and each restart counts one in ``DROPPED_TILES``, from the cycle after the beat is accepted (specification, section Framing error status).
 
 At the full rate of one beat a cycle a tile arrives every 2,048 cycles. The search and the fit of one tile each finish within 2,048 cycles for every legal anchor table, so the full rate is sustained without ``swath_ready`` going low, as long as ``result_ready`` takes the records and ``CONTROL.hold`` is clear.
 
@@ -100,24 +101,25 @@ Registers
 
 Addresses are word addresses. Reserved addresses read 0 and ignore writes, and every access is acknowledged.
 
-===========  ===================  ======  ===========================================================================
-Address      Name                 Access  Fields
-===========  ===================  ======  ===========================================================================
-0x00         ``CONTROL``          RW      [0] hold: no new search starts while it is set
-0x01         ``STATUS``           RO/W1C  [0] search running, [1] fit running, [2] write refused (write 1 to clear), [4:3] full tile buffers
-0x02         ``BIN_THRESHOLD``    RW      [7:0] binarize threshold
-0x03         ``SCORE_THRESHOLD``  RW      [8:0] least score that an anchor must reach
-0x04         ``RESIDUAL_LIMIT``   RW      [15:0] residual limit, unsigned Q8.8 tile pixels
-0x05         ``ANCHOR_COUNT``     RW      [4:0] anchors in the table, 0 to 16 (17 to 31 are stored as 16)
-0x06         ``TEMPLATE_SELECT``  RW      [4:0] template reached through ``TEMPLATE_PATTERN`` and ``TEMPLATE_MASK``
-0x08         ``FRAME_COUNT``      RO      [7:0] searches started since reset
-0x09         ``SEARCH_CYCLES``    RO      [15:0] search cycle count of the last finished search
-0x0A         ``FIT_CYCLES``       RO      [15:0] cycle count of the last finished fit
-0x10 + k     ``TEMPLATE_PATTERN`` RW      row pair k (0 to 7) of the selected template: [15:0] row 2k, [31:16] row 2k+1
-0x18 + k     ``TEMPLATE_MASK``    RW      care mask of row pair k, same layout, 1 where the pixel counts
-0x20 + 2i    ``ANCHOR_ORIGIN``    RW      anchor i (0 to 15): [6:0] x0, [15:8] y0, [20:16] template
-0x21 + 2i    ``ANCHOR_DESIGN``    RW      anchor i: [15:0] X, [31:16] Y, design coordinates, signed
-===========  ===================  ======  ===========================================================================
+===========  ====================  ======  ===========================================================================
+Address      Name                  Access  Fields
+===========  ====================  ======  ===========================================================================
+0x00         ``CONTROL``           RW      [0] hold: no new search starts while it is set
+0x01         ``STATUS``            RO/W1C  [0] search running, [1] fit running, [2] write refused (write 1 to clear), [4:3] full tile buffers, [5] framing error (write 1 to clear; new in release 1.2)
+0x02         ``BIN_THRESHOLD``     RW      [7:0] binarize threshold
+0x03         ``SCORE_THRESHOLD``   RW      [8:0] least score that an anchor must reach
+0x04         ``RESIDUAL_LIMIT``    RW      [15:0] residual limit, unsigned Q8.8 tile pixels
+0x05         ``ANCHOR_COUNT``      RW      [4:0] anchors in the table, 0 to 16 (17 to 31 are stored as 16)
+0x06         ``TEMPLATE_SELECT``   RW      [4:0] template reached through ``TEMPLATE_PATTERN`` and ``TEMPLATE_MASK``
+0x08         ``FRAME_COUNT``       RO      [7:0] searches started since reset
+0x09         ``SEARCH_CYCLES``     RO      [15:0] search cycle count of the last finished search
+0x0A         ``FIT_CYCLES``        RO      [15:0] cycle count of the last finished fit
+0x0B         ``DROPPED_TILES``     RO      [7:0] partial tiles dropped by a restart since ``rst_n``, holding at 255; writes are ignored (new in release 1.2)
+0x10 + k     ``TEMPLATE_PATTERN``  RW      row pair k (0 to 7) of the selected template: [15:0] row 2k, [31:16] row 2k+1
+0x18 + k     ``TEMPLATE_MASK``     RW      care mask of row pair k, same layout, 1 where the pixel counts
+0x20 + 2i    ``ANCHOR_ORIGIN``     RW      anchor i (0 to 15): [6:0] x0, [15:8] y0, [20:16] template
+0x21 + 2i    ``ANCHOR_DESIGN``     RW      anchor i: [15:0] X, [31:16] Y, design coordinates, signed
+===========  ====================  ======  ===========================================================================
 
 Every field resets to 0. Template column j of a row is bit j of its half word. Template rows and masks are held in SRAM and keep their contents through a reset. An origin is legal for x0 from 0 to 89 and y0 from 0 to 209. A larger x0 or y0 written to ``ANCHOR_ORIGIN`` is stored as 89 or 209, so the search window always lies inside the tile.
 
@@ -150,6 +152,11 @@ SRAM address                                         Reads on both ports in one 
 ingest and search on one tile buffer                 cannot meet: a buffer is written only between its release and its last beat, and read only after that
 result back-pressure and ingest                      ingest goes on until both buffers are full, then ``swath_ready`` goes low, and no beat is lost
 ``swath_first`` early or missing                     framing rules in Swath ingest
+framing event and a write of 1 to ``STATUS[5]`` in     both performed; the set wins and ``STATUS[5]`` reads 1 from the next cycle (new in release 1.2)
+one cycle
+framing event and a read of ``STATUS`` or             the read returns the value before the event; the event shows from the next cycle (new in
+``DROPPED_TILES`` in one cycle                        release 1.2)
+restart with ``DROPPED_TILES`` at 255                 ``DROPPED_TILES`` stays at 255 and ``STATUS[5]`` is set (new in release 1.2)
 ===================================================  ======================================================================================
 
 Resets
@@ -159,7 +166,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
 
 ``rst_n`` clears every register of the main domain: both tile buffers become empty, any search, fit and record in progress is dropped, both result banks become free, every register field returns to 0, the frame number restarts at 0, and ingest expects a first beat. ``swath_ready`` and ``result_valid`` are low while the main domain is in reset and until 2 ``clk`` cycles after ``rst_n`` rises. Template SRAM contents are kept.
 
-``host_rst_n`` clears the host domain (``reg_ack`` and ``reg_rdata`` go to 0) and returns the handshake to idle at both ends. Nothing else in the main domain changes.
+``host_rst_n`` clears the host domain (``reg_ack`` and ``reg_rdata`` go to 0) and returns the handshake to idle at both ends. Nothing else in the main domain changes. In particular ``STATUS[5]`` and ``DROPPED_TILES`` keep their values through ``host_rst_n`` alone, and ``rst_n`` clears them.
 
 No request is acknowledged while either domain is in reset. A request still held at the port when both domains are out of reset is served exactly once more, whatever phase it was in when the reset came.
 

@@ -98,6 +98,26 @@ A tile whose last beat is accepted in cycle t starts its search in cycle t + 3 w
 
 The throughput figure of the workload is ``anchor_cycles = ceil(search cycles x 4 / n)`` over tiles of 16 anchors on a 4 x 4 grid of die features, and must be at most 110.
 
+Framing error status
+^^^^^^^^^^^^^^^^^^^^
+
+New in release 1.2. A beat is accepted in a ``clk`` cycle in which ``swath_valid`` and ``swath_ready`` are both high at the pins. Ingest expects a first beat after ``rst_n`` and after each tile whose last beat (beat 2,047) it has accepted, and is inside a tile from an accepted first beat until that tile's last beat is accepted. Each accepted beat is one of four kinds, decided from its ``swath_first`` and that state in the cycle in which it is accepted:
+
+================================  ============================  ==============================================================
+``swath_first``                   ingest                        Event
+================================  ============================  ==============================================================
+high                              expects a first beat          none: the tile starts
+low                               inside a tile                 none: the beat is written
+low                               expects a first beat          discard: the beat is dropped, ``STATUS[5]`` is set
+high                              inside a tile                 restart: the partial tile is dropped and the tile starts again
+                                                                in the same buffer, ``STATUS[5]`` is set and ``DROPPED_TILES``
+                                                                counts one, holding at 255
+================================  ============================  ==============================================================
+
+For an event in cycle t, both fields change at the rising edge of ``clk`` that ends cycle t. A register read performed in cycle t returns the value before the event, and a read performed in cycle t + 1 or later returns the new value (document Interface, section Register port, gives the cycle in which an access is performed). A write to ``STATUS`` with bit 5 set, performed in cycle t, clears ``STATUS[5]`` from cycle t + 1, unless an event falls in cycle t too: the set wins, and the field reads 1 from cycle t + 1. An event in cycle t + 1 sets it again from cycle t + 2. A write to ``STATUS`` with bit 5 clear leaves it. ``DROPPED_TILES`` changes only on a restart and at 255 it stays at 255; a write to it is performed, acknowledged and changes nothing, and does not set ``STATUS[2]``. No read changes either field.
+
+Both fields are registers of the main domain. ``rst_n`` clears them as it clears every other field, and since no beat is accepted until 2 cycles after ``rst_n`` rises, the first read after the reset returns 0 in both. ``host_rst_n`` alone leaves both as they are, and the first read after it returns the values that they held before it.
+
 Fit
 ---
 
@@ -110,7 +130,7 @@ On each axis the position is refined by a parabola through the best score s0 and
 
     N = sh - sl,    D = 2 s0 - sl - sh
 
-the offset in 1/256 pixel is q = 0 when D = 0, and otherwise q = sign(N) floor(128 |N| / D). Because s0 is the largest score in the window, |N| <= D and q lies in -128 to 128. The positions are
+the offset in 1/256 pixel is q = 0 when D = 0, and otherwise q = sign(N) floor(128 ``|N|`` / D). Because s0 is the largest score in the window, ``|N| <= D`` and q lies in -128 to 128. The positions are
 
     u = 256 (x0 + xb) + qx,    v = 256 (y0 + yb) + qy
 
@@ -147,7 +167,7 @@ For each anchor of A the predicted position is
 
     pu = floor((a X + b Y + 256 c) / 256),    pv = floor((d X + e Y + 256 f) / 256)
 
-and its residual is |u - pu| + |v - pv| in 1/256 pixel. Anchors whose residual is greater than the latched ``RESIDUAL_LIMIT`` are dropped. If none is dropped, the first map is final. Otherwise the map is computed once more over the remaining anchors, and that refit gives the record (status 3 for fewer than three anchors, 4 for a zero determinant). There is no second round of rejection.
+and its residual is ``|u - pu| + |v - pv|`` in 1/256 pixel. Anchors whose residual is greater than the latched ``RESIDUAL_LIMIT`` are dropped. If none is dropped, the first map is final. Otherwise the map is computed once more over the remaining anchors, and that refit gives the record (status 3 for fewer than three anchors, 4 for a zero determinant). There is no second round of rejection.
 
 The anchors reported in the record (beat 0 bits 26:22 and beat 8 bits 31:16) are those of the last fit that ran: the accepted set when no refit runs, and the remaining set after a refit. A first fit that ends with status 1, 2 or 5 is final, and residual rejection follows only a first fit with status 0.
 
