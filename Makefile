@@ -168,5 +168,6 @@ clean-lane:
 
 # Top level
 include flow/luffing_apl/rules.mk
+include flow/luffing_apl/eco1.mk
 include scripts/checks.mk
 include scripts/handoff.mk

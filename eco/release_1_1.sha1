@@ -1,0 +1,1 @@
+aa6fcb2f209b59fdad2ea0a1ac119e92c489853d
