@@ -92,7 +92,7 @@ The map is ``u = a X + b Y + c`` and ``v = d X + e Y + f`` with the anchors' des
 Register port
 -------------
 
-The host makes one access at a time with a four-phase level handshake on ``host_clk``. It drives ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``. The block performs the access once, then raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must stay unchanged while ``reg_req`` is high, and a new request may start only after ``reg_ack`` has gone low. ``reg_rdata`` keeps its value until the next read is acknowledged. Because every register access is idempotent (no register changes on a read, and writing the same value twice has the effect of writing it once), an access that a reset makes the block perform a second time does no harm.
+The host makes one access at a time with a four-phase level handshake on ``host_clk``. It drives ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``. The block performs the access once, then raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must stay unchanged while ``reg_req`` is high, and a new request may start only after ``reg_ack`` has gone low. ``reg_rdata`` keeps its value until the next read is acknowledged. Because every register access is idempotent (no register changes on a read, and writing the same value twice has the effect of writing it once), an access that a reset makes the block perform a second time does no harm. The one exception is new in release 1.2: a write of 1 to ``STATUS[5]`` that is performed a second time also clears a framing event that came between the two, so read ``DROPPED_TILES``, which no write clears, where a restart must not go unnoticed.
 
 An access takes about 4 ``host_clk`` cycles and 6 ``clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising. The block samples ``reg_req`` on the rising edge of ``host_clk`` and performs the access in the ``clk`` cycle that ends at the fourth rising edge of ``clk`` after the first edge of ``host_clk`` that finds ``reg_req`` high. A read returns the value of that cycle, and a write takes effect from the next cycle. This count holds for the RTL with its two-flop synchronizer. In silicon a synchronizer can take one cycle more when the two edges fall close together, so do not rely on it to place an access in a given cycle.
 

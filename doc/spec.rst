@@ -116,7 +116,7 @@ high                              inside a tile                 restart: the par
 
 For an event in cycle t, both fields change at the rising edge of ``clk`` that ends cycle t. A register read performed in cycle t returns the value before the event, and a read performed in cycle t + 1 or later returns the new value (document Interface, section Register port, gives the cycle in which an access is performed). A write to ``STATUS`` with bit 5 set, performed in cycle t, clears ``STATUS[5]`` from cycle t + 1, unless an event falls in cycle t too: the set wins, and the field reads 1 from cycle t + 1. An event in cycle t + 1 sets it again from cycle t + 2. A write to ``STATUS`` with bit 5 clear leaves it. ``DROPPED_TILES`` changes only on a restart and at 255 it stays at 255; a write to it is performed, acknowledged and changes nothing, and does not set ``STATUS[2]``. No read changes either field.
 
-Both fields are registers of the main domain. ``rst_n`` clears them as it clears every other field, and since no beat is accepted until 2 cycles after ``rst_n`` rises, the first read after the reset returns 0 in both. ``host_rst_n`` alone leaves both as they are, and the first read after it returns the values that they held before it.
+Both fields are registers of the main domain. ``rst_n`` clears them as it clears every other field, and no beat is accepted until 2 cycles after ``rst_n`` rises, so a read returns 0 in both unless a beat with a framing event was accepted between the end of the reset and the read. Such a beat can come before the first access, because ``swath_ready`` rises long before a request passes the synchronizers. ``host_rst_n`` alone leaves both as they are, and the first read after it returns the values that they held before it, updated by any event since.
 
 Fit
 ---
