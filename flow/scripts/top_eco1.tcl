@@ -241,7 +241,7 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin 20 -verbose
-repair_timing -setup -verbose
+repair_timing -setup -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 foreach inst [$block getInsts] {
