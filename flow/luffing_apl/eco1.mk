@@ -3,7 +3,7 @@
 ECO1 := eco1
 ECO1_BUILD := build/$(ECO1)
 ECO1_SRC := $(ECO1_BUILD)/src
-ECO1_PATCHES := eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/bench.patch)
+ECO1_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO1_FROZEN := design.json $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.v tests/*.sv tests/models/*.v))
 
 # Patched copy of the frozen design, remade when a patch or a frozen file changes in content
