@@ -279,3 +279,98 @@ A second change puts the fit solver's words (273 flip-flops), coefficients (192)
      - low
      - Both updated.
      - Review.
+
+ECO 1: framing error status
+---------------------------
+
+Release 1.2 adds ``STATUS[5]`` and ``DROPPED_TILES`` by a functional ECO on the routed top of release 1.1 (document ECO 1). The plan (function, netlist change, clock, reset and scan hook-up, frozen table) was reviewed before it was built, by reading the requirements, the plan, the RTL patch and release 1.1's layout, by comparing the plan's gate equations with the patched RTL over every address, state code and field value (no mismatch), and by a trial of the first layout script on a copy of the routed database, stopped before detailed routing. The layout was then changed as the rows say. The figures of the layout that followed are in ``runs/eco1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case or property
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The first layout script reused the name of its signal array as a loop variable and stopped before routing.
+     - high
+     - Renamed.
+     - ``make top-eco1`` runs to the GDS.
+   * - E2
+     - The swath pins lie at the west edge, 750 um from ingest's registers and 1.3 mm from the register file. Tapping the short ``swath_first`` net at the new cells put 0.25 pF on its input buffer and took an existing path of the release, ``swath_first`` to ``u_ingest.threshold_q[4]``, from +7.49 ns to -2.12 ns in the trial. Nothing repaired the new nets.
+     - high
+     - The events, flag and counter sit beside ingest's registers. ``swath_first`` is taken by a buffer of its own beside its input buffer, and the accepted beat from the D net of ``in_valid_q``, which already runs there. Every cell and net of the release is held while repair buffers and sizes the new nets alone.
+     - Sign-off slack and electrical checks on the ECO's layout; the first layout with the direct tap is attempt 1 in ``runs/eco1.rst``.
+   * - E3
+     - A half-adder carry chain behind the restart left about 0.2 ns of setup from the swath pins at ss.
+     - high
+     - Each counter bit's next value is prepared from the counter alone and the restart selects it by a ``mux2``, one gate after the event.
+     - Sign-off slack at ss, both modes.
+   * - E4
+     - The new flip-flops' leaf net is routed again whole, which moves its other sinks and adds load to its buffer.
+     - low
+     - The leaf is ingest's, beside the new flip-flops. Insertion delay and skew are compared before and after.
+     - Clock reports of the flow, ``make insertion-report``, ``make check-flat``.
+   * - E5
+     - The frozen table's exceptions might not match what the clock tree and placement comparisons report.
+     - low
+     - Checked on the first layout: the clock tree comparison allows exactly the nine new flip-flops, and the entry for fill cells matched nothing and was removed.
+     - Sign-off ``frozen``.
+   * - E6
+     - The ECO path has no antenna repair, and new nets run 500 um into small gate inputs.
+     - low
+     - Repair buffers break the long nets. The router's check and the open antenna check run after the ECO, and ``make top-eco1`` fails on any fault.
+     - ``make top-eco1``, sign-off ``antenna``.
+   * - E7
+     - The ECO's start is rebuilt from the frozen files, so a rebuild that differed from release 1.1 would pass the frozen check against itself.
+     - high
+     - ``make top-eco1`` first compares the checksum of the start's DEF with release 1.1's, recorded in ``eco/release_1_1.sha1``.
+     - ``make check-eco1-base`` and ``make check-eco1-base-fault``.
+   * - E8
+     - The model and bench patches were missing, and make would have skipped them.
+     - medium
+     - Both written, and make now requires every patch.
+     - Sign-off ``bench``, ``coverage`` and ``mutants`` on the ECO's configuration.
+   * - E9
+     - The plan's equations equal the patched RTL in every case, also the clear, which has no template term.
+     - none
+     - None needed.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO's layout.
+   * - E10
+     - The specification said that the first read after a reset returns 0 in both fields, but a discarded beat can be accepted before the first access.
+     - low
+     - Reworded in the specification, section Framing error status.
+     - Bench run ``reset_main``.
+   * - E11
+     - A write of 1 to ``STATUS[5]`` performed a second time after a reset can clear an event that came between, unlike every other access.
+     - low
+     - The interface document states the exception and points to ``DROPPED_TILES``.
+     - Review.
+   * - E12
+     - The RTL patch meets the requirements: both events, a restart at beat 2047, set over clear, saturation, and the resets.
+     - none
+     - None needed.
+     - The bench patch.
+   * - E13
+     - The script routes every net that a new cell touches again, more than the plan listed, and one decode gate drove 1.34 ns of slew.
+     - low
+     - The plan names the tapped nets. The decode gate is a ``nor4_2`` and repair sizes the new gates.
+     - ``eco1_nets.rpt`` of the layout, sign-off ``electrical``.
+   * - E14
+     - Hold across the chain splice and from the swath pins, and recovery and removal of the new flip-flops, were met in the trial.
+     - none
+     - None needed.
+     - Sign-off slack in shift and functional mode at ff.
+   * - E15
+     - Nine free-running flip-flops add about 0.05 mW, against a full-load margin of 0.28 mW.
+     - medium
+     - None needed if measured within the target.
+     - ``make check-power``.
+   * - E16
+     - The project's own checks and the documents still named release 1.1's layout, the scan check only printed chain lengths, and the four-state check did not test the new flip-flops' reset.
+     - medium
+     - The checks and the hand-off read the ECO's layout. The scan check compares each chain with a trace of the netlist, and the four-state fault check also ties off a new flip-flop's reset.
+     - ``make signoff`` steps on the ECO's layout and their fault targets.

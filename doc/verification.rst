@@ -161,6 +161,30 @@ OFFSETS    Passes  First row to last peak beat, one tile     ``anchor_cycles``
 
 A batch of one band costs 141 row cycles at 8 against 94 at 12, which breaks the target of 110 cycles per anchor. The top can't be simulated at another ``OFFSETS``. ``luffing_apl`` has no parameter, its sequencer streams two passes with a fixed 12-column step, and the top testbench holds ``OFFSETS`` as a local constant.
 
+Framing error status
+--------------------
+
+Release 1.2 adds ``STATUS[5]`` and ``DROPPED_TILES`` by a functional ECO, so the frozen bench and model stay as they are and the changes are patches (``eco/model.patch``, ``eco/bench.patch``), applied with the RTL patch by ``make eco1-src``. The patched model sorts every accepted beat into a start, a written beat, a discard or a restart and updates both fields at the end of its cycle, an event winning over a clear in the same cycle and the count holding at 255. The patched bench checks every read of ``STATUS`` and ``DROPPED_TILES`` against the model's value in the cycle in which the read is performed. A read that a reset interrupted, or that started within 200 ns of one, is not checked, because its cycle is not known. The twelve runs stay as they are, and four of them drive the new cases:
+
+==============  ==========================================================================================================
+Run             Framing cases
+==============  ==========================================================================================================
+edges           discards after ``rst_n`` with idle gaps and after a whole tile, whole tiles that change neither field, a
+                clear with no event, a ``STATUS`` write with bit 5 at 0 that leaves the flag, a restart at beat 2047,
+                discards and restarts (one at beat 1) while a search and a fit run, ``DROPPED_TILES`` at 254, 255 and held at
+                255 over 297 restarts, and a write of 0 to it
+host            ``DROPPED_TILES`` off the list of reserved addresses, writes to it with and without a search running,
+                ignored and leaving ``STATUS[2]`` clear
+collide         reads in the cycle of a discard or a restart (old value) and one cycle later (new value), a write of 1 to
+                ``STATUS[5]`` one cycle after, in the cycle of, and one cycle before a discard (0, 1 and 1 afterwards), a
+                write of 1 in the cycle of a restart, a write to ``DROPPED_TILES`` in the cycle of a restart
+reset_main,     both fields made non-zero before each reset in mid-traffic. ``rst_n`` clears both and ``host_rst_n`` alone
+reset_host,     clears neither. A read of each field is held through the reset and performed as soon as both domains are up,
+reset_both      with plain beats from the end of the reset
+==============  ==========================================================================================================
+
+Two altered copies of the register file made the patched bench fail: with a clear that wins over a set, the collide run (``STATUS[5]`` read 0 where the model gave 1), and without saturation, the edges run (``DROPPED_TILES`` read 0 where the model gave 255). The twelve runs take 16.3 s together in the compiled simulator. On the patched RTL, sign-off measured 99.68% of lines and 99.27% of branches, and the benches caught 27 of 30 mutants and 16 of 20 in control logic, as in release 1.1. The one mutant drawn in the new logic, the counter's adder, is caught by the host run.
+
 Running the benches
 -------------------
 
@@ -175,7 +199,8 @@ Known weaknesses
 - The collide and status runs place accesses through the register port timing of the RTL and the model's latencies. A change of either moves the accesses off their cycle, which the bench reports as a failure of the prediction, not as a design fault.
 - The exact-once rule for a held access is checked through the acknowledge count and the register value. Every register is idempotent, so a second perform that leaves no acknowledge is not seen.
 - ``STATUS[1]`` is checked only with ``result_ready`` high through the record, and ``STATUS[0]`` is not checked cycle by cycle. A read samples one cycle in about 18, so each fit is checked at its start or its end in the cycles placed on purpose, and elsewhere wherever the reads fall.
+- The framing checks cannot place a read in the cycle right after a clear, since the register port serves one access at a time, and the exact-cycle cases of a clear against an event one cycle apart use discards only.
 - Scan paths are not exercised by this bench. The scan shift check on the final netlists (``tests/scan_tb.sv``) covers every chain.
 - The top is built at ``OFFSETS`` = 12 only, because its sequencer is fixed at two passes with a 12-column step. Three-pass schedules (``OFFSETS`` 8 and 10) are run on the lane alone by ``make test-lane``.
-- Mutants that survive the benches and are not proved equivalent (sign-off's draw, each level with its own bench): in the lane, the seam entry 16 gate enable stuck at 1, the template load condition stuck at 1, and the lost resets of ``window_valid_q`` and ``row_first_q``, which only change registers that are reloaded or cleared before any output uses them. The lost reset of ``score_valid_q`` was proved equivalent in one run and left undecided in another, so the lane's control count is 16 or 17 of 20. At the top: the lost resets of the fit's ``mask_q`` and ``valid1_q``, the reset term of one clock gate, the host reset synchronizer's bypass input (scan mode only), a seam gate enable stuck at 1 in a lane, and one bit of the fit's cycle-count load. Release 1.1 adds one at the top: the search counter's increment condition stuck at 1 (``rtl/apl_sequencer.sv``, ``cycles_q``). The counter now sits behind a gate that opens only on its update conditions, so the stuck condition changes the count only in the rare cycles where the gate opens for another register of the group, and no run reaches one. The top's control count fell from 17 to 16 of 20.
+- Mutants that survive the benches and are not proved equivalent (sign-off's draw, each level with its own bench): in the lane, the seam entry 16 gate enable stuck at 1, the template load condition stuck at 1, and the lost resets of ``window_valid_q`` and ``row_first_q``, which only change registers that are reloaded or cleared before any output uses them. The lost reset of ``score_valid_q`` was proved equivalent in one run and left undecided in another, so the lane's control count is 16 or 17 of 20. At the top: the lost resets of the fit's ``mask_q`` and ``valid1_q``, the reset term of one clock gate, the host reset synchronizer's bypass input (scan mode only), a seam gate enable stuck at 1 in a lane, and one bit of the fit's cycle-count load. Release 1.1 adds one at the top: the search counter's increment condition stuck at 1 (``rtl/apl_sequencer.sv``, ``cycles_q``). The counter now sits behind a gate that opens only on its update conditions, so the stuck condition changes the count only in the rare cycles where the gate opens for another register of the group, and no run reaches one. The top's control count fell from 17 to 16 of 20. Release 1.2 looked for a test and found none: with ``scan_mode`` at 0 the gate opens after the last peak is collected only on a start, which clears the count, on a lane's collection, of which none follows the last one since that one ends the count, or on a row read, of which none comes 11 cycles after the last row. A copy of the bench that looked inside the design counted no such opening in any of the twelve runs. The mutant shows only with ``scan_mode`` at 1, which functional mode excludes.
 - An enable of the clock gates added in release 1.1 that is held at 1 changes no output wherever the process behind the gate still tests the same condition (search, count, pending, index, column, sort, skid, word, coefficient, sums and divisor gates). Such a mutant survives whenever sign-off draws one. ``make check-power-fault`` shows what open gates cost, and the power check's figures would show such a fault in a layout.

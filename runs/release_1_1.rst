@@ -14,7 +14,7 @@ Both levels passed at the release bars, and all 13 steps of the project's checks
         SIGNOFF PASS luffing_apl: 31 passed; not applicable: frozen, rebuilt, faults
     13 passed, 0 failed
 
-The lane's layout took 54 s and the top's 325 s. The sign-off command took SIGNOFF_54 s for the lane and SIGNOFF_325 s for the top.
+The lane's layout took 54 s and the top's 325 s. The sign-off command took 436 s for the lane and 1,777 s for the top.
 
 The first release run, at commit f6ef06e, gave ``SIGNOFF PASS`` at both levels with the same figures, and failed one project step, ``xprop_fault``::
 
