@@ -14,10 +14,11 @@ gds = "build/luffing_apl/results/sky130hd/luffing_apl/eco1/6_final.gds"
 start = "build/luffing_apl/results/sky130hd/luffing_apl/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+    "eco1_g_clock",
     "u_regs.framing_error_q*",
     "u_regs.dropped_tiles_q*",
 ]
-reason = "the framing error flag (u_regs.framing_error_q*) and the eight bits of the dropped tile counter (u_regs.dropped_tiles_q*) are the ECO's new scan flip-flops, hung as new sinks on the existing clk leaf net of ingest's swath_ready_q"
+reason = "the framing error flag (u_regs.framing_error_q*) and the eight bits of the dropped tile counter (u_regs.dropped_tiles_q*) are the ECO's new scan flip-flops, clocked by a new buffer (eco1_g_clock) that hangs on the existing clk leaf net of ingest's swath_ready_q, since nine more sinks on the leaf itself broke the clock slew limit"
 
 # Targets of the ECO
 [[goal]]

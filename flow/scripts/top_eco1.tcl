@@ -112,6 +112,20 @@ if {[llength $next_scan] != 1} { error "top_eco1: [llength $next_scan] scan inpu
 set next_scan [lindex $next_scan 0]
 puts "top_eco1: chain $anchor -> [[$next_scan getInst] getName] splits here"
 
+# Clock the new flip-flops from a leaf buffer of their own, beside the anchor's
+# Nine more sinks on the anchor's leaf took its slew at tt from under 129 ps to 186 ps, over the limit
+# of 150 ps, and a buffer behind that leaf put them 0.33 ns late at ss. The new leaf hangs on the net
+# that feeds the anchor's leaf buffer, so its sinks are as deep in the tree as the anchor.
+foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+}
+set clock_parent [[$leaf_buffer findITerm A] getNet]
+set eco_clock [new_net eco1_clock]
+$eco_clock setSigType CLOCK
+add_cell [regsub {^sky130_fd_sc_hd__} [[$leaf_buffer getMaster] getName] {}] eco1_clock [$leaf_buffer getLocation] \
+    [list A $clock_parent X $eco_clock]
+puts "top_eco1: new leaf beside [$leaf_buffer getName], fed by [$clock_parent getName]"
+
 # Flag and counter flip-flops, named as synthesis names them
 set flag_q [new_net u_regs.framing_error_q]
 set flag_d [new_net eco1_framing_error_d]
@@ -120,11 +134,11 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set count_d($bit) [new_net eco1_dropped_tiles_d_$bit]
 }
 add_cell sdfrtp_1 {u_regs.framing_error_q$_DFFE_PP0P_} $ingest_site \
-    [list CLK $clock RESET_B $reset SCE $scan_enable SCD $chain_in D $flag_d Q $flag_q]
+    [list CLK $eco_clock RESET_B $reset SCE $scan_enable SCD $chain_in D $flag_d Q $flag_q]
 set scan_from $flag_q
 for {set bit 0} {$bit < 8} {incr bit} {
     add_cell sdfrtp_1 "u_regs.dropped_tiles_q\\\[$bit\\\]\$_DFFE_PP0P_" $ingest_site \
-        [list CLK $clock RESET_B $reset SCE $scan_enable SCD $scan_from D $count_d($bit) Q $count_q($bit)]
+        [list CLK $eco_clock RESET_B $reset SCE $scan_enable SCD $scan_from D $count_d($bit) Q $count_q($bit)]
     set scan_from $count_q($bit)
 }
 
