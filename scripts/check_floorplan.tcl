@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[regexp {__(sdf|sedf)} $name]} {
         lappend flops $inst
-    } elseif {[regexp {__(df|edf|dl)} $name]} {
+    } elseif {[regexp {__(df|edf|dl[rx]|dlclkp)} $name]} {
         lappend plain_flops $inst
     }
 }

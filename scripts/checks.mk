@@ -3,8 +3,19 @@
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/sky130hd/lef
 CHECK_LANE_DEF ?= $(LANE_RESULTS)/3_place.def
 CHECK_BASE_LEFS = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef
+CHECK_OUT ?= build/checks
 
-.PHONY: ci check-floorplan-lane check-floorplan-top check-floorplan-fault
+# Layout under check: release 1.2, the first ECO of the routed top
+CHECK_TOP_RESULTS ?= $(ECO1_RESULTS)
+SIGNOFF_TOP_OUT ?= build/signoff/luffing_apl_eco1
+SIGNOFF_LANE_OUT ?= build/signoff/apl_lane
+
+# The patched sources of the ECO come from make eco1-src
+ECO1_SRC_CHECKS := $(if $(filter $(ECO1_SRC)/%,$(POWER_BENCH)),check-power check-power-fault) \
+	$(if $(filter $(ECO1_SRC)/%,$(RTL_FILES)),check-xprop check-xprop-fault)
+$(ECO1_SRC_CHECKS): eco1-src
+
+.PHONY: ci check-floorplan-lane check-floorplan-top check-floorplan-top-final check-floorplan-fault
 
 # Landing checks
 ci:
@@ -25,17 +36,28 @@ check-floorplan-top: top-place
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
 	CHECK_CONFIG=flow/luffing_apl/config.mk $(OPENROAD_VIEW) scripts/check_floorplan.tcl
 
+# The same targets on the final top. The ECO keeps the floorplan, and its new flip-flops must join a
+# chain of their own clock.
+CHECK_TOP_FINAL_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
+check-floorplan-top-final:
+	@mkdir -p $(CHECK_OUT)
+	@test -f $(CHECK_TOP_FINAL_DEF) || { echo "floorplan: FAIL  no final DEF $(CHECK_TOP_FINAL_DEF)"; exit 1; }
+	CHECK_LEVEL=top CHECK_DEF=$(CHECK_TOP_FINAL_DEF) CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	CHECK_CONFIG=flow/luffing_apl/config.mk $(OPENROAD_VIEW) scripts/check_floorplan.tcl > $(CHECK_OUT)/floorplan_top_final.log 2>&1; \
+	status=$$?; grep '^floorplan:' $(CHECK_OUT)/floorplan_top_final.log; \
+	[ $$status -eq 0 ] && grep -q '^floorplan: [0-9]* checks, 0 failed' $(CHECK_OUT)/floorplan_top_final.log
+
 # Small pictures of the final layouts for the documents
 .PHONY: pictures picture-units
 pictures: picture-units
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_BASE_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def \
 	PICTURE_RESOLUTION=1.5 PICTURE_FILE=$(CURDIR)/doc/images/apl_lane.png $(OPENROAD_VIEW) scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(TOP_ECO_RESULTS)/6_final.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(CHECK_TOP_RESULTS)/6_final.def \
 	PICTURE_RESOLUTION=4 PICTURE_FILE=$(CURDIR)/doc/images/luffing_apl.png $(OPENROAD_VIEW) scripts/picture.tcl
 	cp build/pictures/luffing_apl_units.png doc/images/luffing_apl_units.png
 
 # The top's placed cells coloured by unit, with the macros and the data flow
-UNIT_PICTURE_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
+UNIT_PICTURE_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
 UNIT_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 picture-units:
 	@mkdir -p build/pictures
@@ -43,10 +65,11 @@ picture-units:
 		$(addprefix --lef ,$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(TOP_SRAM_VIEWS)) $(TOP_LANE_LEF))
 
 # Hold buffer share of standard-cell area, both levels
+HOLD_LANE_DEF ?= $(LANE_RESULTS)/6_final.def
+HOLD_TOP_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
 .PHONY: check-hold check-hold-fault
 check-hold:
-	python3 scripts/hold_area.py "$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef" \
-		$(LANE_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.def
+	python3 scripts/hold_area.py "$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef" $(HOLD_LANE_DEF) $(HOLD_TOP_DEF)
 
 # The same check on a layout made of hold buffers must fail
 check-hold-fault:
@@ -54,34 +77,32 @@ check-hold-fault:
 		tests/cases/hold_heavy.def tests/cases/hold_heavy.def 1
 
 # Flat timing across both levels from the sign-off outputs of each, every mode and corner
-SIGNOFF_TOP_OUT = build/signoff/luffing_apl
-SIGNOFF_LANE_OUT = build/signoff/apl_lane
 SRAM_TYPICAL_LIBS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_32x*_TT_1p8V_25C.lib)
 SRAM_LEFS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*_32x*.lef)
 FLAT_CASES = func:ss_100C_1v60 func:ff_n40C_1v95 shift:ss_100C_1v60 shift:ff_n40C_1v95
 .PHONY: check-flat
 check-flat:
-	@mkdir -p build/checks
+	@mkdir -p $(CHECK_OUT)
 	@status=0; for case in $(FLAT_CASES); do \
 		mode=$${case%%:*}; corner=$${case##*:}; \
 		FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_LANE=$(SIGNOFF_LANE_OUT) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-		FLAT_SDC=constraints/luffing_apl.$$mode.sdc FLAT_REPORT=build/checks/flat_$${mode}_$$corner \
+		FLAT_SDC=constraints/luffing_apl.$$mode.sdc FLAT_REPORT=$(CHECK_OUT)/flat_$${mode}_$$corner \
 		FLAT_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_TYPICAL_LIBS)" \
-		sta -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_$${mode}_$$corner.log 2>&1 || status=1; \
-		grep '^flat:' build/checks/flat_$${mode}_$$corner.log; \
+		sta -no_splash -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep '^flat:' $(CHECK_OUT)/flat_$${mode}_$$corner.log; \
 	done; exit $$status
 
 # The flat check with the main clock cut to 6 ns and the SRAM slew limit cut to 0.05 ns must fail on both
 .PHONY: check-flat-fault
 check-flat-fault:
-	@mkdir -p build/checks
+	@mkdir -p $(CHECK_OUT)
 	! FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_LANE=$(SIGNOFF_LANE_OUT) FLAT_MODE=func FLAT_CORNER=ss_100C_1v60 FLAT_SRAM_SLEW_LIMIT=0.05 \
-		FLAT_SDC=tests/cases/flat_short_period.sdc FLAT_REPORT=build/checks/flat_fault \
+		FLAT_SDC=tests/cases/flat_short_period.sdc FLAT_REPORT=$(CHECK_OUT)/flat_fault \
 		FLAT_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_TYPICAL_LIBS)" \
-		sta -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_fault.log 2>&1
-	grep -q 'FAIL  setup/func' build/checks/flat_fault.log
-	grep -q 'FAIL  sram_slew/func' build/checks/flat_fault.log
-	@grep '^flat:' build/checks/flat_fault.log
+		sta -no_splash -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat_fault.log 2>&1
+	grep -q 'FAIL  setup/func' $(CHECK_OUT)/flat_fault.log
+	grep -q 'FAIL  sram_slew/func' $(CHECK_OUT)/flat_fault.log
+	@grep '^flat:' $(CHECK_OUT)/flat_fault.log
 
 # The power check with every clock gate held open through the idle windows must fail
 .PHONY: check-power-fault
@@ -93,6 +114,27 @@ check-power-fault:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# Scan chains traced through the final netlists, the lengths that make check-scan expects
+SCAN_LENGTHS ?= $(CHECK_OUT)/scan_lengths.f
+SCAN_TRACE = python3 scripts/scan_chains.py --lane $(SIGNOFF_LANE_OUT)/layout/final.v
+.PHONY: check-scan-trace check-scan-trace-fault
+check-scan-trace:
+	@mkdir -p $(CHECK_OUT)
+	rm -f $(SCAN_LENGTHS)
+	$(SCAN_TRACE) --top $(SIGNOFF_TOP_OUT)/layout/final.v --plusargs $(SCAN_LENGTHS)
+
+# The trace of a top whose chain is cut at one scan input must fail on that chain
+SCAN_CUT = $(CHECK_OUT)/scan_cut
+check-scan-trace-fault:
+	@mkdir -p $(SCAN_CUT)
+	sed -f tests/cases/scan_cut.sed $(SIGNOFF_TOP_OUT)/layout/final.v > $(SCAN_CUT)/final.v
+	test "$$(diff $(SIGNOFF_TOP_OUT)/layout/final.v $(SCAN_CUT)/final.v | grep -c "^> .*\.SCD(1'b0)")" -eq 1
+	! $(SCAN_TRACE) --top $(SCAN_CUT)/final.v --plusargs $(SCAN_CUT)/lengths.f > $(SCAN_CUT)/trace.log
+	@grep '^scan: FAIL' $(SCAN_CUT)/trace.log
+	test "$$(grep -c '^scan: FAIL  luffing_apl chain [0-9]*  broken after' $(SCAN_CUT)/trace.log)" -eq 1
+	test ! -e $(SCAN_CUT)/lengths.f
+	@echo "scan: the trace failed on the cut chain, as it must"
 
 # Clock insertion delay per branch for the hand-off, from the same inputs as the flat check
 INSERTION_TOP ?= $(SIGNOFF_TOP_OUT)
@@ -109,7 +151,7 @@ insertion-report:
 		INSERTION_WORK=$(INSERTION_WORK) bash scripts/insertion_report.sh $(INSERTION_REPORT)
 
 # The report must fail on a top without parasitics and on a mode without clocks
-INSERTION_FAULT = build/checks/insertion_fault
+INSERTION_FAULT = $(CHECK_OUT)/insertion_fault
 insertion-report-fault:
 	rm -rf $(INSERTION_FAULT) && mkdir -p $(INSERTION_FAULT)/no_parasitics/layout
 	ln -s $(abspath $(INSERTION_TOP))/layout/final.v $(INSERTION_FAULT)/no_parasitics/layout/final.v

@@ -4,6 +4,10 @@
 step signoff_top_bench signoff run signoff/luffing_apl.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
 step signoff_lane_design signoff run signoff/apl_lane.toml --only lock,design,coverage --out build/ci/signoff_lane
 
+# The ECO's patched sources, and its sign-off configuration, RTL rules and testbench
+step eco1_src make eco1-src
+step signoff_eco1_bench signoff run signoff/luffing_apl_eco1.toml --only lock,design,bench --out build/ci/signoff_eco1
+
 # Lane bench at OFFSETS 12 and 16
 step lane_bench make test-lane
 

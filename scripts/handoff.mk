@@ -7,9 +7,9 @@ HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
 # Final layouts of both levels
 # They are named relative to the checkout, whereas the flow names its own targets with full paths, so
-# that a hand-off never matches a flow rule and starts a layout run. Run make top-eco and
+# that a hand-off never matches a flow rule and starts a layout run. Run make top-eco1 and
 # make lane-abstract first.
-HANDOFF_TOP_RESULTS := $(TOP_BUILD)/results/sky130hd/$(TOP)/eco
+HANDOFF_TOP_RESULTS ?= $(TOP_BUILD)/results/sky130hd/$(TOP)/eco1
 HANDOFF_TOP_ODB := $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_LANE_RESULTS := $(LANE_BUILD)/results/sky130hd/$(LANE)/base
 HANDOFF_LANE_VIEWS := $(LANE_BUILD)/abstract
@@ -36,7 +36,12 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF)/$(TOP)/,$(TOP).gds $(TOP).v $(TOP).l
 HANDOFF_LANE_FILES := $(addprefix $(HANDOFF)/$(LANE)/,$(LANE).v $(LANE).lef $(LANE).gds \
 	$(foreach corner,$(HANDOFF_CORNERS),$(LANE)_$(corner).lib $(LANE)_$(corner).spef))
 HANDOFF_MODES = $(shell python3 -c 'import sys, tomllib; [print(*mode["sdc"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]]' $(1))
-HANDOFF_TOP_SDCS := $(call HANDOFF_MODES,signoff/$(TOP).toml) $(HANDOFF_WORK)/constraints/$(TOP).views.sdc
+
+# Sign-off configuration of each level. The top's is that of the ECO, and its outputs are in
+# build/signoff under the same name.
+HANDOFF_TOP_SIGNOFF ?= $(TOP)_eco1
+handoff_signoff_name = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SIGNOFF),$(1))
+HANDOFF_TOP_SDCS := $(call HANDOFF_MODES,signoff/$(HANDOFF_TOP_SIGNOFF).toml) $(HANDOFF_WORK)/constraints/$(TOP).views.sdc
 HANDOFF_LANE_SDCS := $(call HANDOFF_MODES,signoff/$(LANE).toml) constraints/$(LANE).abstract.sdc constraints/$(LANE).flow.sdc
 HANDOFF_SIGNOFF_CORNERS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PVT_$(corner)))
 handoff_written = $(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),$(HANDOFF)/constraints/$(basename $(notdir $(1))).$(corner).sdc)
@@ -51,7 +56,7 @@ HANDOFF_FILES := $(HANDOFF_TOP_FILES) $(HANDOFF_LANE_FILES) $(HANDOFF_SDC_FILES)
 # Note on each file for the manifest: path in the hand-off, content, source and run
 handoff_note = @mkdir -p $(dir $(HANDOFF_NOTES)/$(1)) && \
 	printf '%s\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)' '$(4)' > $(HANDOFF_NOTES)/$(1).note
-HANDOFF_TOP_RUN := top layout, eco variant (make top-eco)
+HANDOFF_TOP_RUN := top layout with ECO 1, eco1 variant (make top-eco1)
 HANDOFF_LANE_RUN := lane layout (make lane-abstract)
 HANDOFF_RUN := hand-off session on the final top (make handoff)
 
@@ -84,9 +89,9 @@ $(HANDOFF)/$(LANE)/$(LANE).v: $(HANDOFF_LANE_RESULTS)/6_final.v
 	$(call handoff_note,$(LANE)/$(LANE).v,final netlist of the module apl_lane,$<,$(HANDOFF_LANE_RUN))
 
 # Top abstract, with the supply pins checked against the sign-off's feed points
-$(HANDOFF)/$(TOP)/$(TOP).lef: $(HANDOFF_TOP_ODB) flow/scripts/handoff_lef.tcl signoff/$(TOP).toml
+$(HANDOFF)/$(TOP)/$(TOP).lef: $(HANDOFF_TOP_ODB) flow/scripts/handoff_lef.tcl signoff/$(HANDOFF_TOP_SIGNOFF).toml
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(HANDOFF_SESSION) HANDOFF_SOURCES=signoff/$(TOP).toml HANDOFF_LEF=$@ \
+	$(HANDOFF_SESSION) HANDOFF_SOURCES=signoff/$(HANDOFF_TOP_SIGNOFF).toml HANDOFF_LEF=$@ \
 		$(HANDOFF_OPENROAD) flow/scripts/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/lef.log; exit 1; }
 	@grep '^handoff_lef:' $(HANDOFF_LOGS)/lef.log
 	$(call handoff_note,$(TOP)/$(TOP).lef,LEF abstract: outline$(comma) signal pins$(comma) met5 supply pins at both ends of every strap$(comma) every layer to met5 blocked,$(HANDOFF_TOP_ODB),$(HANDOFF_RUN))
@@ -150,7 +155,8 @@ $(HANDOFF)/$(LANE)/$(LANE)_%.spef: $(HANDOFF_LANE_RESULTS)/6_final_%.spef
 # Constraints as signed off, one file for each corner
 # Each session loads what sign-off times at that corner: the layout database and parasitics of the level, and at
 # the top the SRAMs' typical views and the lane's timing view of the corner, in sign-off's order.
-HANDOFF_SIGNOFF := build/signoff
+HANDOFF_SIGNOFF ?= build/signoff
+handoff_signoff = $(HANDOFF_SIGNOFF)/$(call handoff_signoff_name,$(1))
 HANDOFF_SIGNOFF_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
 handoff_libs = $(SKY130_LIB)/sky130_fd_sc_hd__$(2).lib \
 	$(if $(filter $(TOP),$(1)),$(HANDOFF_SIGNOFF_SRAM_LIBS) $(HANDOFF_LANE_VIEWS)/$(LANE)_$(HANDOFF_ROLE_$(2)).lib)
@@ -161,21 +167,21 @@ handoff_origin = $(if $(filter views,$(2)),constraints/$(1).func.sdc with the sc
 handoff_write = @mkdir -p $(@D) $(HANDOFF_LOGS) && \
 	HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(subst .,,$(suffix $*)) HANDOFF_SDC=$< \
 	HANDOFF_ORIGIN="$(call handoff_origin,$(1),$(basename $*))" HANDOFF_WRITTEN=$@ \
-	HANDOFF_LIBS="$(call handoff_libs,$(1),$(subst .,,$(suffix $*)))" HANDOFF_DB=$(HANDOFF_SIGNOFF)/$(1)/layout/final.odb \
-	HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(subst .,,$(suffix $*)).spef \
+	HANDOFF_LIBS="$(call handoff_libs,$(1),$(subst .,,$(suffix $*)))" HANDOFF_DB=$(call handoff_signoff,$(1))/layout/final.odb \
+	HANDOFF_SPEF=$(call handoff_signoff,$(1))/parasitics/$(subst .,,$(suffix $*)).spef \
 	$(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1).$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(1).$*.log; exit 1; }; \
 	grep '^handoff_sdc:' $(HANDOFF_LOGS)/sdc_$(1).$*.log && \
 	{ ! grep -n 'at_mean_arrival\|mean_clock_arrival\|^ *source ' $@ || { rm $@; exit 1; }; }
 
 $(HANDOFF)/constraints/$(TOP).%.sdc: $$(call handoff_source,$(TOP),$$(basename $$*)) constraints/$(TOP).func.sdc \
-    $$(call handoff_libs,$(TOP),$$(subst .,,$$(suffix $$*))) $(HANDOFF_SIGNOFF)/$(TOP)/layout/final.odb \
-    $(HANDOFF_SIGNOFF)/$(TOP)/parasitics/$$(subst .,,$$(suffix $$*)).spef scripts/handoff_sdc.tcl
+    $$(call handoff_libs,$(TOP),$$(subst .,,$$(suffix $$*))) $(call handoff_signoff,$(TOP))/layout/final.odb \
+    $(call handoff_signoff,$(TOP))/parasitics/$$(subst .,,$$(suffix $$*)).spef scripts/handoff_sdc.tcl
 	$(call handoff_write,$(TOP))
 	$(call handoff_note,constraints/$(TOP).$*.sdc,constraints of the top$(comma) $(if $(filter views,$(basename $*)),of its timing views,mode $(basename $*)) at $(subst .,,$(suffix $*)) with the reference pins written out,$(call handoff_origin,$(TOP),$(basename $*)),$(HANDOFF_RUN))
 
 $(HANDOFF)/constraints/$(LANE).%.sdc: $$(call handoff_source,$(LANE),$$(basename $$*)) constraints/$(LANE).func.sdc \
-    $$(call handoff_libs,$(LANE),$$(subst .,,$$(suffix $$*))) $(HANDOFF_SIGNOFF)/$(LANE)/layout/final.odb \
-    $(HANDOFF_SIGNOFF)/$(LANE)/parasitics/$$(subst .,,$$(suffix $$*)).spef scripts/handoff_sdc.tcl
+    $$(call handoff_libs,$(LANE),$$(subst .,,$$(suffix $$*))) $(call handoff_signoff,$(LANE))/layout/final.odb \
+    $(call handoff_signoff,$(LANE))/parasitics/$$(subst .,,$$(suffix $$*)).spef scripts/handoff_sdc.tcl
 	$(call handoff_write,$(LANE))
 	$(call handoff_note,constraints/$(LANE).$*.sdc,constraints of the lane$(comma) $(if $(filter func shift,$(basename $*)),mode $(basename $*),for $(if $(filter abstract,$(basename $*)),its timing views,placement and routing)) at $(subst .,,$(suffix $*)) with the reference pins written out,$(call handoff_origin,$(LANE),$(basename $*)),$(HANDOFF_RUN))
 
@@ -203,25 +209,26 @@ HANDOFF_MODE_NAMES = $(shell python3 -c 'import sys, tomllib; [print(mode["name"
 handoff_pairs = $(foreach sdc,$(2),$(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),\
 	$(sdc)=$(HANDOFF)/constraints/$(basename $(notdir $(sdc))).$(corner).sdc))
 handoff_sdc_check = python3 scripts/handoff_sdc_check.py --level $(1) --timer "$(HANDOFF_TIMER)" --jobs $(HANDOFF_SDC_JOBS) \
-	--database $(HANDOFF_SIGNOFF)/$(1)/layout/final.odb --parasitics $(HANDOFF_SIGNOFF)/$(1)/parasitics \
-	--signoff $(HANDOFF_SIGNOFF)/$(1)/timing $(addprefix --signed ,$(call HANDOFF_MODE_NAMES,signoff/$(1).toml)) \
+	--database $(call handoff_signoff,$(1))/layout/final.odb --parasitics $(call handoff_signoff,$(1))/parasitics \
+	--signoff $(call handoff_signoff,$(1))/timing \
+	$(addprefix --signed ,$(call HANDOFF_MODE_NAMES,signoff/$(call handoff_signoff_name,$(1)).toml)) \
 	$(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),--libs $(corner)="$(call handoff_libs,$(1),$(corner))")
 
 $(HANDOFF)/check/sdc_$(TOP).rpt: $(HANDOFF_TOP_SDCS) $(HANDOFF_TOP_SDC_FILES) scripts/handoff_sdc_check.py scripts/handoff_sdc_ports.tcl \
-    $(HANDOFF_SIGNOFF)/$(TOP)/layout/final.odb
+    $(call handoff_signoff,$(TOP))/layout/final.odb
 	@mkdir -p $(@D) $(HANDOFF_WORK)/check
 	$(call handoff_sdc_check,$(TOP)) --work $(HANDOFF_WORK)/check/sdc_$(TOP) --report $(HANDOFF_WORK)/check/sdc_$(TOP).rpt \
 		$(call handoff_pairs,$(TOP),$(HANDOFF_TOP_SDCS))
 	cp $(HANDOFF_WORK)/check/sdc_$(TOP).rpt $@
-	$(call handoff_note,check/sdc_$(TOP).rpt,constraints check of the top: slack of every port under each written file against its source and each reference pin against the sign-off record$(comma) every mode and corner,$(HANDOFF_SIGNOFF)/$(TOP)/layout/final.odb,$(HANDOFF_RUN))
+	$(call handoff_note,check/sdc_$(TOP).rpt,constraints check of the top: slack of every port under each written file against its source and each reference pin against the sign-off record$(comma) every mode and corner,$(call handoff_signoff,$(TOP))/layout/final.odb,$(HANDOFF_RUN))
 
 $(HANDOFF)/check/sdc_$(LANE).rpt: $(HANDOFF_LANE_SDCS) $(HANDOFF_LANE_SDC_FILES) scripts/handoff_sdc_check.py scripts/handoff_sdc_ports.tcl \
-    $(HANDOFF_SIGNOFF)/$(LANE)/layout/final.odb
+    $(call handoff_signoff,$(LANE))/layout/final.odb
 	@mkdir -p $(@D) $(HANDOFF_WORK)/check
 	$(call handoff_sdc_check,$(LANE)) --work $(HANDOFF_WORK)/check/sdc_$(LANE) --report $(HANDOFF_WORK)/check/sdc_$(LANE).rpt \
 		$(call handoff_pairs,$(LANE),$(HANDOFF_LANE_SDCS))
 	cp $(HANDOFF_WORK)/check/sdc_$(LANE).rpt $@
-	$(call handoff_note,check/sdc_$(LANE).rpt,constraints check of the lane: slack of every port under each written file against its source and each reference pin against the sign-off record$(comma) every mode and corner,$(HANDOFF_SIGNOFF)/$(LANE)/layout/final.odb,$(HANDOFF_RUN))
+	$(call handoff_note,check/sdc_$(LANE).rpt,constraints check of the lane: slack of every port under each written file against its source and each reference pin against the sign-off record$(comma) every mode and corner,$(call handoff_signoff,$(LANE))/layout/final.odb,$(HANDOFF_RUN))
 
 # The same check on a view written from constraints without on-chip variation must fail
 HANDOFF_FAULT_VIEWS := $(HANDOFF)/constraints/$(TOP).views.ss_100C_1v60.sdc

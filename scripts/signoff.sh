@@ -1,7 +1,8 @@
 #!/bin/bash
-# Full sign-off of both levels from a clean checkout
+# Full sign-off of both levels and the ECO from a clean checkout
 cd "$(dirname "$0")/.."
-mkdir -p build/checks
+logs=${SIGNOFF_LOGS:-build/checks}
+mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
@@ -12,7 +13,7 @@ step() {
     shift
     echo "signoff: [$name] $*"
     local start=$SECONDS
-    if "$@" > "build/checks/step_$name.log" 2>&1; then
+    if "$@" > "$logs/step_$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "signoff: [$name] pass ($((SECONDS - start)) s)"
     else
@@ -20,19 +21,24 @@ step() {
         failures+=("$name")
         echo "signoff: [$name] FAIL ($((SECONDS - start)) s)"
     fi
-    grep -E '^(SIGNOFF|flat:|hold:|power:|scan:|xprop:|floorplan: .*(FAIL|checks))' "build/checks/step_$name.log" | tail -n 12 | sed 's/^/    /'
+    grep -E '^(SIGNOFF|flat:|hold:|power:|scan:|xprop:|floorplan: .*(FAIL|checks))' "$logs/step_$name.log" | tail -n 12 | sed 's/^/    /'
 }
 
-# Layouts of both levels, the lane first
+# Layouts: the lane, release 1.1's top, then the ECO on it
 step lane_layout make lane-abstract
 step top_layout make top-eco
+step eco1_layout make top-eco1
 
-# The sign-off command, lane first, since the top reads its report
+# Synthesis of the patched RTL, which the ECO's sign-off proves its netlist against
+step eco1_synth make eco1-synth
+
+# The sign-off command, lane first, since both tops read its report
 # SIGNOFF_ARGS can add --record, which renews runs/signoff.csv
 step signoff_lane signoff run signoff/apl_lane.toml --out build/signoff/apl_lane ${SIGNOFF_ARGS:-}
 step signoff_top signoff run signoff/luffing_apl.toml --out build/signoff/luffing_apl ${SIGNOFF_ARGS:-}
+step signoff_eco1 signoff run signoff/luffing_apl_eco1.toml --out build/signoff/luffing_apl_eco1 ${SIGNOFF_ARGS:-}
 
-# Targets that the command does not measure
+# Targets that the command does not measure, on the ECO's layout
 step flat make check-flat
 step hold make check-hold
 step power make check-power
@@ -41,6 +47,7 @@ step xprop make check-xprop
 step xprop_fault make check-xprop-netlist-fault
 step floorplan_lane make check-floorplan-lane
 step floorplan_top make check-floorplan-top
+step floorplan_top_final make check-floorplan-top-final
 step lane_bench make test-lane
 
 echo

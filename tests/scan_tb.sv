@@ -55,6 +55,7 @@ module apl_scan_tb;
   // Pattern of each chain after its marker bit
   logic [PATTERN-1:0] pattern [CHAINS];
   int length [CHAINS];
+  int traced [CHAINS];
   int errors = 0;
   int cycle = 0;
 
@@ -62,6 +63,18 @@ module apl_scan_tb;
     for (int k = 0; k < CHAINS; k++) begin
       pattern[k] = {8{$urandom()}};
       length[k] = -1;
+    end
+
+    // Take each chain's length as traced through the netlist
+    for (int k = 0; k < CHAINS; k++) begin
+      if (!$value$plusargs($sformatf("chain_length_%0d=%%d", k), traced[k])) begin
+        $display("scan: no traced length for chain %0d (+chain_length_%0d)", k, k);
+        traced[k] = -1;
+        errors++;
+      end else if (traced[k] >= FLUSH) begin
+        $display("scan: chain %0d traced at %0d flip-flops, more than the flush of %0d cycles clears", k, traced[k], FLUSH);
+        errors++;
+      end
     end
 
     // Hold shift off when asked, to see the check fail
@@ -94,10 +107,17 @@ module apl_scan_tb;
         end
       end
     end
+
+    // Compare each measured length with the traced one
     for (int k = 0; k < CHAINS; k++) begin
       if (length[k] < 0) begin
         $display("scan: chain %0d never showed its marker", k);
         errors++;
+      end else if (length[k] != traced[k]) begin
+        $display("scan: chain %0d holds %0d flip-flops, traced %0d", k, length[k], traced[k]);
+        errors++;
+      end else begin
+        $display("scan: chain %0d holds %0d flip-flops, as traced", k, length[k]);
       end
     end
     $display("scan: %0d errors", errors);
@@ -117,7 +137,7 @@ module apl_scan_tb;
         if (length[k] < 0 && scan_out[k] === 1'b1) begin
           length[k] = cycle - 1;
           seen[k] = 0;
-          $display("scan: chain %0d holds %0d flip-flops", k, length[k]);
+          $display("scan: marker out of chain %0d after %0d shifts", k, length[k]);
         end else if (length[k] >= 0 && seen[k] < PATTERN) begin
           if (scan_out[k] !== pattern[k][seen[k]]) begin
             if (errors < 20) begin

@@ -67,14 +67,18 @@ module apl_xprop_tb;
   end
 
   // Read one register and check that it holds its reset value of 0
-  task automatic read_register(input logic [7:0] address, output bit acknowledged);
+  task automatic read_register(input logic [7:0] address, output bit acknowledged, output logic [31:0] data);
     @(posedge host_clk);
     #1 reg_addr = address;
     reg_req = 1'b1;
     acknowledged = 1'b0;
+    data = 'x;
     for (int cycle = 0; cycle < 100 && !acknowledged; cycle++) begin
       @(posedge host_clk);
       acknowledged = reg_ack === 1'b1;
+    end
+    if (acknowledged) begin
+      data = reg_rdata;
     end
     if (!acknowledged) begin
       $display("xprop: no acknowledge at address %h, reg_ack %b", address, reg_ack);
@@ -101,6 +105,9 @@ module apl_xprop_tb;
   initial begin
     bit acknowledged;
     int reads;
+    logic [31:0] data;
+    logic [31:0] status = 'x;
+    logic [31:0] dropped_tiles = 'x;
 
     // Hold both resets low, or start them high when the reset is skipped
     // A reset that starts at 0 and rises at time 0 still clears the netlist's
@@ -128,13 +135,26 @@ module apl_xprop_tb;
       if (address >= 8'h10 && address < 8'h20) begin
         continue;
       end
-      read_register(address[7:0], acknowledged);
+      read_register(address[7:0], acknowledged, data);
       reads++;
+      if (address == 8'h01) begin
+        status = data;
+      end else if (address == 8'h0B) begin
+        dropped_tiles = data;
+      end
       if (!acknowledged) begin
         break;
       end
     end
     $display("xprop: %0d registers read", reads);
+
+    // Report the framing error flag and the dropped tile count of release 1.2
+    $display("xprop: STATUS (01) reads %h after reset, framing error flag STATUS[5] %b", status, status[5]);
+    $display("xprop: DROPPED_TILES (0B) reads %h after reset", dropped_tiles);
+    if ($isunknown(status[5]) || $isunknown(dropped_tiles)) begin
+      $display("xprop: STATUS[5] or DROPPED_TILES not read back known");
+      errors++;
+    end
     repeat (100) @(posedge clk);
 
     $display("xprop: %0d unknown or wrong values", errors);
