@@ -32,22 +32,32 @@ NETLIST_SIM = $(SIM) -DFUNCTIONAL -DUNIT_DELAY=\#0 -nospecify $(KIT_VERILOG)/pri
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	$(SIGNOFF_LANE_OUT)/layout/final.v $(SIGNOFF_TOP_OUT)/layout/final.v
 .PHONY: check-scan check-scan-fault
-check-scan:
-	@mkdir -p build/checks
-	$(NETLIST_SIM) tests/scan_tb.sv --top apl_scan_tb > build/checks/scan.log 2>&1; \
-	status=$$?; grep '^scan:' build/checks/scan.log; \
-	[ $$status -eq 0 ] && [ "$$(grep -c '^BENCH PASS' build/checks/scan.log)" -eq 1 ]
+check-scan: check-scan-trace
+	$(NETLIST_SIM) tests/scan_tb.sv --top apl_scan_tb -f $(SCAN_LENGTHS) > $(CHECK_OUT)/scan.log 2>&1; \
+	status=$$?; grep '^scan:' $(CHECK_OUT)/scan.log; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^BENCH PASS' $(CHECK_OUT)/scan.log)" -eq 1 ]
 
-check-scan-fault:
-	@mkdir -p build/checks
-	$(NETLIST_SIM) tests/scan_tb.sv --top apl_scan_tb +hold_scan_en_low > build/checks/scan_fault.log 2>&1; \
-	grep '^scan:' build/checks/scan_fault.log | tail -3; grep -q '^BENCH FAIL' build/checks/scan_fault.log
+# The bench must fail with shift held off, and on chain 9 alone where the trace counts 9 fewer flip-flops
+# than the chain shifts through
+SCAN_SHORT_LENGTHS = $(CHECK_OUT)/scan_lengths_short.f
+check-scan-fault: check-scan-trace
+	$(NETLIST_SIM) tests/scan_tb.sv --top apl_scan_tb -f $(SCAN_LENGTHS) +hold_scan_en_low > $(CHECK_OUT)/scan_fault.log 2>&1; \
+	grep '^scan:' $(CHECK_OUT)/scan_fault.log | tail -3; grep -q '^BENCH FAIL' $(CHECK_OUT)/scan_fault.log
+	grep -q '^scan: chain [0-9]* \(never showed its marker\|holds [0-9]* flip-flops, traced\)' $(CHECK_OUT)/scan_fault.log
+	awk -f tests/cases/scan_lengths_short.awk $(SCAN_LENGTHS) > $(SCAN_SHORT_LENGTHS)
+	test "$$(diff $(SCAN_LENGTHS) $(SCAN_SHORT_LENGTHS) | grep -c '^> +chain_length_9=')" -eq 1
+	$(NETLIST_SIM) tests/scan_tb.sv --top apl_scan_tb -f $(SCAN_SHORT_LENGTHS) > $(CHECK_OUT)/scan_fault_short.log 2>&1; \
+	grep '^scan: chain .*traced\|^scan: [0-9]* errors' $(CHECK_OUT)/scan_fault_short.log; \
+	grep -q '^BENCH FAIL' $(CHECK_OUT)/scan_fault_short.log
+	test "$$(grep -c '^scan: chain [0-9]* holds [0-9]* flip-flops, traced' $(CHECK_OUT)/scan_fault_short.log)" -eq 1
+	grep -q '^scan: chain 9 holds [0-9]* flip-flops, traced' $(CHECK_OUT)/scan_fault_short.log
 
 .PHONY: check-xprop check-xprop-fault check-xprop-netlist-fault
-RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_DESIGN ?= designs/luffing_apl_eco1.json
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(RTL_DESIGN)'))['files']))")
 RTL_SIM = $(SIM) tests/models/sky130_fd_sc_hd__sdlclkp_2.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 	tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(RTL_FILES)
-XPROP_OUT ?= build/checks
+XPROP_OUT ?= $(CHECK_OUT)
 
 # Netlist flip-flops start unknown, then all at 1
 XPROP_STARTS = unknown ones
@@ -65,34 +75,49 @@ check-xprop:
 		[ $$status -eq 0 ] && [ "$$(grep -c '^BENCH PASS' $$log)" -eq 1 ] || exit 1; \
 	done
 
+# The RTL must fail with the reset skipped, and with the framing error flag and dropped tile count left
+# without reset
+XPROP_FRAMING_REGS = $(XPROP_OUT)/apl_regs_framing_no_reset.sv
 check-xprop-fault:
 	@mkdir -p $(XPROP_OUT)
 	$(RTL_SIM) tests/xprop_tb.sv --top apl_xprop_tb +skip_reset > $(XPROP_OUT)/xprop_fault.log 2>&1; \
 	grep '^xprop:' $(XPROP_OUT)/xprop_fault.log | tail -3; grep -q '^BENCH FAIL' $(XPROP_OUT)/xprop_fault.log
+	sed -f tests/cases/framing_no_reset.sed $(filter %/apl_regs.sv,$(RTL_FILES)) > $(XPROP_FRAMING_REGS)
+	test "$$(diff $(filter %/apl_regs.sv,$(RTL_FILES)) $(XPROP_FRAMING_REGS) | grep -c '^> .*\(framing_error_q\|dropped_tiles_q\) <= ')" -eq 2
+	$(filter-out %/apl_regs.sv,$(RTL_SIM)) $(XPROP_FRAMING_REGS) tests/xprop_tb.sv --top apl_xprop_tb \
+		> $(XPROP_OUT)/xprop_fault_framing.log 2>&1; \
+	grep '^xprop:' $(XPROP_OUT)/xprop_fault_framing.log | tail -5; grep -q '^BENCH FAIL' $(XPROP_OUT)/xprop_fault_framing.log
+	grep -q '^xprop: unknown read data .* at address 01' $(XPROP_OUT)/xprop_fault_framing.log
+	grep -q '^xprop: unknown read data .* at address 0b' $(XPROP_OUT)/xprop_fault_framing.log
 
-# Netlists must fail with the reset skipped, and with the reset pin of STATUS's write refused flag tied off
-XPROP_FAULT_TOP = $(XPROP_OUT)/xprop_status_no_reset.v
+# Netlists must fail with the reset skipped, and with the reset pin tied off at STATUS's write refused flag
+# and at bit 3 of the dropped tile count that the ECO adds
+XPROP_NETLIST_FAULTS = status_no_reset:01 dropped_tiles_no_reset:0b
 check-xprop-netlist-fault:
 	@mkdir -p $(XPROP_OUT)
 	$(NETLIST_SIM) tests/xprop_tb.sv --top apl_xprop_tb +skip_reset > $(XPROP_OUT)/xprop_netlist_skip.log 2>&1; \
 	grep '^xprop:' $(XPROP_OUT)/xprop_netlist_skip.log | tail -3; grep -q '^BENCH FAIL' $(XPROP_OUT)/xprop_netlist_skip.log
-	sed -f tests/cases/status_no_reset.sed $(SIGNOFF_TOP_OUT)/layout/final.v > $(XPROP_FAULT_TOP)
-	[ "$$(grep -c "RESET_B(1'b1)" $(XPROP_FAULT_TOP))" -eq 1 ]
-	@for start in $(XPROP_STARTS); do \
-		log=$(XPROP_OUT)/xprop_netlist_fault_$$start.log; $(XPROP_START_OPTIONS); \
-		echo "xprop: STATUS write refused flag without reset, flip-flops start $$start"; \
-		$(filter-out $(SIGNOFF_TOP_OUT)/layout/final.v,$(NETLIST_SIM)) $(XPROP_FAULT_TOP) $$options \
-			tests/xprop_tb.sv --top apl_xprop_tb > $$log 2>&1; \
-		grep '^xprop:' $$log | tail -3; \
-		grep -q '^xprop: .*read data .* at address 01' $$log && grep -q '^BENCH FAIL' $$log || exit 1; \
+	@for fault in $(XPROP_NETLIST_FAULTS); do \
+		case=$${fault%%:*}; address=$${fault##*:}; faulty=$(XPROP_OUT)/xprop_$$case.v; \
+		sed -f tests/cases/$$case.sed $(SIGNOFF_TOP_OUT)/layout/final.v > $$faulty; \
+		tied=$$(grep -c "RESET_B(1'b1)" $$faulty); \
+		[ "$$tied" -eq 1 ] || { echo "xprop: FAIL  tests/cases/$$case.sed tied off $$tied reset pins, not one"; exit 1; }; \
+		for start in $(XPROP_STARTS); do \
+			log=$(XPROP_OUT)/xprop_netlist_fault_$${case}_$$start.log; $(XPROP_START_OPTIONS); \
+			echo "xprop: netlist with tests/cases/$$case.sed, flip-flops start $$start"; \
+			$(filter-out $(SIGNOFF_TOP_OUT)/layout/final.v,$(NETLIST_SIM)) $$faulty $$options \
+				tests/xprop_tb.sv --top apl_xprop_tb > $$log 2>&1; \
+			grep '^xprop:' $$log | tail -3; \
+			grep -q "^xprop: .*read data .* at address $$address" $$log && grep -q '^BENCH FAIL' $$log || exit 1; \
+		done; \
 	done
 
 # Idle standard-cell power against full load, over the workload's quiet spans and its marked window
 SRAM_TYPICAL_LIBS ?= $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_32x*_TT_1p8V_25C.lib)
 POWER_TOP ?= $(SIGNOFF_TOP_OUT)
 POWER_LANE ?= $(SIGNOFF_LANE_OUT)
-POWER_WORK ?= build/checks/power
-POWER_BENCH ?= model/apl_model.sv tb/apl_tb_pkg.sv tb/apl_tb.sv
+POWER_WORK ?= $(CHECK_OUT)/power
+POWER_BENCH ?= $(ECO1_SRC)/model/apl_model.sv $(ECO1_SRC)/tb/apl_tb_pkg.sv $(ECO1_SRC)/tb/apl_tb.sv
 POWER_SIM = $(filter-out %/final.v,$(NETLIST_SIM)) $(POWER_LANE)/layout/final.v $(POWER_TOP)/layout/final.v $(POWER_BENCH)
 POWER_SETUP = POWER_TOP=$(POWER_TOP) POWER_LANE=$(POWER_LANE) POWER_SDC=constraints/luffing_apl.func.sdc \
 	POWER_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TYPICAL_LIBS)"
