@@ -36,11 +36,12 @@ The flag's next state is ``set | (framing_error_q & !clear)``, where ``set`` is 
 Netlist change
 --------------
 
-No tool computes a functional patch, so the change is drawn by hand from existing register outputs and nets, and the equivalence check proves it against the patched RTL's synthesis. The events are decided beside ingest's registers, 750 um east of the swath pins, and the read and clear decode beside the host port, 500 um further east. The accepted beat is the D net of ingest's ``in_valid_q``, whose next state it is, so the event logic needs no long branch of ``swath_valid``. ``swath_first`` is taken by a buffer of its own beside its input buffer, because the logic that reads it lies at the west edge and its net is short. The counter's next value is prepared from the counter alone, and the restart only selects it, so that the late swath inputs pass one gate after the event. The ECO adds 62 cells:
+No tool computes a functional patch, so the change is drawn by hand from existing register outputs and nets, and the equivalence check proves it against the patched RTL's synthesis. The events are decided beside ingest's registers, 750 um east of the swath pins, and the read and clear decode beside the host port, 500 um further east. The accepted beat is the D net of ingest's ``in_valid_q``, whose next state it is, so the event logic needs no long branch of ``swath_valid``. ``swath_first`` is taken by a buffer of its own beside its input buffer, because the logic that reads it lies at the west edge and its net is short. The counter's next value is prepared from the counter alone, and the restart only selects it, so that the late swath inputs pass one gate after the event. The ECO draws 63 cells:
 
 =======================================  =====  ================================================================
 Function                                 Cells  Kind
 =======================================  =====  ================================================================
+clock of the new flip-flops              1      ``clkbuf_8``, a leaf buffer beside ingest's
 ``swath_first`` tap                      1      ``buf_2``
 address 0x0B and 0x01, not a template    5      ``nor4_2``, ``and4b``, ``nor4b``, two ``and3b``
 read
@@ -60,7 +61,7 @@ Each ``read_data_q[b]`` flip-flop keeps its place. Its D pin moves to the new ``
 Clock, reset and scan
 ---------------------
 
-The nine flip-flops hang on the ``clk`` leaf net that already clocks ingest's ``swath_ready_q``, a flip-flop on the free clock beside them, and the tree is not built again. They take ``RESET_B`` from that flip-flop's reset net, so ``rst_n`` clears them through the main reset synchronizer and ``host_rst_n`` does not reach them. They are scan flip-flops spliced into that flip-flop's chain right after it: ``swath_ready_q`` now shifts into ``framing_error_q``, then ``dropped_tiles_q[0]`` to ``[7]``, and ``dropped_tiles_q[7]`` shifts into ``in_keep_q``, which followed ``swath_ready_q`` before. That chain becomes nine flip-flops longer and every chain stays complete, so full scan stays full. ``SCE`` comes from the scan enable net of ``swath_ready_q``.
+The nine flip-flops are clocked by a new leaf buffer, the same cell as the ``clk`` leaf buffer of ingest's ``swath_ready_q`` (a flip-flop on the free clock beside them), placed beside it and fed by the same parent net, so their clock is as deep in the tree as that flip-flop's. The tree is not built again. Hung on that leaf itself, the nine sinks took its slew at tt from under 129 ps to 186 ps, over the limit of 150 ps, and a buffer behind the leaf put them 0.33 ns late at ss (``runs/eco1.rst``). They take ``RESET_B`` from ``swath_ready_q``'s reset net, so ``rst_n`` clears them through the main reset synchronizer and ``host_rst_n`` does not reach them. They are scan flip-flops spliced into that flip-flop's chain right after it: ``swath_ready_q`` now shifts into ``framing_error_q``, then ``dropped_tiles_q[0]`` to ``[7]``, and ``dropped_tiles_q[7]`` shifts into ``in_keep_q``, which followed ``swath_ready_q`` before. Chain 9 becomes nine flip-flops longer (3,512) and every chain stays complete, so full scan stays full. ``SCE`` comes from the scan enable net of ``swath_ready_q``.
 
 Layout
 ------
@@ -75,7 +76,7 @@ Frozen table
 ============================  ================================================================================
 Entry                         Reason
 ============================  ================================================================================
-``FILLER_*``                  fill cells are taken out where the new cells go and put back around them
+``eco1_g_clock``               new leaf buffer of the new flip-flops on an existing parent net of the tree
 ``u_regs.framing_error_q*``   new flip-flop, a new sink of the existing ``clk`` leaf net
 ``u_regs.dropped_tiles_q*``   new flip-flops, new sinks of the same leaf net
 ============================  ================================================================================

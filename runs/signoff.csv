@@ -35,3 +35,22 @@ luffing_apl,setup_slack_ns,1.05556
 luffing_apl,synth_cells,19759
 luffing_apl,timed_endpoints,39633
 luffing_apl,wire_length_um,2.46571e+06
+luffing_apl_eco1,bench_anchor_cycles,97
+luffing_apl_eco1,bench_idle_end_ns,243606
+luffing_apl_eco1,bench_idle_start_ns,241106
+luffing_apl_eco1,bench_load_end_ns,220794
+luffing_apl_eco1,bench_load_start_ns,118394
+luffing_apl_eco1,bench_spread_anchor_cycles,113
+luffing_apl_eco1,cell_area_um2,351197
+luffing_apl_eco1,core_area_um2,5.75013e+06
+luffing_apl_eco1,die_area_um2,5.85122e+06
+luffing_apl_eco1,excepted_endpoints,8028
+luffing_apl_eco1,exceptions,20
+luffing_apl_eco1,hold_slack_ns,0.12716
+luffing_apl_eco1,max_delays_ns,72.5
+luffing_apl_eco1,period_ns,12.5
+luffing_apl_eco1,power_mw,83.2882
+luffing_apl_eco1,setup_slack_ns,1.06424
+luffing_apl_eco1,synth_cells,19873
+luffing_apl_eco1,timed_endpoints,39687
+luffing_apl_eco1,wire_length_um,2.47635e+06
