@@ -17,8 +17,9 @@ SYNTH_DONT_USE = sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__p
 # Placement and routing, run by the ORFS stages
 OPENROAD_EXE = /usr/local/bin/laypnr
 
-# Pictures, which the router does not draw
+# Pictures, which the router does not draw, and those with highlights, which need the GUI session
 OPENROAD_VIEW = openroad -exit -no_splash
+OPENROAD_GUI = openroad -gui -no_splash
 
 # Hand-off constraints, timed as sign-off times the layout
 HANDOFF_TIMER = openroad -no_splash -no_init -exit -threads 1
