@@ -55,6 +55,9 @@ pictures: picture-units
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(CHECK_TOP_RESULTS)/6_final.def \
 	PICTURE_RESOLUTION=4 PICTURE_FILE=$(CURDIR)/doc/images/luffing_apl.png $(OPENROAD_VIEW) scripts/picture.tcl
 	cp build/pictures/luffing_apl_units.png doc/images/luffing_apl_units.png
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(ECO1_RESULTS)/6_final.def \
+	PICTURE_AREA="0 1280 1320 1580" PICTURE_RESOLUTION=1 PICTURE_FILE=$(CURDIR)/doc/images/luffing_apl_eco1.png \
+	$(OPENROAD_GUI) scripts/eco1_picture.tcl
 
 # The top's placed cells coloured by unit, with the macros and the data flow
 UNIT_PICTURE_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
