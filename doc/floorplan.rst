@@ -98,6 +98,8 @@ east margin            x 2,313.38 to 2,353.82                           result o
 
 A soft blockage keeps the placer's cells out and lets repair put buffers in. It covers the address channel, the strip's mouth and the three lane channels, so that the wires to the template SRAMs, the lanes and the east margin find room. The read, write and template channels are left open, since their registers must sit at the SRAM pins (each ``dout1`` pin drives at most 27.6 fF).
 
+Release 1.2 keeps every region. Its ECO adds 73 cells in free sites of two of them, with no cell of release 1.1 moved: the framing flag, the dropped tile counter and their logic beside ingest's registers at the west edge of the spine, where read channel B meets it, and the read data gates beside the host port in the spine below the templates (document ECO 1).
+
 Pins
 ^^^^
 

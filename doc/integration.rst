@@ -3,6 +3,15 @@ Integration
 
 luffing_apl is delivered as a hard block for sky130hd. You place it as one macro, feed its power grid from your rings, balance your clock tree against its insertion delay and time it from its Liberty views. This guide gives what you need for each of these steps. The functional behaviour at the ports is described in the interface document (``doc/interface.rst``), and the floorplan inside the block in the floorplan document (``doc/floorplan.rst``).
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is release 1.1 with one functional ECO. The outline, the pins and their order, the power grid with its 180 feed points, the clock ports and the port budgets are unchanged, and no cell of release 1.1 moved, so a floorplan and a chip tree made for release 1.1 still fit. What changed for you:
+
+- Two register fields show framing errors on the swath port: ``STATUS[5]`` (write 1 to clear) and ``DROPPED_TILES`` at 0x0B (document Interface, section Registers). Software that writes ``STATUS`` to clear bit 2 should write bit 5 as it means to, since a 1 there now clears the framing flag.
+- The block places 73 more standard cells (26,998 at its own level), nine of them flip-flops. Scan chain 9 is nine flip-flops longer (Scan, below).
+- The timing views, SPEF and netlist are new, because the ECO's nets and one new clock leaf are in them. The insertion delay, skew and power figures below are those of release 1.2. They moved by a few picoseconds and 0.05 mW.
+
 Changes in release 1.1
 ----------------------
 
@@ -39,7 +48,7 @@ The block has one supply, VDD at 1.8 V, and one ground, VSS. Its grid ends in ea
 * VSS straps are centred at y = 38.08 + 54.4 k um, for k = 0 to 44.
 * VDD straps are centred at y = 65.28 + 54.4 k um, for k = 0 to 44.
 
-You must feed every strap at both ends, on the west edge and on the east edge, for example from vertical met5 or met4 rings along both edges with a via stack at each strap end. Sign-off computes the block's static IR drop with ideal sources at those 180 points. Of a budget of 3% per rail, the block takes 1% inside each lane and 2% at its own level, which leaves the chip's own share to your grid. In the release 1.1 run the lane dropped 0.001% and the top 0.202% on VDD and 0.189% on VSS, because the straps are short and fed at both ends.
+You must feed every strap at both ends, on the west edge and on the east edge, for example from vertical met5 or met4 rings along both edges with a via stack at each strap end. Sign-off computes the block's static IR drop with ideal sources at those 180 points. Of a budget of 3% per rail, the block takes 1% inside each lane and 2% at its own level, which leaves the chip's own share to your grid. In the release 1.2 run the lane dropped 0.001% and the top 0.202% on VDD and 0.189% on VSS, because the straps are short and fed at both ends.
 
 Clocks
 ------
@@ -55,23 +64,23 @@ The two clocks are asynchronous to each other. The block crosses between them on
 
 Each clock has its own tree inside the block, built from its port. Treat each clock port as a sink whose insertion delay is the mean arrival at the block's registers given below, and balance your tree so that your registers that talk to the block are clocked at that time. The Liberty views carry the same delays as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock ports, so a tree builder that reads them does this for you.
 
-The insertion delays below are from the flat final layout (both levels' netlists and parasitics in one timing run, ``make insertion-report``), in functional mode. They are the latest arrival of the rising edge at each clock pin, counted from the input of the ``sky130_fd_sc_hd__buf_4`` that the constraints assume in front of the port, with the 5% late derate. Shift mode gives the same figures.
+The insertion delays below are from the flat final layout of release 1.2 (both levels' netlists and parasitics in one timing run, ``make insertion-report`` in the release clone), in functional mode. They are the latest arrival of the rising edge at each clock pin, counted from the input of the ``sky130_fd_sc_hd__buf_4`` that the constraints assume in front of the port, with the 5% late derate. Shift mode gives the same figures.
 
 ==============================  =========  ===========================  ===========================
 Branch                          Sinks      ss, min / mean / max (ns)    ff, min / mean / max (ns)
 ==============================  =========  ===========================  ===========================
-``clk``, top flip-flops         7,005      5.134 / 5.276 / 5.400        1.911 / 1.972 / 2.038
+``clk``, top flip-flops         7,014      5.142 / 5.280 / 5.406        1.913 / 1.973 / 2.038
 ``clk``, ``u_lane0``            3,423      5.086 / 5.143 / 5.191        1.827 / 1.886 / 1.922
 ``clk``, ``u_lane1``            3,423      5.157 / 5.213 / 5.262        1.853 / 1.912 / 1.947
 ``clk``, ``u_lane2``            3,423      5.130 / 5.187 / 5.235        1.853 / 1.913 / 1.948
 ``clk``, ``u_lane3``            3,423      5.054 / 5.111 / 5.159        1.831 / 1.891 / 1.926
-``clk``, SRAM ``clk0`` pins     6          5.208 to 5.356               1.954 to 1.998
-``clk``, SRAM ``clk1`` pins     6          5.154 to 5.378               1.905 to 2.006
-``clk``, every sink             20,709     5.054 / 5.202 / 5.400        1.827 / 1.925 / 2.038
+``clk``, SRAM ``clk0`` pins     6          5.216 to 5.365               1.955 to 2.000
+``clk``, SRAM ``clk1`` pins     6          5.163 to 5.378               1.907 to 2.006
+``clk``, every sink             20,718     5.054 / 5.203 / 5.406        1.827 / 1.925 / 2.038
 ``host_clk``, flip-flops        81         1.503 / 1.516 / 1.525        0.547 / 0.561 / 0.570
 ==============================  =========  ===========================  ===========================
 
-The skew across the main domain, over every top flip-flop, lane flip-flop and SRAM clock pin, is 0.346 ns at ss and 0.211 ns at ff, against the block's limit of 0.7 ns. The report lists each SRAM pin on its own row.
+The skew across the main domain, over every top flip-flop, lane flip-flop and SRAM clock pin, is 0.352 ns at ss and 0.211 ns at ff, against the block's limit of 0.7 ns. The report lists each SRAM pin on its own row.
 
 To balance the chip's tree, aim the chip registers that talk to the block at the mean of ``clk``, 5.20 ns at ss and 1.93 ns at ff after the edge at the input of your driver. The port budgets below are counted from the same mean. The Liberty views give the block's own view of this as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock port, by the port's input transition: 4.31 to 5.31 ns at ss and 1.57 to 1.96 ns at ff for ``clk`` at the smallest transition. They count from the port itself, without a driving cell and without the derate, so they differ from the flat figures above. If your tree builder reads them, add your driver's delay and your own on-chip variation.
 
@@ -149,11 +158,11 @@ Chain  Clock         Flip-flops                             Length
 2, 3   ``clk``       ``u_lane1``                            1,711, 1,712
 4, 5   ``clk``       ``u_lane2``                            1,711, 1,712
 6, 7   ``clk``       ``u_lane3``                            1,711, 1,712
-8, 9   ``clk``       main domain of the top                 3,502, 3,503
+8, 9   ``clk``       main domain of the top                 3,502, 3,512
 10     ``host_clk``  host domain                            81
 =====  ============  =====================================  ===========
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The lengths are from the scan shift check on the final netlists (``make check-scan``), which shifts a marker and a pattern through every chain. The SRAMs are not on any chain and have no built-in test.
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The lengths are from the scan shift check on the final netlists (``make check-scan``), which shifts a marker and a pattern through every chain and compares each length with a trace of the netlists. Chain 9 holds the nine flip-flops of release 1.2 right after ingest's ``swath_ready_q``. The SRAMs are not on any chain and have no built-in test.
 
 Views
 -----
@@ -207,6 +216,6 @@ Known weaknesses
 
 - The SRAMs have no built-in test and are on no scan chain.
 - The template SRAMs keep their contents through a reset, and nothing in the block initialises them, so the templates must be loaded after power-up.
-- Most of the idle power is in the tree of the free clock: 11.5% of full load in the worst frame gap against a limit of 15% (release 1.1 run).
+- Most of the idle power is in the tree of the free clock: 11.7% of full load in the worst frame gap against a limit of 15% (release 1.2 run).
 - The top is built at ``OFFSETS`` = 12 only. Three-pass lanes (8 and 10) are tested on the lane alone.
 - The register port's timing in the testbench follows the RTL's synchronizers cycle for cycle. In silicon a synchronizer can take one cycle more, which the interface document allows for.

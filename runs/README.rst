@@ -19,4 +19,6 @@ Record                           Subject
 ``release_1_0.rst``               the release 1.0 run: both levels at the release bars, project checks, hand-off
 ``luffing_apl_recovery.rst``      release 1.1: repair buffers, idle and full-load power of the top, with each layout built
 ``release_1_1.rst``               the release 1.1 run: both levels at the release bars, project checks, hand-off
+``eco1.rst``                      release 1.2: ECO 1 on the routed top, each attempt and the figures against release 1.1
+``release_1_2.rst``               the release 1.2 run: both levels and the ECO at the release bars, project checks, hand-off
 ===============================  ==========================================================

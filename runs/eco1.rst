@@ -78,8 +78,8 @@ Clock slew, worst                                  129.1 ps        129.3 ps
 Clock latency, mean at ss                          5.025 ns        5.028 ns
 Sign-off power, workload with SRAMs                83.22 mW        83.29 mW
 Static drop                                        0.202%          0.202%
-Full-load standard-cell power                      32.720 mW       32.770 mW
-Idle power, worst frame gap                        11.5%           11.6%
+Full-load standard-cell power                      32.720 mW       32.785 mW
+Idle power, worst frame gap                        11.5%           11.7%
 Scan chain 9                                       3,503           3,512
 =================================================  ==============  ==============
 

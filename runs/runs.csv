@@ -75,3 +75,11 @@ top_flow_slew_1_2,2026-12-24,luffing_apl,signoff-slack,1.056,0.000,0.128,0,0,350
 release_1_1_first,2026-12-24,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,f6ef06e,"release run in a fresh clone: SIGNOFF PASS at both levels, 12 of 13 project steps; xprop_fault failed because CONTROL now takes its zero data through a gate open in reset"
 release_1_1_lane,2026-12-24,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,41cd3d7,"release 1.1: SIGNOFF PASS at the release bars, 29 checks, record compared; lane unchanged"
 release_1_1_top,2026-12-24,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,41cd3d7,"release 1.1: SIGNOFF PASS at the release bars, 31 checks, record compared; 26,925 placed cells; full load 32.720 mW, idle worst 11.5%; 13 of 13 project steps"
+eco1_a1,2026-12-25,luffing_apl_eco1,eco_grt,-0.342,,0.131,0,0,,d28fca0,"ECO 1 attempt 1, script not yet committed: swath_first tapped at ingest overloaded its input buffer; release path swath_first to u_ingest.threshold_q[4] at -0.464 ns after repair"
+eco1_a3,2026-12-25,luffing_apl_eco1,eco_grt,0.940,,0.129,0,0,,d28fca0,"ECO 1 attempt 3, script not yet committed: buffered swath_first tap and the accept net of in_valid_q; routed clean; sign-off could not read the netlist (a gate and a net shared a name)"
+eco1_a5,2026-12-25,luffing_apl_eco1,signoff,1.063,0.000,0.118,0,0,,6e195cb,"ECO 1 attempt 5: logic, frozen, slack pass; full sign-off failed clocks, slew 185.75 ps at tt on ingest's leaf with nine more sinks"
+eco1_a6,2026-12-25,luffing_apl_eco1,6_final,,,,0,0,,d5a99e5,"ECO 1 attempt 6, script not yet committed: a buffer behind ingest's leaf; insertion 5.740 ns and skew 0.687 ns at ss in the flow's report; not signed off"
+eco1_a7,2026-12-25,luffing_apl_eco1,signoff,1.064,0.000,0.127,0,0,351197,53ad31d,"ECO 1 attempt 7: leaf buffer of its own on the parent net of ingest's leaf; SIGNOFF PASS, 31 checks, record renewed; 73 cells added, none moved; full load 32.785 mW, idle worst 11.7%"
+release_1_2_lane,2026-12-25,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,259ea46,"release 1.2: SIGNOFF PASS at the release bars, 29 checks, record compared; lane unchanged"
+release_1_2_top,2026-12-25,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,259ea46,"release 1.2: release 1.1's top rebuilt, its DEF checksum equal to release 1.1's; SIGNOFF PASS at the release bars, 31 checks, record compared"
+release_1_2_eco1,2026-12-25,luffing_apl_eco1,signoff,1.064,0.000,0.127,0,0,351197,259ea46,"release 1.2: ECO 1, SIGNOFF PASS at the release bars, 32 checks, record compared; 73 cells added, none moved; full load 32.785 mW, idle worst 11.7%; 17 of 17 project steps; hand-off 54 files"
