@@ -56,7 +56,7 @@ flip-flops                               9      ``sdfrtp_1``: ``u_regs.framing_e
                                                 ``u_regs.dropped_tiles_q[7:0]``, named as synthesis names them
 =======================================  =====  ================================================================
 
-Each ``read_data_q[b]`` flip-flop keeps its place. Its D pin moves to the new ``a21o`` (``a221o`` for bit 5) beside it, which takes the old D net as its OR input. The counter and flag outputs and the clear run 500 um between the two groups. With every cell and net of the release held (dont_touch), repair buffers the new nets against the flow's slew margin and repairs setup and hold on them, so that no path of the release changes. The target allows 200 added cells without fill, decap and tap cells.
+Each ``read_data_q[b]`` flip-flop keeps its place. Its D pin moves to the new ``a21o`` (``a221o`` for bit 5) beside it, which takes the old D net as its OR input. The counter and flag outputs and the clear run 500 um between the two groups. With every cell and net of the release held (dont_touch), repair buffers the new nets against the flow's slew margin and repairs setup and hold on them, so that no path of the release changes. On the signed-off layout repair added 10 buffers, 73 cells in all, against a target of at most 200 without fill, decap and tap cells (``runs/eco1.rst``).
 
 Clock, reset and scan
 ---------------------
