@@ -374,3 +374,68 @@ Release 1.2 adds ``STATUS[5]`` and ``DROPPED_TILES`` by a functional ECO on the 
      - medium
      - The checks and the hand-off read the ECO's layout. The scan check compares each chain with a trace of the netlist, and the four-state fault check also ties off a new flip-flop's reset.
      - ``make signoff`` steps on the ECO's layout and their fault targets.
+
+Compact derivative
+------------------
+
+Release 2.0 replaces the two template SRAMs by one and takes the macros out of the spine (document Compact derivative). Its plan (memory map, loader and host access schedule, lane port timing, floorplan with its derived sizes, clock and power) was reviewed before it was built, by reading the requirements and the plan and working the cases below through it by hand. Rows D1 and D2 come from a first reading of the plan, the others from the review that followed. The plan was then changed as the rows say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case or property
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The released loader starts the loads of batch b + 1 at the end of pass 0, because lane k copies its shadow at its first row of pass 0, so they get one pass (at least 47 cycles). With 16 reads a lane the workload leaves lane 3 without rows in batches 1 to 3, lane 2 searches with row pairs 7 of the old template, and n = 7, 11 and 15 score wrongly. Stalling the stream costs 51 to 54 cycles a search, and starting every load at the start of batch b overwrites a shadow before a late lane copies it.
+     - high
+     - Lane k's shadow is loaded from the cycle after lane k's copy row of batch b is requested, lanes in sorted order, so the 64 reads end with no stall.
+     - The shadow-order assertion in ``apl_sequencer_rows`` (every lane gets pairs 0 to 7 in order between two copies), on in every bench run; with the loader made not to wait it fails in the spread and random runs. Bench runs against the model: workload, n = 7, y0 = 0, 50, 100, 150.
+   * - D2
+     - The template SRAM's read pins sit 2.35 to 3.0 mm from lane 0's template pins, and back-to-back reads leave a word valid for one cycle only, so a two-cycle exception on that path would be false.
+     - high
+     - The path is timed as one cycle, with no exception, and buffered. The template register holds one word, and each lane's repeater pairs a pattern word with its mask word.
+     - Sign-off timing and ``make check-flat`` on the derivative's layout.
+   * - D3
+     - The plan bounded the last load at row max(64, p3 + 16) of the batch. For y0 = 0, 30, 30, 30 lane 3 waits for lanes 1 and 2 and ends at row 78.
+     - low
+     - The bound is max over k of (p_k + 16 (4 - k)), at least 29 cycles ahead of the next copy. The conclusion stood.
+     - The plan's proof; the assertion in every run. No run places a batch at exactly y0 = 0, 30, 30, 30.
+   * - D4
+     - At a 350-um spine the plan's own figures give about 570 free vertical tracks for about 600 needed, and it left out the host's template port, the loader address, the lanes' row control, scan and the tile read addresses, some 440 long vertical nets at y = 1,000 um. The area target allows at most 396 um.
+     - high
+     - The width is derived at global route: the template bus carries one 32-bit word in place of a 64-bit pair, the channels between the column's SRAMs are kept free of logic, and the spine is 380 um (4.861 mm²).
+     - Global route of the derivative at 350 um (2,440, then 289 tracks over) and at 380 um (none), ``runs/compact.rst``.
+   * - D5
+     - The plan put the spine's density at about 45%, but 351,197 um² in a 350 x 2,453 um spine is 41% at most.
+     - low
+     - Restated: the width is set by the wires, not the cells.
+     - Document Compact derivative, section Floorplan.
+   * - D6
+     - The power section gave release 1.2's die as 2.42 mm wide. It is 2.36 mm.
+     - low
+     - Corrected. The conclusion stands.
+     - Sign-off IR drop.
+   * - D7
+     - Loader cases worked cycle by cycle: workload, n = 5, 7, 11, 15, and y0 = 0, 50, 100, 150. The first pair reaches lane k three cycles after its copy row, the stream never stalls, and the next batch's band registers are full before it enters.
+     - none
+     - None needed. The assertion's count restarts with ``rst_n``, so a reset in mid-load does not fire it.
+     - Bench runs with the assertion on, including resets in mid-load.
+   * - D8
+     - The start interval n + 16 min(n, 4) + 7 gives 24, 75, 76 and 87 for n = 1, 4, 5 and 16, and the workload record comes 1,511 cycles after the last beat. The longest search, 892 cycles, stays within 2,048.
+     - none
+     - None needed.
+     - The model's ``first_row_delay`` in every bench run; the workload run's record timing.
+   * - D9
+     - Host and loader on one SRAM: a write performed in the cycle before the start is written four or more edges before the first load, a refused write never reaches the SRAM, and two reads in one cycle are legal on the macro.
+     - none
+     - None needed.
+     - The status run's host reads timed to the loader's reads of the same words.
+   * - D10
+     - Column and die sums, pins on their edges, the farthest SRAM clock pin (2,837 um from the clock pin, against 2,923 um in release 1.2) and the grid's drop.
+     - none
+     - None needed.
+     - ``make check-floorplan-compact``, the flow's clock reports, sign-off IR drop.

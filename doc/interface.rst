@@ -198,3 +198,17 @@ Chain  Clock         Flip-flops
 8, 9   ``clk``       main domain flip-flops of the top
 10     ``host_clk``  host domain flip-flops
 =====  ============  ================================
+
+Compact derivative
+------------------
+
+The compact derivative (release 2.0) has the ports, registers, result record, resets and scan chains given above, and its chains hold the same groups of flip-flops, in lengths of their own. Two intervals that you can see at the ports are longer, because the derivative loads each lane's template in 16 reads of one template SRAM in place of 8 reads of two:
+
+===============================================  =====================  ======================
+Interval                                         Release 1.2            Compact derivative
+===============================================  =====================  ======================
+search start to the first row read, n anchors    n + 8 min(n, 4) + 7    n + 16 min(n, 4) + 7
+last beat of a workload tile to its record       1,479                  1,511
+===============================================  =====================  ======================
+
+The search of every legal anchor table still ends within 2,048 cycles, so the full swath rate is kept. ``STATUS[0]`` rises and falls at the same points of a search as in release 1.2. A template read during a search returns the stored word, and a template write during a search is refused and flagged, as in release 1.2.

@@ -222,3 +222,30 @@ scan ports                     16 ns of the 40 ns shift period
 =============================  ====================================================
 
 The clock reaches every flip-flop and SRAM clock pin at most 6.0 ns after the ``clk`` port, with at most 0.7 ns of skew across lane flip-flops, top flip-flops and SRAM clock pins together.
+
+Compact derivative
+------------------
+
+New in release 2.0. The compact derivative has one template SRAM, a ``sky130_sram_2kbyte_1rw1r_32x512_8`` that holds the pattern and care-mask words of all 32 templates at address {mask, template, row pair}, in place of release 1.2's two 256 x 32 SRAMs. Its function, ports, registers and result records are release 1.2's, and so is everything in this document that the table below does not name. The document Compact derivative gives its plan.
+
+==========================================  ====================================  ==========================================
+Item                                        Release 1.2                           Compact derivative
+==========================================  ====================================  ==========================================
+template memory                             pattern and mask SRAMs, read          one SRAM, pattern and mask words at
+                                            together                              addresses of their own
+template reads a lane                       8, one a row pair                     16, the pattern then the mask of each
+                                                                                  row pair, one a cycle
+template words to a lane                    one pair a cycle                      one pair every other cycle
+search start to the first row read          n + 8 min(n, 4) + 7 (55 for n = 16)   n + 16 min(n, 4) + 7 (87 for n = 16)
+loads of batch b + 1                        from the end of pass 0 of batch b     lane k from the cycle after its copy
+                                                                                  row of batch b is requested, lanes in
+                                                                                  sorted order
+workload record after the last beat         1,479 cycles                          1,511 cycles
+``anchor_cycles``, row to window            97, 4 cycles                          97, 4 cycles
+==========================================  ====================================  ==========================================
+
+A lane copies its shadow template at the first row of its band in pass 0. The loads of batch b + 1 into lane k start only after lane k's copy row of batch b has been requested, and end at least 29 cycles before batch b + 1's first row reaches the lanes, so the stream never waits for a load. An assertion in the RTL holds that each lane receives exactly row pairs 0 to 7, in order, between two copies.
+
+The last batch may hold one to three anchors. Its lanes without an anchor are neither loaded nor sent rows, as in release 1.2. A search of fewer than four anchors loads only the lanes it uses before its first row, which the start latency above counts.
+
+The host reaches the template SRAM on its read and write port and the loader on its read port. A template write is refused while a search runs, and the loader reads only while a search runs, so a write never meets a load. A write performed in the cycle before a search start reaches the SRAM at the edge that ends the start cycle, at least four edges before the loader's first read. A host read and a loader read in one cycle are both served, at one address or at two. ``rst_n`` in the middle of a load stops the loader and clears the lanes' templates, and the next search loads every lane it uses from row pair 0. Template SRAM contents are kept.
