@@ -169,5 +169,6 @@ clean-lane:
 # Top level
 include flow/luffing_apl/rules.mk
 include flow/luffing_apl/eco1.mk
+include flow/luffing_apl/compact.mk
 include scripts/checks.mk
 include scripts/handoff.mk

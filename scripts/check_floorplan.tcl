@@ -181,17 +181,39 @@ if {$level eq "top"} {
         set previous $inst
     }
 
-    # Template SRAMs with their read edges facing each other
+    # Template SRAM of the compact top: in the west column above tile SRAM 3, read edge north, and no
+    # macro between the column and the lanes
+    set single [$block findInst "u_tmpl_sram.u_macro"]
     set lower [$block findInst "u_tmpl_sram0.u_macro"]
     set upper [$block findInst "u_tmpl_sram1.u_macro"]
-    if {$lower eq "NULL" || $upper eq "NULL"} {
+    set tile3 [$block findInst "u_tile_sram3.u_macro"]
+    set lane0 [$block findInst "u_lane0"]
+    if {$single ne "NULL"} {
+        lassign [box_of $single] sx0 sy0 sx1 sy1
+        if {$tile3 eq "NULL" || $lane0 eq "NULL"} {
+            verdict macros/template 0 "tile SRAM 3 or lane 0 not found"
+        } else {
+            lassign [box_of $tile3] tx0 ty0 tx1 ty1
+            lassign [box_of $lane0] ax0 ay0 ax1 ay1
+            verdict macros/template [expr {[$single getOrient] eq "R0" && $sy0 >= $ty1 && abs($sx0 - $tx0) < 0.01 && \
+                [$single getPlacementStatus] in {FIRM LOCKED COVER}}] \
+                [format "%s %s, %.2f um above tile SRAM 3 in the column, target R0 (read edge north), fixed" \
+                [$single getOrient] [$single getPlacementStatus] [expr {$sy0 - $ty1}]]
+            set in_spine {}
+            foreach macro $macros {
+                lassign [box_of $macro] mx0 my0 mx1 my1
+                if {$mx1 > $tx1 + 0.001 && $mx0 < $ax0 - 0.001} { lappend in_spine [$macro getName] }
+            }
+            verdict macros/spine [expr {[llength $in_spine] == 0}] [format "spine %.1f um wide between the column and the lanes, macros in it: %s" \
+                [expr {$ax0 - $tx1}] $in_spine]
+        }
+    } elseif {$lower eq "NULL" || $upper eq "NULL"} {
         verdict macros/templates 0 "not found"
     } else {
         lassign [box_of $lower] lx0 ly0 lx1 ly1
         lassign [box_of $upper] ux0 uy0 ux1 uy1
         set facing [expr {[$lower getOrient] eq "R0" && [$upper getOrient] eq "MX" && $uy0 >= $ly1}]
         verdict macros/templates $facing "[$lower getOrient] below [$upper getOrient], read edges facing"
-        set tile3 [$block findInst "u_tile_sram3.u_macro"]
         if {$tile3 ne "NULL"} {
             lassign [box_of $tile3] tx0 ty0 tx1 ty1
             verdict macros/templates_in_spine [expr {$lx0 >= $tx1}] [format "template SRAMs start %.1f um east of the tile column" [expr {$lx0 - $tx1}]]

@@ -10,12 +10,25 @@ CHECK_TOP_RESULTS ?= $(ECO1_RESULTS)
 SIGNOFF_TOP_OUT ?= build/signoff/luffing_apl_eco1
 SIGNOFF_LANE_OUT ?= build/signoff/apl_lane
 
-# The patched sources of the ECO come from make eco1-src
+# CHECK_VARIANT=compact takes the checks to the compact derivative's layout, sign-off and sources
+ifeq ($(CHECK_VARIANT),compact)
+CHECK_TOP_RESULTS := $(COMPACT_ECO_RESULTS)
+SIGNOFF_TOP_OUT := build/signoff/luffing_apl_compact
+CHECK_OUT := build/checks/compact
+RTL_DESIGN := designs/luffing_apl_compact.json
+POWER_BENCH := $(COMPACT_SRC)/model/apl_model.sv $(COMPACT_SRC)/tb/apl_tb_pkg.sv $(COMPACT_SRC)/tb/apl_tb.sv
+export INSERTION_SRAMS := u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_tmpl_sram
+endif
+
+# The patched sources of the ECO and the derivative come from make eco1-src and make compact-src
 ECO1_SRC_CHECKS := $(if $(filter $(ECO1_SRC)/%,$(POWER_BENCH)),check-power check-power-fault) \
 	$(if $(filter $(ECO1_SRC)/%,$(RTL_FILES)),check-xprop check-xprop-fault)
 $(ECO1_SRC_CHECKS): eco1-src
+COMPACT_SRC_CHECKS := $(if $(filter $(COMPACT_SRC)/%,$(POWER_BENCH)),check-power check-power-fault) \
+	$(if $(filter $(COMPACT_SRC)/%,$(RTL_FILES)),check-xprop check-xprop-fault)
+$(COMPACT_SRC_CHECKS): compact-src
 
-.PHONY: ci check-floorplan-lane check-floorplan-top check-floorplan-top-final check-floorplan-fault
+.PHONY: ci check-floorplan-lane check-floorplan-top check-floorplan-compact check-floorplan-top-final check-floorplan-fault
 
 # Landing checks
 ci:
@@ -34,6 +47,11 @@ check-floorplan-fault: lane-place
 TOP_CHECK_LEFS = $(CHECK_BASE_LEFS) $(filter %.lef,$(TOP_SRAM_VIEWS)) $(TOP_LANE_LEF)
 check-floorplan-top: top-place
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	CHECK_CONFIG=flow/luffing_apl/config.mk $(OPENROAD_VIEW) scripts/check_floorplan.tcl
+
+# Floorplan and scan targets of the placed compact derivative
+check-floorplan-compact: compact-place
+	CHECK_LEVEL=top CHECK_DEF=$(COMPACT_RESULTS)/3_place.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
 	CHECK_CONFIG=flow/luffing_apl/config.mk $(OPENROAD_VIEW) scripts/check_floorplan.tcl
 
 # The same targets on the final top. The ECO keeps the floorplan, and its new flip-flops must join a

@@ -8,6 +8,10 @@ step signoff_lane_design signoff run signoff/apl_lane.toml --only lock,design,co
 step eco1_src make eco1-src
 step signoff_eco1_bench signoff run signoff/luffing_apl_eco1.toml --only lock,design,bench --out build/ci/signoff_eco1
 
+# The compact derivative's patched sources, and its sign-off configuration, RTL rules and testbench
+step compact_src make compact-src
+step signoff_compact_bench signoff run signoff/luffing_apl_compact.toml --only lock,design,bench --out build/ci/signoff_compact
+
 # Lane bench at OFFSETS 12 and 16
 step lane_bench make test-lane
 
@@ -25,3 +29,5 @@ step floorplan_fault make check-floorplan-fault
 step early_lane signoff run signoff/apl_lane.toml --early build/apl_lane/results/sky130hd/apl_lane/base/3_place.def --out build/ci/early_lane
 step top_synth make top-synth
 step early_top signoff run signoff/luffing_apl.toml --early build/luffing_apl/results/sky130hd/luffing_apl/base/1_2_yosys.v --out build/ci/early_top
+step compact_synth make compact-synth
+step early_compact signoff run signoff/luffing_apl_compact.toml --early build/compact/synth/1_2_yosys.v --out build/ci/early_compact

@@ -268,3 +268,13 @@ handoff-sdc-check-fault: constraints/$(TOP).func.sdc $(HANDOFF_SDC_FAULT_FILE) t
 	grep -q '^func/ss_100C_1v60  *clk  *u_fit\.u_bank\.g_entry\[11\]\.design_entry_q\[28\]\S* .* FAIL$$' $(HANDOFF_SDC_FAULT)/check.rpt
 	test -z "$$(grep ' FAIL$$' $(HANDOFF_SDC_FAULT)/check.rpt | grep -v ' \(result_ready\|swath_ready\) \| clk  *u_fit\.u_bank\.g_entry\[11\]\.')"
 	@echo "handoff-sdc-check-fault: the check failed on the moved budget, the dropped reference pin and the moved one, as it must"
+
+# Views of the compact derivative, in a folder of their own, from its layout and sign-off. Run make top-compact
+# and its sign-off first.
+HANDOFF_COMPACT := build/handoff_compact
+.PHONY: handoff-compact
+handoff-compact:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_COMPACT) HANDOFF_WORK=build/h_handoff_compact \
+		HANDOFF_TOP_RESULTS=$(TOP_BUILD)/results/sky130hd/$(TOP)/compact_eco HANDOFF_TOP_SIGNOFF=$(TOP)_compact \
+		TOP_SRAMS=$(TOP_TILE_MACRO) CHECK_VARIANT=compact INSERTION_REPORT=$(HANDOFF_COMPACT)/insertion_delay.rpt \
+		HANDOFF_TOP_RUN="compact derivative layout, compact_eco variant (make top-compact)"

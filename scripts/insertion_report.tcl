@@ -92,14 +92,19 @@ proc branch_of {name} {
     if {[regexp {^(u_lane[0-9]+)/} $name -> lane]} {
         return $lane
     }
-    if {[regexp {^(u_t[a-z]+_sram[0-9]+)[./]u_macro/(clk[01])$} $name -> sram pin]} {
+    if {[regexp {^(u_t[a-z]+_sram[0-9]*)[./]u_macro/(clk[01])$} $name -> sram pin]} {
         return "$sram/$pin"
     }
     return top
 }
 
+# The compact top has one template SRAM (INSERTION_SRAMS)
 set expected [dict create clk {top u_lane0 u_lane1 u_lane2 u_lane3} host_clk {top}]
-foreach sram {u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_tmpl_sram0 u_tmpl_sram1} {
+set srams {u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_tmpl_sram0 u_tmpl_sram1}
+if {[info exists env(INSERTION_SRAMS)]} {
+    set srams $env(INSERTION_SRAMS)
+}
+foreach sram $srams {
     dict lappend expected clk $sram/clk0 $sram/clk1
 }
 

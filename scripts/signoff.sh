@@ -1,5 +1,5 @@
 #!/bin/bash
-# Full sign-off of both levels and the ECO from a clean checkout
+# Full sign-off of both levels, the ECO and the compact derivative from a clean checkout
 cd "$(dirname "$0")/.."
 logs=${SIGNOFF_LOGS:-build/checks}
 mkdir -p "$logs"
@@ -24,10 +24,11 @@ step() {
     grep -E '^(SIGNOFF|flat:|hold:|power:|scan:|xprop:|floorplan: .*(FAIL|checks))' "$logs/step_$name.log" | tail -n 12 | sed 's/^/    /'
 }
 
-# Layouts: the lane, release 1.1's top, then the ECO on it
+# Layouts: the lane, release 1.1's top, the ECO on it, and the compact derivative
 step lane_layout make lane-abstract
 step top_layout make top-eco
 step eco1_layout make top-eco1
+step compact_layout make top-compact
 
 # Synthesis of the patched RTL, which the ECO's sign-off proves its netlist against
 step eco1_synth make eco1-synth
@@ -37,6 +38,7 @@ step eco1_synth make eco1-synth
 step signoff_lane signoff run signoff/apl_lane.toml --out build/signoff/apl_lane ${SIGNOFF_ARGS:-}
 step signoff_top signoff run signoff/luffing_apl.toml --out build/signoff/luffing_apl ${SIGNOFF_ARGS:-}
 step signoff_eco1 signoff run signoff/luffing_apl_eco1.toml --out build/signoff/luffing_apl_eco1 ${SIGNOFF_ARGS:-}
+step signoff_compact signoff run signoff/luffing_apl_compact.toml --out build/signoff/luffing_apl_compact ${SIGNOFF_ARGS:-}
 
 # Targets that the command does not measure, on the ECO's layout
 step flat make check-flat
@@ -49,6 +51,17 @@ step floorplan_lane make check-floorplan-lane
 step floorplan_top make check-floorplan-top
 step floorplan_top_final make check-floorplan-top-final
 step lane_bench make test-lane
+
+# The same targets on the compact derivative's layout
+compact=(CHECK_VARIANT=compact)
+step compact_flat make check-flat "${compact[@]}"
+step compact_hold make check-hold "${compact[@]}"
+step compact_power make check-power "${compact[@]}"
+step compact_scan make check-scan "${compact[@]}"
+step compact_xprop make check-xprop "${compact[@]}"
+step compact_xprop_fault make check-xprop-netlist-fault "${compact[@]}"
+step compact_floorplan_top make check-floorplan-compact
+step compact_floorplan_top_final make check-floorplan-top-final "${compact[@]}"
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -208,6 +208,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1100)
+    parser.add_argument("--macros", type=int, default=10)
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lef)
@@ -244,8 +245,8 @@ def main():
             top.shapes(macro_layer).insert(box)
         elif name in units:
             top.shapes(layers[units[name]]).insert(box.enlarged(CELL_MARGIN, CELL_MARGIN))
-    if len(macros) != 10:
-        sys.exit(f"picture: FAIL, found {len(macros)} macros, expected 10")
+    if len(macros) != args.macros:
+        sys.exit(f"picture: FAIL, found {len(macros)} macros, expected {args.macros}")
     text_size = die_box.height() / 55
 
     def label(text, position, size, horizontal=db.HAlign.HAlignCenter):

@@ -4,11 +4,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Bounding box in um of the instances of a master, sorted by name
-proc top_boxes {block master} {
+proc top_boxes {block master {pattern *}} {
     set dbu [$block getDbUnitsPerMicron]
     set found {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master} continue
+        if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} continue
         set box [$inst getBBox]
         lappend found [list [$inst getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
             expr {$value / double($dbu)}
@@ -17,7 +17,8 @@ proc top_boxes {block master} {
     lmap pair [lsort -index 0 $found] { lindex $pair 1 }
 }
 
-set tiles [top_boxes $block $::env(TOP_TILE_MACRO)]
+# The compact top's template SRAM shares the tiles' master
+set tiles [top_boxes $block $::env(TOP_TILE_MACRO) u_tile_sram*]
 set lanes [top_boxes $block $::env(TOP_LANE_MACRO)]
 
 # Swath pins on the west edge, along the tile column
