@@ -11,6 +11,8 @@ step signoff_eco1_bench signoff run signoff/luffing_apl_eco1.toml --only lock,de
 # The compact derivative's patched sources, and its sign-off configuration, RTL rules and testbench
 step compact_src make compact-src
 step signoff_compact_bench signoff run signoff/luffing_apl_compact.toml --only lock,design,bench --out build/ci/signoff_compact
+step compact_bench make test-compact
+step compact_bench_fault make test-compact-fault
 
 # Lane bench at OFFSETS 12 and 16
 step lane_bench make test-lane

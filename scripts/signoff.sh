@@ -54,6 +54,7 @@ step lane_bench make test-lane
 
 # The same targets on the compact derivative's layout
 compact=(CHECK_VARIANT=compact)
+step compact_bench make test-compact
 step compact_flat make check-flat "${compact[@]}"
 step compact_hold make check-hold "${compact[@]}"
 step compact_power make check-power "${compact[@]}"
