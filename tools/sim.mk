@@ -124,3 +124,34 @@ POWER_SETUP = POWER_TOP=$(POWER_TOP) POWER_LANE=$(POWER_LANE) POWER_SDC=constrai
 .PHONY: check-power
 check-power:
 	$(POWER_SETUP) POWER_WORK=$(POWER_WORK) bash scripts/idle_power.sh "$(POWER_SIM)"
+
+# Top bench of the compact derivative, every run of its design file, in the simulator, which also checks the
+# RTL's assertions (the shadow order among them)
+COMPACT_DESIGN = designs/luffing_apl_compact.json
+design_list = $(shell python3 -c "import json; d = json.load(open('$(1)')); print(' '.join($(2)))")
+.PHONY: test-compact
+test-compact: compact-src
+	@mkdir -p build/tests
+	@files="tests/models/sky130_fd_sc_hd__sdlclkp_2.v $(call design_list,$(COMPACT_DESIGN),d['bench']['files'][:1] + d['files'] + d['bench']['files'][1:])"; \
+	python3 -c "import json; [print(run) for run in json.load(open('$(COMPACT_DESIGN)'))['bench']['plusargs']]" | \
+	while read -r run; do \
+		name=$$(echo $$run | sed 's/+test=//; s/ +seed=/_/'); log=build/tests/compact_$$name.log; \
+		echo "compact bench: $$run"; \
+		$(SIM) $$files --top apl_tb --threads 4 $$run +period_ns=12.5 > $$log 2>&1; status=$$?; tail -n 1 $$log; \
+		if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || grep -q 'ProcAssertFail' $$log; then \
+			echo "compact bench: $$run FAIL"; exit 1; fi; \
+	done
+
+# The spread run must fail on the assertion with a loader that does not wait for each lane's copy
+COMPACT_FAULT = build/tests/compact_fault
+.PHONY: test-compact-fault
+test-compact-fault: compact-src
+	@mkdir -p $(COMPACT_FAULT)
+	sed -f tests/cases/loader_no_wait.sed $(COMPACT_SRC)/rtl/apl_sequencer.sv > $(COMPACT_FAULT)/apl_sequencer.sv
+	test "$$(diff $(COMPACT_SRC)/rtl/apl_sequencer.sv $(COMPACT_FAULT)/apl_sequencer.sv | grep -c '^> .*assign load_go')" -eq 1
+	files="tests/models/sky130_fd_sc_hd__sdlclkp_2.v $(subst $(COMPACT_SRC)/rtl/apl_sequencer.sv,$(COMPACT_FAULT)/apl_sequencer.sv,$(call design_list,$(COMPACT_DESIGN),d['bench']['files'][:1] + d['files'] + d['bench']['files'][1:]))"; \
+	$(SIM) $$files --top apl_tb --threads 4 \
+		+test=spread +seed=2 +period_ns=12.5 > $(COMPACT_FAULT)/spread.log 2>&1; \
+	! grep -q '^BENCH PASS' $(COMPACT_FAULT)/spread.log
+	grep -q 'apl_sequencer_rows.sv.*ProcAssertFail' $(COMPACT_FAULT)/spread.log
+	@echo "compact bench: the spread run failed on the shadow-order assertion with a loader that does not wait, as it must"
