@@ -18,6 +18,7 @@ CHECK_OUT := build/checks/compact
 RTL_DESIGN := designs/luffing_apl_compact.json
 POWER_BENCH := $(COMPACT_SRC)/model/apl_model.sv $(COMPACT_SRC)/tb/apl_tb_pkg.sv $(COMPACT_SRC)/tb/apl_tb.sv
 export INSERTION_SRAMS := u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_tmpl_sram
+export FLAT_BRANCHES := 10
 endif
 
 # The patched sources of the ECO and the derivative come from make eco1-src and make compact-src
@@ -66,8 +67,8 @@ check-floorplan-top-final:
 	[ $$status -eq 0 ] && grep -q '^floorplan: [0-9]* checks, 0 failed' $(CHECK_OUT)/floorplan_top_final.log
 
 # Small pictures of the final layouts for the documents
-.PHONY: pictures picture-units
-pictures: picture-units
+.PHONY: pictures picture-units pictures-compact
+pictures: picture-units pictures-compact
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_BASE_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def \
 	PICTURE_RESOLUTION=1.5 PICTURE_FILE=$(CURDIR)/doc/images/apl_lane.png $(OPENROAD_VIEW) scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(CHECK_TOP_RESULTS)/6_final.def \
@@ -76,6 +77,16 @@ pictures: picture-units
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(ECO1_RESULTS)/6_final.def \
 	PICTURE_AREA="0 1280 1320 1580" PICTURE_RESOLUTION=1 PICTURE_FILE=$(CURDIR)/doc/images/luffing_apl_eco1.png \
 	$(OPENROAD_GUI) scripts/eco1_picture.tcl
+
+# The compact derivative's final layout, and its cells coloured by unit
+COMPACT_PICTURE_DEF ?= $(COMPACT_ECO_RESULTS)/6_final.def
+pictures-compact:
+	@mkdir -p build/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(COMPACT_PICTURE_DEF) \
+	PICTURE_RESOLUTION=4 PICTURE_FILE=$(CURDIR)/doc/images/luffing_apl_compact.png $(OPENROAD_VIEW) scripts/picture.tcl
+	$(UNIT_PICTURE_PYTHON) scripts/unit_picture.py --macros 9 --def $(COMPACT_PICTURE_DEF) \
+		--out doc/images/luffing_apl_compact_units.png \
+		$(addprefix --lef ,$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(TOP_SRAM_VIEWS)) $(TOP_LANE_LEF))
 
 # The top's placed cells coloured by unit, with the macros and the data flow
 UNIT_PICTURE_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def

@@ -92,7 +92,7 @@ if {$mode eq "func"} {
         }
         if {[regexp {^(u_lane[0-9]+)/} $name -> lane]} {
             set branch $lane
-        } elseif {[regexp {^(u_t[a-z]+_sram[0-9]+)[./]} $name -> sram]} {
+        } elseif {[regexp {^(u_t[a-z]+_sram[0-9]*)[./]} $name -> sram]} {
             set branch $sram
         } else {
             set branch top
@@ -116,7 +116,8 @@ if {$mode eq "func"} {
     set insertion [lindex $everything end]
     set skew [expr {$insertion - [lindex $everything 0]}]
     puts "flat: [dict size $branches] branches, [llength $everything] clock pins on clk"
-    verdict branches [expr {[dict size $branches] >= 11}] "[lsort [dict keys $branches]]"
+    set expected [expr {[info exists env(FLAT_BRANCHES)] ? $env(FLAT_BRANCHES) : 11}]
+    verdict branches [expr {[dict size $branches] >= $expected}] "[lsort [dict keys $branches]], at least $expected"
     verdict insertion [expr {$insertion <= 6.0}] [format "largest insertion delay %.3f ns, limit 6.0" $insertion]
     verdict skew [expr {$skew <= 0.7}] [format "skew %.3f ns across lane flops, top flops and SRAM clock pins, limit 0.7" $skew]
 }
