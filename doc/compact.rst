@@ -97,12 +97,14 @@ The die and every region are derived in ``flow/scripts/compact_plan.tcl`` from t
 
 Spine width. Release 1.2 placed 351,197 um² of cells (26,998 cells, ``runs/release_1_2.rst``). In the derivative the spine, the ingest strip and the column's channels hold them all. A spine W um wide gives W x 2,453 um², so at W = 350 um the cells alone would fill 41% of it, and the flow's placement density of 0.50 leaves the ingest strip and the channels nearly empty. The width is set by the wires, not the cells. Each lane has 248 signal pins on met3 on its west edge, and the row bus (128 bits to four repeaters), the template bus (32 bits and its flags to four repeaters, from the north), the peak buses and the host's template port run north and south in the spine on met2 and met4. At 350 um that is about 760 + 380 tracks, of which the global router's reserve, the met4 straps and the local wiring of the logic leave about half, against some 440 long vertical nets at the busiest height. The width was judged at global route (``runs/compact.rst``): 350 um left 2,440 tracks over capacity, most at the mouth of read channel B, where the placer had put the fit unit's bank. With the channels kept free and the template bus cut from 64 to 32 data bits, 289 were left, all vertical in the spine beside lanes 2 and 3. 380 um routed with none. The derivative uses 380 um.
 
-Die: 10 + 80 + 683.1 + 380 + 760.38 + 40 + 10 = 1,963.5 um, on the site grid 1,963.84 um, by 2,475.2 um: 4,860,896 um² (aspect 1.26), 16.9% below release 1.2's 5,851,224 um² and 39,104 um² inside the target of 4,900,000 um².
+Die: 10 + 80 + 683.1 + 380 + 760.38 + 40 + 10 = 1,963.48 um, on the site grid 1,963.74 um, by 2,475.2 um: 4,860,649 um² (aspect 1.26), 16.9% below release 1.2's 5,851,224 um² and 39,351 um² inside the target of 4,900,000 um².
 
 Clock
 -----
 
 The project's clock scripts (``top_cts_detach.tcl``, ``top_cts.tcl``, ``top_clock.tcl``) build the tree as in release 1.2: lanes' clock pins early by the lane's insertion delay, SRAM gates clocked higher where their pins come late, SRAM pins aimed at the middle of the top's flops. There are ten SRAM clock pins (four tile SRAMs and the template SRAM, two ports each) in place of twelve. The template SRAM and its register sit at the north end of the west column, the farthest sinks from the south-edge clock pin, as the template SRAMs were at the north end of the spine. Targets: insertion at most 6.0 ns and skew at most 0.7 ns (flat, ss).
+
+Each lane's clock enable (``lane_enable_q``, which also clocks the lane's repeater) rises when the loader issues the lane's first read of batch 0, not at the search start, because lane k waits 16 k cycles for its turn in the load. The enable is high two cycles after that read is issued, one cycle before the repeater takes the first word, and stays high until 31 cycles after the search ends. Lanes of later batches are loaded while their clocks run from batch 0. A search that starts within the 31 cycles after the previous one ends keeps the lanes' clocks running, and saves nothing. An assertion in ``apl_sequencer_rows`` holds the cycle of margin: a template word reaches a repeater only if the lane's enable was already up in the cycle before.
 
 Power
 -----

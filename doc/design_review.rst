@@ -439,3 +439,24 @@ Release 2.0 replaces the two template SRAMs by one and takes the macros out of t
      - none
      - None needed.
      - ``make check-floorplan-compact``, the flow's clock reports, sign-off IR drop.
+   * - D11
+     - Full load came out 0.46 to 0.67 mW over the target on the first layouts. Each lane's clock ran from the search start while the lane waited 16 k cycles for its turn in the load. The change that starts each lane's clock at its first read of batch 0 was reviewed before it was built, by working the workload, n = 0 to 3, 5 and 7, a reset in mid-load, scan mode and a search that starts in the previous search's tail through it, and by running the bench with a checker that compared every lane's ports, records and end cycles with the old logic (no difference in 14 runs).
+     - high
+     - Lane enables rise when the loader issues the lane's first read of batch 0, one cycle ahead of need.
+     - ``runs/compact.rst``, section Full-load power; ``make check-power CHECK_VARIANT=compact``.
+   * - D12
+     - A search that starts within the 31-cycle tail of the previous one keeps all lanes clocked, so it saves nothing, which the plan did not say.
+     - low
+     - Stated in the specification and the plan. Power is measured at the full rate, where searches start 2,048 cycles apart.
+     - The host and backpressure runs start such searches and pass.
+   * - D13
+     - The one cycle of margin and the saving itself are not seen at the ports: a lane woken one cycle later, a wake flag that is never cleared, or an enable that ignores it all pass the bench with the same outputs.
+     - low
+     - An assertion holds the margin (a template word at a repeater needs the lane's enable one cycle before). The saving is seen only in the power check.
+     - ``make test-compact``; a copy woken one cycle later fires the assertion in the workload run.
+   * - D14
+     - No bench run searches one or two anchors; the degenerate run's two-anchor case sets a count of 3.
+     - low
+     - Listed as a weakness of the bench (document Verification plan).
+     - Reviewed by a checker run with n = 1 and 2, which matched the old logic.
+

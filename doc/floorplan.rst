@@ -139,6 +139,44 @@ The grid is fed at both ends of every met5 strap, where a chip-level ring would 
 
 The static IR-drop limit at the top is 2% per rail, with each SRAM drawing 8 mW. A strap fed at both ends drops at most I R / 8 at its middle, for a current I spread along a strap of resistance R. For a total of 150 mW, met5 at 0.0285 ohm per square and a die 2.4 mm wide, a 3.2 um strap every 54.4 um drops about 5 mV, which is 0.3% of 1.8 V and leaves the rest of the 2% for met4, met1 and the vias. The lane keeps its own 1% inside it.
 
+Compact derivative
+------------------
+
+The compact derivative (release 2.0) has one template SRAM, which shares the tiles' 2 KB macro, and no macro in the spine (document Compact derivative). ``flow/scripts/compact_plan.tcl`` derives its outline and regions from the LEF sizes and the margins of ``flow/luffing_apl/compact_config.mk``, and ``compact_macros.tcl`` finds the SRAMs by name, since the tile and template SRAMs share a master. The pins, the power grid, the clock scripts and the scan chains are the top's.
+
+===================  =========  ==============================================================
+Margin               Value      Purpose
+===================  =========  ==============================================================
+die to core          10 um      as the top
+ingest strip         80 um      as the top
+write margin         40 um      write drivers of ``u_tile_sram0``
+read channel         60 um      row register at the ``dout1`` pins (channels A and B)
+write channel        50 um      between tile SRAMs 1 and 2, and between tile SRAM 3 and the
+                                template SRAM, whose write edges face each other
+template channel     60 um      at least, template register at the template ``dout1`` pins
+spine                380 um     all logic and the wires to the lanes' west edges
+lane channel         30 um      between lanes, the limit of the specification
+east margin          40 um      as the top
+===================  =========  ==============================================================
+
+The core width is 80 + 683.10 + 380 + 760.38 + 40 = 1,943.48 um, rounded up to 1,943.50 um (4,225 sites). The core height is the lane stack's, 2,453.44 um, and the SRAM column needs 40 + 5 x 416.54 + 2 x 60 + 2 x 50 + 60 = 2,402.70 um of it. With the die margins the die is 1,963.74 x 2,475.20 um (4,860,649 um², aspect 1.26) and the core runs from (10.12, 10.88) to (1,953.62, 2,464.32). The spine's width was judged at global route (document Compact derivative, section Floorplan, and ``runs/compact.rst``).
+
+=====================  ===============================================  ================================================================
+Region                 Box or origin and orientation                    Contents
+=====================  ===============================================  ================================================================
+``u_tile_sram0`` to 3  x 90.12, y 53.46, 529.56, 998.76, 1,474.86        as the top: R0, MX, R0, MX
+column channels        between the five SRAMs of the column             soft blockages
+``u_tmpl_sram``        (90.12, 1,944.06), R0                            write edge south, read edge north
+template channel       y 2,360.60 to 2,464.32, x 90.12 to 773.22        template register
+spine                  x 773.22 to 1,153.22                             every unit but ingest's input register
+``u_lane0`` to 3       x 1,153.22, y 10.88, 631.12, 1,251.36, 1,871.60  R0, every pin on the west edge
+lane channels          30 um above lanes 0, 1 and 2                     soft blockages
+=====================  ===============================================  ================================================================
+
+The soft blockages over the channels between the column's SRAMs keep the global placer's cells out of them, so that the wires that cross the column (swath and write data westward, read data eastward) find room at the channel mouths. Repair may still put buffers in them, and the row and template registers sit at the channels' east mouths, within reach of the ``dout1`` pins (sign-off's ``electrical`` checks their load).
+
+The grid is the top's. The met5 straps run to the die's west and east edges, so the feed points are at x = 1.0 and x = 1,962.74 um, at the same y as in the top (180 points, ``signoff/luffing_apl_compact.toml``).
+
 Lane level
 ----------
 

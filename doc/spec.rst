@@ -246,6 +246,8 @@ workload record after the last beat         1,479 cycles                        
 
 A lane copies its shadow template at the first row of its band in pass 0. The loads of batch b + 1 into lane k start only after lane k's copy row of batch b has been requested, and end at least 29 cycles before batch b + 1's first row reaches the lanes, so the stream never waits for a load. An assertion in the RTL holds that each lane receives exactly row pairs 0 to 7, in order, between two copies.
 
+Each lane's clock starts two cycles after the loader issues that lane's first read of batch 0, one cycle before the lane's repeater takes the first template word, and stops 31 cycles after the search ends, as in release 1.2. Lane k would otherwise run 16 k idle cycles while the lanes before it load. A search that starts within the 31 cycles after the previous one ends finds the lanes' clocks still running and keeps them running.
+
 The last batch may hold one to three anchors. Its lanes without an anchor are neither loaded nor sent rows, as in release 1.2. A search of fewer than four anchors loads only the lanes it uses before its first row, which the start latency above counts.
 
 The host reaches the template SRAM on its read and write port and the loader on its read port. A template write is refused while a search runs, and the loader reads only while a search runs, so a write never meets a load. A write performed in the cycle before a search start reaches the SRAM at the edge that ends the start cycle, at least four edges before the loader's first read. A host read and a loader read in one cycle are both served, at one address or at two. ``rst_n`` in the middle of a load stops the loader and clears the lanes' templates, and the next search loads every lane it uses from row pair 0. Template SRAM contents are kept.

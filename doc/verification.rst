@@ -185,6 +185,35 @@ reset_both      with plain beats from the end of the reset
 
 Two altered copies of the register file made the patched bench fail: with a clear that wins over a set, the collide run (``STATUS[5]`` read 0 where the model gave 1), and without saturation, the edges run (``DROPPED_TILES`` read 0 where the model gave 255). The twelve runs take 16.3 s together in the compiled simulator. On the patched RTL, sign-off measured 99.68% of lines and 99.27% of branches, and the benches caught 27 of 30 mutants and 16 of 20 in control logic, as in release 1.1. The one mutant drawn in the new logic, the counter's adder, is caught by the host run.
 
+Compact derivative
+------------------
+
+The compact derivative (release 2.0) changes the template loader (document Compact derivative), so its bench is the frozen bench with ECO 1's patch and ``compact/bench.patch``, applied by ``make compact-src`` after the RTL and model patches. The patched model gives the start latency n + 16 min(n, 4) + 7. The patch adds checks and cases and removes none, and the twelve runs stay the twelve runs of sign-off. Every record is checked against the model and its arrival cycle against the model's search and fit timing (1,511 cycles for the workload tile). The loader's schedule is written into the bench, which times stimulus from it, since the bench does not look inside the design:
+
+==============  ==========================================================================================================
+Run             Derivative cases
+==============  ==========================================================================================================
+status          six host template reads performed so that they reach the SRAM in the cycle in which the loader reads the
+                same word, the pattern and the mask word of a pair, in each lane of batch 0 and in lanes 0 and 3 of batch 1
+spread          a batch at y0 = 0, 50, 100, 150, so that lane 3 copies its template 141 rows into the pass and the loads of
+                the next batch wait for each lane's copy, followed by one anchor and by three random batches
+reset_main      ``rst_n`` in the middle of the loads of batch 0, batch 1 and batch 2, each placed after a chosen read, the
+                cut word read back through the host port, and the next search against the model
+edges           n = 7 on one band and with batch 0 spread in y, a last batch of three lanes
+degenerate      last batches of one, two and three lanes (n = 9, 14, 11)
+==============  ==========================================================================================================
+
+The RTL's assertion in ``apl_sequencer_rows`` holds the shadow order at each lane's inputs: exactly the row pairs 0 to 7, in order, between two copies. Sign-off builds the bench without assertions, so ``make test-compact`` runs the twelve runs again in the four-state simulator, where the assertions are checked (15 s), and ``make test-compact-fault`` shows the spread run failing on the assertion with a loader that does not wait for each lane's copy (``tests/cases/loader_no_wait.sed``). With that loader, the assertion fired in eight of the twelve runs, and the model comparison alone failed the spread, host, edges, degenerate, backpressure, random and status runs. The twelve runs take 31.7 s together in sign-off's compiled build and pass there.
+
+Weaknesses of the derivative's bench:
+
+- No check at the ports sees the loader's read cycles and addresses, or that a host read met a loader read in one cycle. Those follow from the schedule written into the bench and are only seen through the records and the data read back.
+- No run places a batch at exactly y0 = 0, 30, 30, 30, where lane 3 waits for lanes 1 and 2 as well as for its own copy (review row D3). The spread and random runs cover waits on the lane's copy.
+- A loader that ran on through ``rst_n`` would not be seen, because the lanes' clocks stop in reset and the next search starts every load from its first word.
+- No run searches exactly one or two anchors (the degenerate run's two-anchor case sets a count of 3). A checker run outside the bench with n = 1 and 2 matched the logic without the staggered lane clocks.
+- The staggered lane clocks are seen only in the power check. A lane woken one cycle late passes at the ports and fires the margin assertion in ``apl_sequencer_rows``. A wake flag that is never cleared, or an enable that ignores it, passes everything and only costs power.
+- The cases folded into existing runs were cut to keep the twelve runs within sign-off's time: six timed template reads, two n = 7 tables, two y-spread tables, three last-batch tables and three reset points.
+
 Running the benches
 -------------------
 
