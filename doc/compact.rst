@@ -95,9 +95,9 @@ The die and every region are derived in ``flow/scripts/compact_plan.tcl`` from t
 * Channels between the column's SRAMs: soft blockages, so that global placement leaves them to the wires that cross them (swath and write data westward, read data eastward) and the row register sits at their east mouths.
 * Pins: results east at the channel between lanes 1 and 2; clocks, resets, register and scan south under the spine.
 
-Spine width. Release 1.2 placed 351,197 um² of cells (26,998 cells, ``runs/release_1_2.rst``). In the derivative the spine, the ingest strip and the column's channels hold them all. A spine W um wide gives W x 2,453 um², so at W = 350 um the cells alone would fill 41% of it, and the flow's placement density of 0.50 leaves the ingest strip and the channels nearly empty. The width is set by the wires, not the cells. Each lane has 248 signal pins on met3 on its west edge, and the row bus (128 bits to four repeaters), the template bus (32 bits and its flags to four repeaters, from the north), the peak buses and the host's template port run north and south in the spine on met2 and met4. At 350 um that is about 760 + 380 tracks, of which the global router's reserve, the met4 straps and the local wiring of the logic leave about half, against some 440 long vertical nets at the busiest height. The width was judged at global route (``runs/compact.rst``): 350 um left 2,440 tracks over capacity, most at the mouth of read channel B, where the placer had put the fit unit's bank. With the channels kept free and the template bus cut from 64 to 32 data bits, 289 were left, all vertical in the spine beside lanes 2 and 3. 380 um routed with none. The derivative uses 380 um.
+Spine width. Release 1.2 placed 351,197 um² of cells (26,998 cells, ``runs/release_1_2.rst``). In the derivative the spine, the ingest strip and the column's channels hold them all. A spine W um wide gives W x 2,453 um², so at W = 350 um the cells alone would fill 41% of it, and the flow's placement density of 0.50 leaves the ingest strip and the channels nearly empty. The width is set by the wires, not the cells. Each lane has 248 signal pins on met3 on its west edge, and the row bus (128 bits to four repeaters), the template bus (32 bits and its flags to four repeaters, from the north), the peak buses and the host's template port run north and south in the spine on met2 and met4. At 350 um that is about 760 + 380 tracks, of which the global router's reserve, the met4 straps and the local wiring of the logic leave about half, against some 440 long vertical nets at the busiest height. The width was judged at global route (``runs/compact.rst``): 350 um left 2,440 tracks over capacity, most at the mouth of read channel B, where the placer had put the fit unit's bank. With the channels kept free and the template bus cut from 64 to 32 data bits, 289 were left, all vertical in the spine beside lanes 2 and 3. 380 um routed with none. The netlist with the staggered lane clocks (section Clock) overflowed again at 380 um, by 1,148 tracks in the same place, and at 385 and 390 um, as did 380 um with the top's hold margin: the band beside lanes 2 and 3 sits at the edge of what the spine can carry, and small changes of the netlist move the fit unit's cells into it. A placement density of 0.45 in place of 0.50 spreads them into the empty rows south of it, and with that 390 um routed with none (380 um left 2 tracks over). The derivative uses 390 um at a density of 0.45.
 
-Die: 10 + 80 + 683.1 + 380 + 760.38 + 40 + 10 = 1,963.48 um, on the site grid 1,963.74 um, by 2,475.2 um: 4,860,649 um² (aspect 1.26), 16.9% below release 1.2's 5,851,224 um² and 39,351 um² inside the target of 4,900,000 um².
+Die: 10 + 80 + 683.1 + 390 + 760.38 + 40 + 10 = 1,973.48 um, on the site grid 1,973.86 um, by 2,475.2 um: 4,885,698 um² (aspect 1.25), 16.5% below release 1.2's 5,851,224 um² and 14,302 um² inside the target of 4,900,000 um². The area target allows at most about 396 um.
 
 Clock
 -----
@@ -109,7 +109,7 @@ Each lane's clock enable (``lane_enable_q``, which also clocks the lane's repeat
 Power
 -----
 
-The grid is release 1.2's (met1 rails, met4 straps at 27.14 um, met5 straps at 54.4 um run to the die's west and east edges, macro grids joining the SRAMs' and lanes' met4 from met5), fed at both ends of every met5 strap. The die is 1.96 mm wide in place of 2.36 mm, so each strap is shorter and, at the same current a strap, its drop falls with it. Five SRAMs draw 40 mW of macro power in place of 48.
+The grid is release 1.2's (met1 rails, met4 straps at 27.14 um, met5 straps at 54.4 um run to the die's west and east edges, macro grids joining the SRAMs' and lanes' met4 from met5), fed at both ends of every met5 strap. The die is 1.97 mm wide in place of 2.36 mm, so each strap is shorter and, at the same current a strap, its drop falls with it. Five SRAMs draw 40 mW of macro power in place of 48.
 
 Verification
 ------------

@@ -407,8 +407,8 @@ Release 2.0 replaces the two template SRAMs by one and takes the macros out of t
    * - D4
      - At a 350-um spine the plan's own figures give about 570 free vertical tracks for about 600 needed, and it left out the host's template port, the loader address, the lanes' row control, scan and the tile read addresses, some 440 long vertical nets at y = 1,000 um. The area target allows at most 396 um.
      - high
-     - The width is derived at global route: the template bus carries one 32-bit word in place of a 64-bit pair, the channels between the column's SRAMs are kept free of logic, and the spine is 380 um (4.861 mm²).
-     - Global route of the derivative at 350 um (2,440, then 289 tracks over) and at 380 um (none), ``runs/compact.rst``.
+     - The width is derived at global route: the template bus carries one 32-bit word in place of a 64-bit pair, the channels between the column's SRAMs are kept free of logic, and the spine is 390 um placed at a density of 0.45 (4.886 mm²).
+     - Global routes of the derivative at 350 to 390 um, ``runs/compact.rst``; the final layout's global route has no edge over capacity.
    * - D5
      - The plan put the spine's density at about 45%, but 351,197 um² in a 350 x 2,453 um spine is 41% at most.
      - low

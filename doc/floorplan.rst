@@ -154,12 +154,12 @@ read channel         60 um      row register at the ``dout1`` pins (channels A a
 write channel        50 um      between tile SRAMs 1 and 2, and between tile SRAM 3 and the
                                 template SRAM, whose write edges face each other
 template channel     60 um      at least, template register at the template ``dout1`` pins
-spine                380 um     all logic and the wires to the lanes' west edges
+spine                390 um     all logic and the wires to the lanes' west edges
 lane channel         30 um      between lanes, the limit of the specification
 east margin          40 um      as the top
 ===================  =========  ==============================================================
 
-The core width is 80 + 683.10 + 380 + 760.38 + 40 = 1,943.48 um, rounded up to 1,943.50 um (4,225 sites). The core height is the lane stack's, 2,453.44 um, and the SRAM column needs 40 + 5 x 416.54 + 2 x 60 + 2 x 50 + 60 = 2,402.70 um of it. With the die margins the die is 1,963.74 x 2,475.20 um (4,860,649 um², aspect 1.26) and the core runs from (10.12, 10.88) to (1,953.62, 2,464.32). The spine's width was judged at global route (document Compact derivative, section Floorplan, and ``runs/compact.rst``).
+The core width is 80 + 683.10 + 390 + 760.38 + 40 = 1,953.48 um, rounded up to 1,953.62 um (4,247 sites). The core height is the lane stack's, 2,453.44 um, and the SRAM column needs 40 + 5 x 416.54 + 2 x 60 + 2 x 50 + 60 = 2,402.70 um of it. With the die margins the die is 1,973.86 x 2,475.20 um (4,885,698 um², aspect 1.25) and the core runs from (10.12, 10.88) to (1,963.74, 2,464.32). The spine is placed at a density of 0.45, not the top's 0.50. The spine's width was judged at global route (document Compact derivative, section Floorplan, and ``runs/compact.rst``).
 
 =====================  ===============================================  ================================================================
 Region                 Box or origin and orientation                    Contents
@@ -168,14 +168,14 @@ Region                 Box or origin and orientation                    Contents
 column channels        between the five SRAMs of the column             soft blockages
 ``u_tmpl_sram``        (90.12, 1,944.06), R0                            write edge south, read edge north
 template channel       y 2,360.60 to 2,464.32, x 90.12 to 773.22        template register
-spine                  x 773.22 to 1,153.22                             every unit but ingest's input register
-``u_lane0`` to 3       x 1,153.22, y 10.88, 631.12, 1,251.36, 1,871.60  R0, every pin on the west edge
+spine                  x 773.22 to 1,163.22                             every unit but ingest's input register
+``u_lane0`` to 3       x 1,163.22, y 10.88, 631.12, 1,251.36, 1,871.60  R0, every pin on the west edge
 lane channels          30 um above lanes 0, 1 and 2                     soft blockages
 =====================  ===============================================  ================================================================
 
 The soft blockages over the channels between the column's SRAMs keep the global placer's cells out of them, so that the wires that cross the column (swath and write data westward, read data eastward) find room at the channel mouths. Repair may still put buffers in them, and the row and template registers sit at the channels' east mouths, within reach of the ``dout1`` pins (sign-off's ``electrical`` checks their load).
 
-The grid is the top's. The met5 straps run to the die's west and east edges, so the feed points are at x = 1.0 and x = 1,962.74 um, at the same y as in the top (180 points, ``signoff/luffing_apl_compact.toml``).
+The grid is the top's. The met5 straps run to the die's west and east edges, so the feed points are at x = 1.0 and x = 1,972.86 um, at the same y as in the top (180 points, ``signoff/luffing_apl_compact.toml``).
 
 Lane level
 ----------

@@ -108,185 +108,185 @@ to_ns = "load_end_ns"
 # Both ends of every met5 strap, where a chip-level ring feeds the grid (power_sources.toml of the floorplan)
 sources.VDD = [
     ["met5", 1.000, 2458.880],
-    ["met5", 1962.740, 2458.880],
+    ["met5", 1972.860, 2458.880],
     ["met5", 1.000, 2404.480],
-    ["met5", 1962.740, 2404.480],
+    ["met5", 1972.860, 2404.480],
     ["met5", 1.000, 2350.080],
-    ["met5", 1962.740, 2350.080],
+    ["met5", 1972.860, 2350.080],
     ["met5", 1.000, 2295.680],
-    ["met5", 1962.740, 2295.680],
+    ["met5", 1972.860, 2295.680],
     ["met5", 1.000, 2241.280],
-    ["met5", 1962.740, 2241.280],
+    ["met5", 1972.860, 2241.280],
     ["met5", 1.000, 2186.880],
-    ["met5", 1962.740, 2186.880],
+    ["met5", 1972.860, 2186.880],
     ["met5", 1.000, 2132.480],
-    ["met5", 1962.740, 2132.480],
+    ["met5", 1972.860, 2132.480],
     ["met5", 1.000, 2078.080],
-    ["met5", 1962.740, 2078.080],
+    ["met5", 1972.860, 2078.080],
     ["met5", 1.000, 2023.680],
-    ["met5", 1962.740, 2023.680],
+    ["met5", 1972.860, 2023.680],
     ["met5", 1.000, 1969.280],
-    ["met5", 1962.740, 1969.280],
+    ["met5", 1972.860, 1969.280],
     ["met5", 1.000, 1914.880],
-    ["met5", 1962.740, 1914.880],
+    ["met5", 1972.860, 1914.880],
     ["met5", 1.000, 1860.480],
-    ["met5", 1962.740, 1860.480],
+    ["met5", 1972.860, 1860.480],
     ["met5", 1.000, 1806.080],
-    ["met5", 1962.740, 1806.080],
+    ["met5", 1972.860, 1806.080],
     ["met5", 1.000, 1751.680],
-    ["met5", 1962.740, 1751.680],
+    ["met5", 1972.860, 1751.680],
     ["met5", 1.000, 1697.280],
-    ["met5", 1962.740, 1697.280],
+    ["met5", 1972.860, 1697.280],
     ["met5", 1.000, 1642.880],
-    ["met5", 1962.740, 1642.880],
+    ["met5", 1972.860, 1642.880],
     ["met5", 1.000, 1588.480],
-    ["met5", 1962.740, 1588.480],
+    ["met5", 1972.860, 1588.480],
     ["met5", 1.000, 1534.080],
-    ["met5", 1962.740, 1534.080],
+    ["met5", 1972.860, 1534.080],
     ["met5", 1.000, 1479.680],
-    ["met5", 1962.740, 1479.680],
+    ["met5", 1972.860, 1479.680],
     ["met5", 1.000, 1425.280],
-    ["met5", 1962.740, 1425.280],
+    ["met5", 1972.860, 1425.280],
     ["met5", 1.000, 1370.880],
-    ["met5", 1962.740, 1370.880],
+    ["met5", 1972.860, 1370.880],
     ["met5", 1.000, 1316.480],
-    ["met5", 1962.740, 1316.480],
+    ["met5", 1972.860, 1316.480],
     ["met5", 1.000, 1262.080],
-    ["met5", 1962.740, 1262.080],
+    ["met5", 1972.860, 1262.080],
     ["met5", 1.000, 1207.680],
-    ["met5", 1962.740, 1207.680],
+    ["met5", 1972.860, 1207.680],
     ["met5", 1.000, 1153.280],
-    ["met5", 1962.740, 1153.280],
+    ["met5", 1972.860, 1153.280],
     ["met5", 1.000, 1098.880],
-    ["met5", 1962.740, 1098.880],
+    ["met5", 1972.860, 1098.880],
     ["met5", 1.000, 1044.480],
-    ["met5", 1962.740, 1044.480],
+    ["met5", 1972.860, 1044.480],
     ["met5", 1.000, 990.080],
-    ["met5", 1962.740, 990.080],
+    ["met5", 1972.860, 990.080],
     ["met5", 1.000, 935.680],
-    ["met5", 1962.740, 935.680],
+    ["met5", 1972.860, 935.680],
     ["met5", 1.000, 881.280],
-    ["met5", 1962.740, 881.280],
+    ["met5", 1972.860, 881.280],
     ["met5", 1.000, 826.880],
-    ["met5", 1962.740, 826.880],
+    ["met5", 1972.860, 826.880],
     ["met5", 1.000, 772.480],
-    ["met5", 1962.740, 772.480],
+    ["met5", 1972.860, 772.480],
     ["met5", 1.000, 718.080],
-    ["met5", 1962.740, 718.080],
+    ["met5", 1972.860, 718.080],
     ["met5", 1.000, 663.680],
-    ["met5", 1962.740, 663.680],
+    ["met5", 1972.860, 663.680],
     ["met5", 1.000, 609.280],
-    ["met5", 1962.740, 609.280],
+    ["met5", 1972.860, 609.280],
     ["met5", 1.000, 554.880],
-    ["met5", 1962.740, 554.880],
+    ["met5", 1972.860, 554.880],
     ["met5", 1.000, 500.480],
-    ["met5", 1962.740, 500.480],
+    ["met5", 1972.860, 500.480],
     ["met5", 1.000, 446.080],
-    ["met5", 1962.740, 446.080],
+    ["met5", 1972.860, 446.080],
     ["met5", 1.000, 391.680],
-    ["met5", 1962.740, 391.680],
+    ["met5", 1972.860, 391.680],
     ["met5", 1.000, 337.280],
-    ["met5", 1962.740, 337.280],
+    ["met5", 1972.860, 337.280],
     ["met5", 1.000, 282.880],
-    ["met5", 1962.740, 282.880],
+    ["met5", 1972.860, 282.880],
     ["met5", 1.000, 228.480],
-    ["met5", 1962.740, 228.480],
+    ["met5", 1972.860, 228.480],
     ["met5", 1.000, 174.080],
-    ["met5", 1962.740, 174.080],
+    ["met5", 1972.860, 174.080],
     ["met5", 1.000, 119.680],
-    ["met5", 1962.740, 119.680],
+    ["met5", 1972.860, 119.680],
     ["met5", 1.000, 65.280],
-    ["met5", 1962.740, 65.280],
+    ["met5", 1972.860, 65.280],
 ]
 sources.VSS = [
     ["met5", 1.000, 2431.680],
-    ["met5", 1962.740, 2431.680],
+    ["met5", 1972.860, 2431.680],
     ["met5", 1.000, 2377.280],
-    ["met5", 1962.740, 2377.280],
+    ["met5", 1972.860, 2377.280],
     ["met5", 1.000, 2322.880],
-    ["met5", 1962.740, 2322.880],
+    ["met5", 1972.860, 2322.880],
     ["met5", 1.000, 2268.480],
-    ["met5", 1962.740, 2268.480],
+    ["met5", 1972.860, 2268.480],
     ["met5", 1.000, 2214.080],
-    ["met5", 1962.740, 2214.080],
+    ["met5", 1972.860, 2214.080],
     ["met5", 1.000, 2159.680],
-    ["met5", 1962.740, 2159.680],
+    ["met5", 1972.860, 2159.680],
     ["met5", 1.000, 2105.280],
-    ["met5", 1962.740, 2105.280],
+    ["met5", 1972.860, 2105.280],
     ["met5", 1.000, 2050.880],
-    ["met5", 1962.740, 2050.880],
+    ["met5", 1972.860, 2050.880],
     ["met5", 1.000, 1996.480],
-    ["met5", 1962.740, 1996.480],
+    ["met5", 1972.860, 1996.480],
     ["met5", 1.000, 1942.080],
-    ["met5", 1962.740, 1942.080],
+    ["met5", 1972.860, 1942.080],
     ["met5", 1.000, 1887.680],
-    ["met5", 1962.740, 1887.680],
+    ["met5", 1972.860, 1887.680],
     ["met5", 1.000, 1833.280],
-    ["met5", 1962.740, 1833.280],
+    ["met5", 1972.860, 1833.280],
     ["met5", 1.000, 1778.880],
-    ["met5", 1962.740, 1778.880],
+    ["met5", 1972.860, 1778.880],
     ["met5", 1.000, 1724.480],
-    ["met5", 1962.740, 1724.480],
+    ["met5", 1972.860, 1724.480],
     ["met5", 1.000, 1670.080],
-    ["met5", 1962.740, 1670.080],
+    ["met5", 1972.860, 1670.080],
     ["met5", 1.000, 1615.680],
-    ["met5", 1962.740, 1615.680],
+    ["met5", 1972.860, 1615.680],
     ["met5", 1.000, 1561.280],
-    ["met5", 1962.740, 1561.280],
+    ["met5", 1972.860, 1561.280],
     ["met5", 1.000, 1506.880],
-    ["met5", 1962.740, 1506.880],
+    ["met5", 1972.860, 1506.880],
     ["met5", 1.000, 1452.480],
-    ["met5", 1962.740, 1452.480],
+    ["met5", 1972.860, 1452.480],
     ["met5", 1.000, 1398.080],
-    ["met5", 1962.740, 1398.080],
+    ["met5", 1972.860, 1398.080],
     ["met5", 1.000, 1343.680],
-    ["met5", 1962.740, 1343.680],
+    ["met5", 1972.860, 1343.680],
     ["met5", 1.000, 1289.280],
-    ["met5", 1962.740, 1289.280],
+    ["met5", 1972.860, 1289.280],
     ["met5", 1.000, 1234.880],
-    ["met5", 1962.740, 1234.880],
+    ["met5", 1972.860, 1234.880],
     ["met5", 1.000, 1180.480],
-    ["met5", 1962.740, 1180.480],
+    ["met5", 1972.860, 1180.480],
     ["met5", 1.000, 1126.080],
-    ["met5", 1962.740, 1126.080],
+    ["met5", 1972.860, 1126.080],
     ["met5", 1.000, 1071.680],
-    ["met5", 1962.740, 1071.680],
+    ["met5", 1972.860, 1071.680],
     ["met5", 1.000, 1017.280],
-    ["met5", 1962.740, 1017.280],
+    ["met5", 1972.860, 1017.280],
     ["met5", 1.000, 962.880],
-    ["met5", 1962.740, 962.880],
+    ["met5", 1972.860, 962.880],
     ["met5", 1.000, 908.480],
-    ["met5", 1962.740, 908.480],
+    ["met5", 1972.860, 908.480],
     ["met5", 1.000, 854.080],
-    ["met5", 1962.740, 854.080],
+    ["met5", 1972.860, 854.080],
     ["met5", 1.000, 799.680],
-    ["met5", 1962.740, 799.680],
+    ["met5", 1972.860, 799.680],
     ["met5", 1.000, 745.280],
-    ["met5", 1962.740, 745.280],
+    ["met5", 1972.860, 745.280],
     ["met5", 1.000, 690.880],
-    ["met5", 1962.740, 690.880],
+    ["met5", 1972.860, 690.880],
     ["met5", 1.000, 636.480],
-    ["met5", 1962.740, 636.480],
+    ["met5", 1972.860, 636.480],
     ["met5", 1.000, 582.080],
-    ["met5", 1962.740, 582.080],
+    ["met5", 1972.860, 582.080],
     ["met5", 1.000, 527.680],
-    ["met5", 1962.740, 527.680],
+    ["met5", 1972.860, 527.680],
     ["met5", 1.000, 473.280],
-    ["met5", 1962.740, 473.280],
+    ["met5", 1972.860, 473.280],
     ["met5", 1.000, 418.880],
-    ["met5", 1962.740, 418.880],
+    ["met5", 1972.860, 418.880],
     ["met5", 1.000, 364.480],
-    ["met5", 1962.740, 364.480],
+    ["met5", 1972.860, 364.480],
     ["met5", 1.000, 310.080],
-    ["met5", 1962.740, 310.080],
+    ["met5", 1972.860, 310.080],
     ["met5", 1.000, 255.680],
-    ["met5", 1962.740, 255.680],
+    ["met5", 1972.860, 255.680],
     ["met5", 1.000, 201.280],
-    ["met5", 1962.740, 201.280],
+    ["met5", 1972.860, 201.280],
     ["met5", 1.000, 146.880],
-    ["met5", 1962.740, 146.880],
+    ["met5", 1972.860, 146.880],
     ["met5", 1.000, 92.480],
-    ["met5", 1962.740, 92.480],
+    ["met5", 1972.860, 92.480],
     ["met5", 1.000, 38.080],
-    ["met5", 1962.740, 38.080],
+    ["met5", 1972.860, 38.080],
 ]

@@ -13,7 +13,7 @@ SRAM_LIBS = $(TOP_VIEWS)/$(TOP_TILE_MACRO)_TT_1p8V_25C.flow.lib
 
 # Floorplan margins in um, from west to east and south to north. The spine holds the logic and the wires
 # to the lanes' west edges, and no macro.
-export TOP_SPINE_WIDTH = 380
+export TOP_SPINE_WIDTH = 390
 export TOP_TEMPLATE_CHANNEL = 60
 
 # Floorplan
@@ -24,3 +24,13 @@ TOP_OUTLINE := $(shell ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" TOP_TILE_MACRO=$(TOP
     TOP_LANE_CHANNEL=$(TOP_LANE_CHANNEL) TOP_EAST_MARGIN=$(TOP_EAST_MARGIN) \
     tclsh $(TOP_ROOT)/flow/scripts/compact_outline.tcl)
 export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/scripts/compact_macros.tcl
+
+# Placement
+# At the top's 0.50 the fit unit packed into the spine beside lane 2 and global routing overflowed there on
+# met2 and met4. 0.45 spreads it into the free rows south of it.
+export PLACE_DENSITY = 0.45
+
+# Clock tree
+# The spine's tree leaves more hold ends at the fast corner than the top's. A margin of 0.10 ns in place of
+# the top's 0.15 ns took 400 fewer hold buffers and the resizing that came with them, and hold still met.
+export HOLD_SLACK_MARGIN = 0.10
