@@ -3,6 +3,18 @@ Integration
 
 luffing_apl is delivered as a hard block for sky130hd. You place it as one macro, feed its power grid from your rings, balance your clock tree against its insertion delay and time it from its Liberty views. This guide gives what you need for each of these steps. The functional behaviour at the ports is described in the interface document (``doc/interface.rst``), and the floorplan inside the block in the floorplan document (``doc/floorplan.rst``).
 
+Release 2.0: compact derivative
+-------------------------------
+
+Release 2.0 adds a second product, the compact derivative ``luffing_apl_compact`` (document Compact derivative), beside release 1.2, which stays as released. Its ports, registers, result record, function, clock ports, resets, scan ports and port budgets are release 1.2's, so the constraints and the register software of release 1.2 serve it unchanged. What changes for you:
+
+- The outline is 1,973.86 x 2,475.20 um (4,885,698 um²) in place of 2,363.94 x 2,475.20 um. The pins keep their edges and their order, but their positions follow the new outline: the swath pins along the tile column on the west edge, the result pins on the east edge at the channel between lanes 1 and 2, and the clock, reset, register and scan pins on the south edge under a spine of 390 um in place of 780 um. Take the positions from the derivative's LEF abstract.
+- The block holds five SRAMs (four tile SRAMs and one 2 KB template SRAM) in place of six, and its macro power is 40 mW in place of 48 mW.
+- The power grid ends in the same met5 straps at the same heights, so its 180 feed points sit at x = 1.0 and x = 1,972.86 um.
+- The interval from a search start to the first row read is n + 16 min(n, 4) + 7 cycles, and a workload tile's record follows its last beat by 1,511 cycles in place of 1,479 (document Interface, section Compact derivative). The full swath rate is kept.
+- Scan chain 8 and 9 have lengths of their own (chain 10 and the lanes' chains are unchanged); the hand-off's scan lengths give them.
+- The timing views, SPEF, netlist, GDS and insertion delays are the derivative's own, in ``build/handoff_compact`` after ``make handoff-compact``.
+
 Changes in release 1.2
 ----------------------
 
