@@ -212,6 +212,7 @@ Weaknesses of the derivative's bench:
 - A loader that ran on through ``rst_n`` would not be seen, because the lanes' clocks stop in reset and the next search starts every load from its first word.
 - No run searches exactly one or two anchors (the degenerate run's two-anchor case sets a count of 3). A checker run outside the bench with n = 1 and 2 matched the logic without the staggered lane clocks.
 - The staggered lane clocks are seen only in the power check. A lane woken one cycle late passes at the ports and fires the margin assertion in ``apl_sequencer_rows``. A wake flag that is never cleared, or an enable that ignores it, passes everything and only costs power.
+- Sign-off's mutant draw on the derivative (first sign-off run of its final layout) caught 26 of 30 and 15 of 20 in control logic, with 99.69% of lines and 99.29% of branches. Two survivors are new and have no test: the template store's read-cycle flag stuck at 1 on a write (``apl_tmpl_store``, the ``port0_write_n_q`` term of ``read_cycle_q``), which raises the read-done flag for a template write, and the lane's template input register loading in every cycle (``apl_lane``, ``tmpl_valid`` as its enable), which the repeaters' pairing makes equal at the shadow's write. Neither was analysed to the ports in full. The others are those of release 1.1 listed below.
 - The cases folded into existing runs were cut to keep the twelve runs within sign-off's time: six timed template reads, two n = 7 tables, two y-spread tables, three last-batch tables and three reset points.
 
 Running the benches

@@ -21,4 +21,6 @@ Record                           Subject
 ``release_1_1.rst``               the release 1.1 run: both levels at the release bars, project checks, hand-off
 ``eco1.rst``                      release 1.2: ECO 1 on the routed top, each attempt and the figures against release 1.1
 ``release_1_2.rst``               the release 1.2 run: both levels and the ECO at the release bars, project checks, hand-off
+``compact.rst``                   release 2.0: the compact derivative's floorplan, every layout and its power, against release 1.2
+``release_2_0.rst``               the release 2.0 run: both levels, the ECO and the compact derivative at the release bars, checks, hand-off
 ===============================  ==========================================================

@@ -31,13 +31,56 @@ Layouts
 Layout   Change                                               Outcome
 =======  ===================================================  ==============================================================
 1        attempt 3 built to GDS, with the antenna ECO stage   routed with no violation; no antenna fault, so no diode; setup
-                                                              +0.922 ns at ss, hold +0.127 ns at ff (flow, extracted); 27,832
-                                                              cells. Sign-off: 28 checks passed, ``lvs`` and ``levels``
-                                                              failed on a lane GDS that no lane run had judged (the lane's
-                                                              abstract had been written again in this checkout). Project
-                                                              checks: flat setup +0.293 ns, hold +0.085 ns, skew 0.675 ns at
-                                                              ss; full load 33.458 mW, over the 33.0 mW target
+                                                              +0.922 ns at ss, hold +0.127 ns at ff (flow, extracted);
+                                                              27,832 cells. Sign-off: 28 checks passed, ``lvs`` and
+                                                              ``levels`` failed on a lane GDS that no lane run had judged
+                                                              (the lane's abstract had been written again in this checkout;
+                                                              the lane's own sign-off then passed on it). Project checks:
+                                                              flat setup +0.293 ns, hold +0.085 ns, skew 0.675 ns at ss;
+                                                              full load 33.458 mW, over the 33.0 mW target
+2        staggered lane clocks (RTL), hold margin 0.10 ns,    global route 1,148 tracks over beside lanes 2 and 3; at 385
+         380 um                                               and 390 um 693 and 1,095, at 380 um with the top's hold margin
+                                                              1,185
+3        as 2, with the fit unit in a region south of the     the clock tree builder could not place its buffers inside the
+         spine                                                region: skew 1.79 ns at the tree stage, stopped
+4        as 2, placement density 0.45, 390 um                 global route with none over (380 um: 2 tracks over); routed
+                                                              with no violation, no antenna fault; setup +1.083 ns, hold
+                                                              +0.107 ns (flow); 27,561 cells; the final layout
 =======  ===================================================  ==============================================================
+
+Layout 4 is commit 0498319. Its first sign-off run gave ``SIGNOFF PASS luffing_apl_compact`` (30 checks) and renewed the record in ``runs/signoff.csv`` (committed as 1bcdc9a):
+
+::
+
+    PASS  slack        45 of 45 items passed
+    PASS  ir           2 of 2 items passed   (0.151% on VDD, 0.150% on VSS, at most 2)
+    PASS  mutants      2 of 2 items passed   (26 of 30, 15 of 20 in control)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    SIGNOFF PASS luffing_apl_compact: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's checks on it (``CHECK_VARIANT=compact``) all passed: flat setup +0.293 ns and hold +0.077 ns over both modes at ss and ff, insertion 5.533 ns and skew 0.477 ns at ss, SRAM input slew 0.337 ns, hold buffers 2.28% of both levels' cell area, scan chains of 3,497, 3,498 and 81 flip-flops equal to the netlist's trace, the four-state check and its netlist faults, and the floorplan checks (34 of 34). Full-load power is 33.521 mW, over the target, and the worst frame gap 12.8%.
+
+Before and after
+----------------
+
+=========================================  ==============  ==============
+Figure                                     Release 1.2     Release 2.0
+=========================================  ==============  ==============
+die                                        2,363.94 x      1,973.86 x
+                                           2,475.20 um     2,475.20 um
+die area                                   5,851,224 um²   4,885,698 um²
+spine                                      780 um, two     390 um, no
+                                           SRAMs in it     macro
+placed cells of the top                    26,998          27,561
+cell area of the top                       351,197 um²     358,237 um²
+wire length of the top                     2,476,350 um    2,472,075 um
+setup, hold (sign-off, top)                +1.064, +0.127  +1.123, +0.096
+flat skew and insertion at ss              0.352, 5.406    0.477, 5.533
+full-load power, worst idle gap            32.785 mW,      33.521 mW,
+                                           11.7%           12.8%
+static IR drop                             0.202%          0.151%
+=========================================  ==============  ==============
 
 Full-load power
 ---------------
@@ -81,3 +124,6 @@ rp30, rp70  power recovery at global route                      the flow's own p
 ==========  ==================================================  =================================================
 
 No flow setting moved full-load power by more than 0.06 mW, because the cells that repair resizes and the buffers it adds toggle little. What remains is the lanes' clocks and the loader's activity.
+
+The final layout (layout 4) adds the staggered lane clocks and a placement density of 0.45, which was what routed with them. Against the best of the variants above (xg, 33.397 mW) it saves about 0.2 mW in the lanes, their repeaters and the sequencer's gated tree, and loses about 0.35 mW in the free-running clock tree and its logic, which are spread over more rows. Three different attempts (flow settings, placement, staggered lane clocks) left the target missed by 0.40 to 0.54 mW, so it stands in ``signoff/pending`` with the final layout's 33.521 mW.
+

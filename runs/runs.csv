@@ -83,3 +83,13 @@ eco1_a7,2026-12-25,luffing_apl_eco1,signoff,1.064,0.000,0.127,0,0,351197,53ad31d
 release_1_2_lane,2026-12-25,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,259ea46,"release 1.2: SIGNOFF PASS at the release bars, 29 checks, record compared; lane unchanged"
 release_1_2_top,2026-12-25,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,259ea46,"release 1.2: release 1.1's top rebuilt, its DEF checksum equal to release 1.1's; SIGNOFF PASS at the release bars, 31 checks, record compared"
 release_1_2_eco1,2026-12-25,luffing_apl_eco1,signoff,1.064,0.000,0.127,0,0,351197,259ea46,"release 1.2: ECO 1, SIGNOFF PASS at the release bars, 32 checks, record compared; 73 cells added, none moved; full load 32.785 mW, idle worst 11.7%; 17 of 17 project steps; hand-off 54 files"
+compact_a1,2026-12-25,luffing_apl_compact,5_1_grt,0.369,0.000,,2440,,356621,83fd29f,"compact derivative, 350-um spine, two-word template bus, channels open: overflow at the mouth of read channel B and in the spine beside lane 2"
+compact_a2,2026-12-25,luffing_apl_compact,5_1_grt,0.828,0.000,,289,,,7d8be76,"350 um, one-word template bus paired in the repeaters, soft blockages over the column's channels: vertical overflow beside lanes 2 and 3"
+compact_a3,2026-12-25,luffing_apl_compact,5_1_grt,0.947,0.000,,0,,,7d8be76,"380 um: no overflow"
+compact_l1,2026-12-25,luffing_apl_compact,6_final,0.922,0.000,0.127,0,0,363013,7d8be76,"380 um to GDS; sign-off 28 passed, lvs and levels failed on a lane GDS that no lane run had judged; flat skew 0.675 ns; full load 33.458 mW, over 33.0"
+compact_xb,2026-12-25,luffing_apl_compact,6_final,0.443,0.000,0.098,0,0,355418,7d8be76,"variant of l1 with hold margin 0.10 ns: 33.398 mW"
+compact_xg,2026-12-25,luffing_apl_compact,6_final,0.487,0.000,0.106,0,0,354608,7d8be76,"variant: hold repair alone at global route and hold margin 0.10 ns: 33.397 mW"
+compact_xh,2026-12-25,luffing_apl_compact,6_final,-0.228,-0.228,0.099,0,0,354959,7d8be76,"variant of xg with no slew margin after the antenna diodes: setup missed, 33.396 mW"
+compact_l2,2026-12-25,luffing_apl_compact,5_1_grt,0.721,0.000,,1148,,,7560b28,"staggered lane clocks, 380 um, hold margin 0.10 ns: overflow beside lanes 2 and 3 (385 um 693, 390 um 1,095)"
+compact_l3,2026-12-25,luffing_apl_compact,4_cts,,,,,,,7560b28,"fit unit in a region south of the spine: clock tree skew 1.79 ns, stopped"
+compact_l4,2026-12-25,luffing_apl_compact,signoff,1.123,0.000,0.096,0,0,358237,0498319,"390 um at density 0.45 with staggered lane clocks; SIGNOFF PASS, 30 checks, record renewed; flat skew 0.477 ns; full load 33.521 mW (pending), idle worst 12.8%"
