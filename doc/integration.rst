@@ -13,7 +13,7 @@ Release 2.0 adds a second product, the compact derivative ``luffing_apl_compact`
 - The power grid ends in the same met5 straps at the same heights, so its 180 feed points sit at x = 1.0 and x = 1,972.86 um.
 - The interval from a search start to the first row read is n + 16 min(n, 4) + 7 cycles, and a workload tile's record follows its last beat by 1,511 cycles in place of 1,479 (document Interface, section Compact derivative). The full swath rate is kept.
 - Scan chains 8 and 9 hold 3,497 and 3,498 flip-flops in place of 3,502 and 3,512 (``make check-scan CHECK_VARIANT=compact``). Chain 10 and the lanes' chains are unchanged.
-- The timing views, SPEF, netlist, GDS and insertion delays are the derivative's own, in ``build/handoff_compact`` after ``make handoff-compact``.
+- The timing views, SPEF, netlist, GDS and insertion delays are the derivative's own, in ``build/handoff_compact`` after ``make handoff-compact``. In the derivative's first sign-off layout (commit 0498319, ``insertion_delay.rpt`` of that hand-off), ``clk`` reaches its sinks at 5.056 to 5.533 ns at ss (mean 5.260 ns, skew 0.477 ns) and at 1.792 to 2.035 ns at ff (mean 1.912 ns, skew 0.243 ns), so aim the chip registers that talk to it at those means.
 
 Changes in release 1.2
 ----------------------
