@@ -93,3 +93,7 @@ compact_xh,2026-12-25,luffing_apl_compact,6_final,-0.228,-0.228,0.099,0,0,354959
 compact_l2,2026-12-25,luffing_apl_compact,5_1_grt,0.721,0.000,,1148,,,7560b28,"staggered lane clocks, 380 um, hold margin 0.10 ns: overflow beside lanes 2 and 3 (385 um 693, 390 um 1,095)"
 compact_l3,2026-12-25,luffing_apl_compact,4_cts,,,,,,,7560b28,"fit unit in a region south of the spine: clock tree skew 1.79 ns, stopped"
 compact_l4,2026-12-25,luffing_apl_compact,signoff,1.123,0.000,0.096,0,0,358237,0498319,"390 um at density 0.45 with staggered lane clocks; SIGNOFF PASS, 30 checks, record renewed; flat skew 0.477 ns; full load 33.521 mW (pending), idle worst 12.8%"
+release_2_0_lane,2026-12-25,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,1bcdc9a,"release 2.0: SIGNOFF PASS at the release bars, 29 checks, record compared; lane unchanged"
+release_2_0_top,2026-12-25,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,1bcdc9a,"release 2.0: release 1.1's top rebuilt, checksum equal; SIGNOFF PASS at the release bars, 31 checks"
+release_2_0_eco1,2026-12-25,luffing_apl_eco1,signoff,1.064,0.000,0.127,0,0,351197,1bcdc9a,"release 2.0: ECO 1, SIGNOFF PASS at the release bars, 32 checks; full load 32.785 mW"
+release_2_0_compact,2026-12-25,luffing_apl_compact,signoff,1.123,0.000,0.096,0,0,358237,1bcdc9a,"release 2.0: compact derivative, SIGNOFF PASS at the release bars, 31 checks, record compared; 4,885,698 um2; full load 33.521 mW (pending); 28 of 28 project steps; hand-off 54 files each"
