@@ -3,7 +3,7 @@
 COMPACT := compact
 COMPACT_BUILD := build/$(COMPACT)
 COMPACT_SRC := $(COMPACT_BUILD)/src
-COMPACT_PATCHES := $(ECO1_PATCHES) compact/rtl.patch compact/model.patch compact/bench.patch
+COMPACT_PATCHES := $(ECO1_PATCHES) compact/rtl.patch compact/offsets.patch compact/model.patch compact/bench.patch
 
 # Patched copy of the frozen design, ECO 1's patches first, remade when a patch or a frozen file changes in
 # content
@@ -26,7 +26,7 @@ $(COMPACT_SRC)/stamp: $(if $(filter $(COMPACT_SUM_src),$(file < $(COMPACT_SRC)/s
 COMPACT_SYNTH := $(COMPACT_BUILD)/synth
 COMPACT_RTL = $(sort $(wildcard $(COMPACT_SRC)/rtl/*.sv))
 COMPACT_SRAM_VIEWS := $(TOP_VIEWS)/$(TOP_TILE_MACRO)_TT_1p8V_25C.flow.lib $(TOP_VIEWS)/$(TOP_TILE_MACRO).lef
-COMPACT_SUM_synth := $(firstword $(shell cat eco/rtl.patch compact/rtl.patch $(sort $(wildcard rtl/*.sv)) $(TOP_SDC) \
+COMPACT_SUM_synth := $(firstword $(shell cat eco/rtl.patch compact/rtl.patch compact/offsets.patch $(sort $(wildcard rtl/*.sv)) $(TOP_SDC) \
 	tools/synth.tcl tools/flow.mk | sha1sum))
 
 .PHONY: compact-synth
