@@ -29,3 +29,4 @@ EQCHECK = eqcheck
 
 # Equivalence of the lane netlist with its RTL
 LANE_EQUIVALENCE = tools/lane_eqcheck.sh
+COMPACT_EQUIVALENCE = tools/compact_eqcheck.sh

@@ -1,14 +1,15 @@
 # Simulator
 
 SIM = poppy sim
+ELAB = poppy elab
 LANE_BENCH_FILES = tests/models/sky130_fd_sc_hd__sdlclkp_2.v model/apl_model.sv tb/apl_tb_pkg.sv \
 	rtl/apl_clock_gate.sv rtl/apl_lane_template.sv rtl/apl_lane_window.sv rtl/apl_lane_score.sv \
 	rtl/apl_lane_row_best.sv rtl/apl_lane_peak.sv rtl/apl_lane.sv tests/lane_tb.sv
 
-# Lane bench at OFFSETS 8 and 10 (three passes) and 12 and 16 (two passes): two seeds of the default
+# Lane bench at OFFSETS 8, 10 and 11 (three passes) and 12 and 16 (two passes): two seeds of the default
 # run, then the seam, junk and reset runs. The workload runs at 12 and at 8 show the batch cost of
 # two passes against three.
-LANE_BENCH_OFFSETS = 8 10 12 16
+LANE_BENCH_OFFSETS = 8 10 11 12 16
 LANE_BENCH_RUNS = default:1 default:2 seams:3 junk:4 reset:5
 LANE_WORKLOAD_OFFSETS = 12 8
 .PHONY: test-lane
@@ -155,3 +156,115 @@ test-compact-fault: compact-src
 	! grep -q '^BENCH PASS' $(COMPACT_FAULT)/spread.log
 	grep -q 'apl_sequencer_rows.sv.*ProcAssertFail' $(COMPACT_FAULT)/spread.log
 	@echo "compact bench: the spread run failed on the shadow-order assertion with a loader that does not wait, as it must"
+
+# The compact derivative at other sizes. The size targets define APL_OFFSETS, which the bench passes on to
+# the top, and every record and search is checked against the model at that size. Sign-off's build leaves
+# it undefined and runs the top at its default size. Two simulations run at once, with the seeds of the
+# design file.
+COMPACT_BENCH_FILES = tests/models/sky130_fd_sc_hd__sdlclkp_2.v \
+	$(call design_list,$(COMPACT_DESIGN),d['bench']['files'][:1] + d['files'] + d['bench']['files'][1:])
+COMPACT_SIZES = 8 10 11 12 16
+COMPACT_SIZE_RUNS = workload:1 spread:2 reset_main:3 reset_host:4 reset_both:5 edges:7 degenerate:8 random:10
+COMPACT_SHORT_SIZES = 8 11 16
+COMPACT_SHORT_RUNS = workload:1 edges:7
+COMPACT_SIZE_OUT = build/tests/compact_sizes
+compact_size_logs = $(foreach size,$(1),$(foreach run,$(2),$(COMPACT_SIZE_OUT)/$(size)_$(subst :,_,$(run)).log))
+
+.PHONY: test-compact-sizes test-compact-sizes-short
+test-compact-sizes: compact-src
+	@rm -f $(COMPACT_SIZE_OUT)/*.log
+	@$(MAKE) --no-print-directory -j 2 -k $(call compact_size_logs,$(COMPACT_SIZES),$(COMPACT_SIZE_RUNS)) || \
+		{ echo "compact sizes: FAIL"; exit 1; }
+	@echo "compact sizes: $(words $(call compact_size_logs,$(COMPACT_SIZES),$(COMPACT_SIZE_RUNS))) runs at OFFSETS $(COMPACT_SIZES) passed"
+
+test-compact-sizes-short: compact-src
+	@rm -f $(COMPACT_SIZE_OUT)/*.log
+	@$(MAKE) --no-print-directory -j 2 -k $(call compact_size_logs,$(COMPACT_SHORT_SIZES),$(COMPACT_SHORT_RUNS)) || \
+		{ echo "compact sizes: FAIL"; exit 1; }
+	@echo "compact sizes: $(words $(call compact_size_logs,$(COMPACT_SHORT_SIZES),$(COMPACT_SHORT_RUNS))) runs at OFFSETS $(COMPACT_SHORT_SIZES) passed"
+
+# A log's name gives the size, the run and its seed
+$(COMPACT_SIZE_OUT)/%.log: FORCE
+	@mkdir -p $(@D)
+	@name=$*; size=$${name%%_*}; rest=$${name#*_}; test=$${rest%_*}; seed=$${rest##*_}; \
+	echo "compact sizes: OFFSETS $$size, $$test, seed $$seed"; \
+	$(SIM) $(COMPACT_BENCH_FILES) -DAPL_OFFSETS=$$size --top apl_tb --threads 4 +test=$$test +seed=$$seed \
+		+period_ns=12.5 > $@ 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $@)" != "BENCH PASS" ] || grep -q '^BENCH FAIL\|ProcAssertFail' $@; then \
+		grep -m 3 '^MISMATCH' $@; echo "compact sizes: OFFSETS $$size, $$test, seed $$seed FAIL, see $@"; exit 1; fi; \
+	grep '^FIGURE [a-z_]*anchor_cycles' $@ | sort -u | sed "s/^/compact sizes: OFFSETS $$size, /"; \
+	echo "compact sizes: OFFSETS $$size, $$test, seed $$seed: $$(tail -n 2 $@ | head -n 1)"
+
+# The host run must fail with a template store that takes a host write for a read. A template write
+# withdrawn before its acknowledge then raises the read done flag in the cycle in which the register read
+# right behind it is performed, and that read returns the template store's read data.
+COMPACT_MUTANT = build/tests/compact_mutant
+.PHONY: test-compact-mutants
+test-compact-mutants: compact-src
+	@mkdir -p $(COMPACT_MUTANT)
+	sed -f tests/cases/tmpl_read_on_write.sed $(COMPACT_SRC)/rtl/apl_tmpl_store.sv > $(COMPACT_MUTANT)/apl_tmpl_store.sv
+	test "$$(diff $(COMPACT_SRC)/rtl/apl_tmpl_store.sv $(COMPACT_MUTANT)/apl_tmpl_store.sv | grep -c '^> .*read_cycle_q <=')" -eq 1
+	$(SIM) $(subst $(COMPACT_SRC)/rtl/apl_tmpl_store.sv,$(COMPACT_MUTANT)/apl_tmpl_store.sv,$(COMPACT_BENCH_FILES)) \
+		--top apl_tb --threads 4 +test=host +seed=6 +period_ns=12.5 > $(COMPACT_MUTANT)/host.log 2>&1; \
+	grep -m 2 '^MISMATCH' $(COMPACT_MUTANT)/host.log; ! grep -q '^BENCH PASS' $(COMPACT_MUTANT)/host.log
+	grep -q '^MISMATCH.* read right behind a withdrawn template write' $(COMPACT_MUTANT)/host.log
+	@echo "compact bench: the host run failed with a template store that takes a write for a read, as it must"
+
+# The lane's template input register loading in every cycle changes no output. Only the shadow banks read
+# that register, through gates opened by the registered tmpl_valid, so a bank takes it only in the cycle after
+# a load that both versions make. The probe runs the twelve runs with and without it and compares a trace
+# of the ports, then runs the lane bench, whose junk run drives random template words while tmpl_valid is low.
+COMPACT_PROBE = build/tests/compact_probe
+COMPACT_PROBE_LANE = $(COMPACT_PROBE)/apl_lane.sv
+.PHONY: probe-compact-lane-template
+probe-compact-lane-template: compact-src
+	@mkdir -p $(COMPACT_PROBE)
+	sed -f tests/cases/lane_template_every_cycle.sed $(COMPACT_SRC)/rtl/apl_lane.sv > $(COMPACT_PROBE_LANE)
+	test "$$(diff $(COMPACT_SRC)/rtl/apl_lane.sv $(COMPACT_PROBE_LANE) | grep -c "^> .*end else if (1'b1) begin")" -eq 1
+	@python3 -c "import json; [print(run) for run in json.load(open('$(COMPACT_DESIGN)'))['bench']['plusargs']]" | \
+	while read -r run; do \
+		name=$$(echo $$run | sed 's/+test=//; s/ +seed=/_/'); \
+		echo "probe: $$run, with and without the mutant"; \
+		$(SIM) $(COMPACT_BENCH_FILES) tests/cases/port_trace.sv --top apl_port_trace --threads 4 $$run \
+			+period_ns=12.5 > $(COMPACT_PROBE)/$${name}_clean.log 2>&1 & \
+		$(SIM) $(subst $(COMPACT_SRC)/rtl/apl_lane.sv,$(COMPACT_PROBE_LANE),$(COMPACT_BENCH_FILES)) \
+			tests/cases/port_trace.sv --top apl_port_trace --threads 4 $$run \
+			+period_ns=12.5 > $(COMPACT_PROBE)/$${name}_mutant.log 2>&1; \
+		wait; \
+		for kind in clean mutant; do \
+			log=$(COMPACT_PROBE)/$${name}_$$kind.log; \
+			[ "$$(grep -v '^trace:' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL\|ProcAssertFail' $$log || \
+				{ echo "probe: $$run $$kind FAIL, see $$log"; exit 1; }; \
+		done; \
+		grep '^trace:' $(COMPACT_PROBE)/$${name}_clean.log > $(COMPACT_PROBE)/$${name}_clean.trace; \
+		grep '^trace:' $(COMPACT_PROBE)/$${name}_mutant.log > $(COMPACT_PROBE)/$${name}_mutant.trace; \
+		cmp -s $(COMPACT_PROBE)/$${name}_clean.trace $(COMPACT_PROBE)/$${name}_mutant.trace || \
+			{ echo "probe: $$run, the ports differ"; diff $(COMPACT_PROBE)/$${name}_clean.trace $(COMPACT_PROBE)/$${name}_mutant.trace | head -4; exit 1; }; \
+		echo "probe: both pass, $$(tail -n 1 $(COMPACT_PROBE)/$${name}_clean.trace | sed 's/^trace: //')"; \
+	done
+	@for run in $(LANE_BENCH_RUNS); do \
+		test=$${run%:*}; seed=$${run#*:}; args="+seed=$$seed"; [ $$test = default ] || args="$$args +test=$$test"; \
+		log=$(COMPACT_PROBE)/lane_$${test}_$$seed.log; \
+		echo "probe: lane bench with the mutant, $$test, seed $$seed"; \
+		$(SIM) $(subst rtl/apl_lane.sv,$(COMPACT_PROBE_LANE),$(LANE_BENCH_FILES)) --top apl_lane_tb --seed $$seed $$args \
+			> $$log 2>&1; \
+		[ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] || { echo "probe: lane bench $$test FAIL, see $$log"; exit 1; }; \
+	done
+	@echo "probe: the twelve runs and the lane bench pass with the lane's template register loading in every cycle, with the same port traces"
+
+# The derivative's top elaborates at every size from 8 to 16 and stops at 7 and 17
+.PHONY: test-compact-elab
+test-compact-elab: compact-src
+	@mkdir -p build/tests/compact_elab
+	@for size in 7 8 9 10 11 12 13 14 15 16 17; do \
+		log=build/tests/compact_elab/$$size.log; \
+		$(ELAB) $(COMPACT_BENCH_FILES) --top luffing_apl -GOFFSETS=$$size > $$log 2>&1; status=$$?; \
+		if [ $$size -ge 8 ] && [ $$size -le 16 ]; then \
+			[ $$status -eq 0 ] || { echo "compact elab: OFFSETS $$size FAIL, see $$log"; exit 1; }; \
+			echo "compact elab: OFFSETS $$size elaborates"; \
+		else \
+			[ $$status -ne 0 ] && grep -q "error: .error: luffing_apl: OFFSETS = $$size, outside 8 to 16" $$log || \
+				{ echo "compact elab: OFFSETS $$size FAIL, not stopped by the range check, see $$log"; exit 1; }; \
+			echo "compact elab: OFFSETS $$size stopped by the range check"; \
+		fi; \
+	done

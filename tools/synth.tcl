@@ -39,7 +39,14 @@ foreach macro [lsort -unique $macros] {
     puts "synth: black box $macro"
     read_rtl -blackbox $macro
 }
-read_rtl -top $top {*}$env(SYNTH_RTL)
+# Parameters of the top, given only for the size table's runs
+set parameters {}
+if {[info exists env(SYNTH_PARAMETERS)]} {
+    foreach parameter $env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $top {*}$parameters {*}$env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $env(SYNTH_SDC)
 
 # Map
