@@ -159,7 +159,7 @@ OFFSETS    Passes  First row to last peak beat, one tile     ``anchor_cycles``
 8          3       4 x 141 + 9 = 573                         144
 =========  ======  ========================================  ================
 
-A batch of one band costs 141 row cycles at 8 against 94 at 12, which breaks the target of 110 cycles per anchor. The top can't be simulated at another ``OFFSETS``. ``luffing_apl`` has no parameter, its sequencer streams two passes with a fixed 12-column step, and the top testbench holds ``OFFSETS`` as a local constant.
+A batch of one band costs 141 row cycles at 8 against 94 at 12, which breaks the target of 110 cycles per anchor. Release 1.2's top can't be simulated at another ``OFFSETS``, because its sequencer streams two passes with a fixed 12-column step. The compact derivative's top takes ``OFFSETS`` from release 2.1 on, and its top testbench runs at every size (section Compact derivative at other sizes).
 
 Framing error status
 --------------------
@@ -199,21 +199,61 @@ spread          a batch at y0 = 0, 50, 100, 150, so that lane 3 copies its templ
                 the next batch wait for each lane's copy, followed by one anchor and by three random batches
 reset_main      ``rst_n`` in the middle of the loads of batch 0, batch 1 and batch 2, each placed after a chosen read, the
                 cut word read back through the host port, and the next search against the model
-edges           n = 7 on one band and with batch 0 spread in y, a last batch of three lanes
-degenerate      last batches of one, two and three lanes (n = 9, 14, 11)
+edges           n = 7 on one band and with batch 0 spread in y, a last batch of three lanes, and the pass boundary cases
+                of section Compact derivative at other sizes
+degenerate      last batches of one, two and three lanes (n = 9, 14, 11), searches of exactly one and exactly two
+                anchors, and a batch at y0 = 0, 30, 30, 30 followed by a second batch, so that lane 3 waits for lanes 1
+                and 2 as well as for its own copy (review row D3)
+host            ten template writes of the stored word, each withdrawn after one ``host_clk`` edge and followed at the
+                next edge by a read of ``BIN_THRESHOLD``, which must return the register with one acknowledge
 ==============  ==========================================================================================================
 
-The RTL's assertion in ``apl_sequencer_rows`` holds the shadow order at each lane's inputs: exactly the row pairs 0 to 7, in order, between two copies. Sign-off builds the bench without assertions, so ``make test-compact`` runs the twelve runs again in the four-state simulator, where the assertions are checked (15 s), and ``make test-compact-fault`` shows the spread run failing on the assertion with a loader that does not wait for each lane's copy (``tests/cases/loader_no_wait.sed``). With that loader, the assertion fired in eight of the twelve runs, and the model comparison alone failed the spread, host, edges, degenerate, backpressure, random and status runs. The twelve runs take 31.7 s together in sign-off's compiled build and pass there.
+Each case is checked against the model, its arrival cycle against the model's timing, and its peaks or counts as built. The host case places the read three ``clk`` cycles after the withdrawn write is performed, which is the cycle in which the template store would raise its read-done flag had it taken the write for a read. A withdrawn request is performed once and never acknowledged. The interface allows the host to lower ``reg_req`` before the acknowledge, but its tables do not list that case, so the bench writes a word's own value and checks only the read behind it.
+
+The RTL's assertion in ``apl_sequencer_rows`` holds the shadow order at each lane's inputs: exactly the row pairs 0 to 7, in order, between two copies. Sign-off builds the bench without assertions, so ``make test-compact`` runs the twelve runs again in the four-state simulator, where the assertions are checked (18 s), and ``make test-compact-fault`` shows the spread run failing on the assertion with a loader that does not wait for each lane's copy (``tests/cases/loader_no_wait.sed``). With that loader, the assertion fired in eight of the twelve runs, and the model comparison alone failed the spread, host, edges, degenerate, backpressure, random and status runs. With the cases of release 2.1, the twelve runs take 16.2 s together in sign-off's compiled build and pass there.
 
 Weaknesses of the derivative's bench:
 
 - No check at the ports sees the loader's read cycles and addresses, or that a host read met a loader read in one cycle. Those follow from the schedule written into the bench and are only seen through the records and the data read back.
-- No run places a batch at exactly y0 = 0, 30, 30, 30, where lane 3 waits for lanes 1 and 2 as well as for its own copy (review row D3). The spread and random runs cover waits on the lane's copy.
 - A loader that ran on through ``rst_n`` would not be seen, because the lanes' clocks stop in reset and the next search starts every load from its first word.
-- No run searches exactly one or two anchors (the degenerate run's two-anchor case sets a count of 3). A checker run outside the bench with n = 1 and 2 matched the logic without the staggered lane clocks.
 - The staggered lane clocks are seen only in the power check. A lane woken one cycle late passes at the ports and fires the margin assertion in ``apl_sequencer_rows``. A wake flag that is never cleared, or an enable that ignores it, passes everything and only costs power.
-- Sign-off's mutant draw on the derivative (first sign-off run of its final layout) caught 26 of 30 and 15 of 20 in control logic, with 99.69% of lines and 99.29% of branches. Two survivors are new and have no test: the template store's read-cycle flag stuck at 1 on a write (``apl_tmpl_store``, the ``port0_write_n_q`` term of ``read_cycle_q``), which raises the read-done flag for a template write, and the lane's template input register loading in every cycle (``apl_lane``, ``tmpl_valid`` as its enable), which the repeaters' pairing makes equal at the shadow's write. Neither was analysed to the ports in full. The others are those of release 1.1 listed below.
+- Sign-off's mutant draw on the derivative (first sign-off run of its final layout) caught 26 of 30 and 15 of 20 in control logic, with 99.69% of lines and 99.29% of branches. Two survivors were new. The template store's read-cycle flag stuck at 1 on a write (``apl_tmpl_store``, the ``port0_write_n_q`` term of ``read_cycle_q``) is now caught by the host run's withdrawn writes, and ``make test-compact-mutants`` shows it (``tests/cases/tmpl_read_on_write.sed``). The lane's template input register loading in every cycle (``apl_lane``, ``tmpl_valid`` as its enable) changes no output in functional mode and stays a survivor. Only the shadow banks read that register, through gates enabled by the registered ``tmpl_valid`` and the pair, so a bank takes its value only in the cycle after a ``tmpl_valid``, when both versions loaded it. This holds for any input sequence, whatever the repeaters drive between valid words. With ``scan_mode`` at 1 the test enables open every bank gate and the mutant changes the shadow, which is why no proof removes it. ``make probe-compact-lane-template`` runs the twelve runs with and without it, which pass with equal traces of every output port, and the lane bench's runs, whose junk run drives random template words while ``tmpl_valid`` is low. The others are those of release 1.1 listed below.
 - The cases folded into existing runs were cut to keep the twelve runs within sign-off's time: six timed template reads, two n = 7 tables, two y-spread tables, three last-batch tables and three reset points.
+
+Compact derivative at other sizes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.1 gives the compact derivative's top the parameter ``OFFSETS`` (8 to 16). The bench takes its own ``OFFSETS`` from the define ``APL_OFFSETS`` and passes it on to the top. Without the define, as in sign-off, it instantiates ``luffing_apl`` with no parameter and runs at 12. Every record, search cycle count and arrival cycle is checked against the model at the bench's ``OFFSETS`` and never at another size, because a tie between passes can resolve differently.
+
+The edges run places, at every size, an exact peak on both sides of each seam between passes, one inside the last pass at x0 = 89 and one at offset 23:
+
+=========  ======  ==================  ==========================================
+OFFSETS    Passes  Seam peaks          Last pass
+=========  ======  ==================  ==========================================
+8          3       7, 8, 15, 16        offsets 16 to 23
+10         3       9, 10, 19, 20       offsets 20 to 29, of which 24 to 29 are
+                                       discarded
+11         3       10, 11, 21, 22      offsets 22 to 32, of which 24 to 32 are
+                                       discarded
+12         2       11, 12              offsets 12 to 23
+16         2       15, 16              offsets 16 to 31, of which 24 to 31 are
+                                       discarded
+=========  ======  ==================  ==========================================
+
+For the case in the last pass, columns 89 to 127 of the anchor's band read 1 except four 0 pixels in column 126, and its template matches 1 everywhere but in its last column. Offset 22 then scores 244 and no other offset below 24 more than 240, while offset 24, whose last column falls on the zero fill beyond column 127, scores 252 or 256. Wherever the size scores offsets of 24 and above, the bench checks that one of them scores above the peak, so a lane that took it for a candidate fails the record. A copy of the lane that keeps every offset of the last pass failed the edges run at 10 and at 16 on this case alone. The peak at offset 23 is an edge peak, which the fit rejects.
+
+The workload run at 12 prints ``FIGURE anchor_cycles``, and at other sizes ``FIGURE anchor_cycles_offsets_N`` (N is ``OFFSETS``), as the spread run prints ``spread_anchor_cycles_offsets_N``. At every size the figure must equal ceil(4 (4 x 47 x PASSES + 11) / 16), which is 97 with two passes and 144 with three, and with two passes it must be at most 110.
+
+======================================  ===================================================================  =========
+Command                                 Runs                                                                 Time
+======================================  ===================================================================  =========
+``make test-compact-sizes``             workload, spread, reset_main, reset_host, reset_both, edges,         27 s
+                                        degenerate and random at ``OFFSETS`` 8, 10, 11, 12 and 16, with
+                                        the seeds of the design file, two at a time (40 runs)
+``make test-compact-sizes-short``       workload and edges at 8, 11 and 16 (6 runs)                          8 s
+======================================  ===================================================================  =========
+
+Both run in the four-state simulator with the RTL's assertions and fail on any failed run. All 40 runs pass. The times are wall-clock times on this machine.
 
 Running the benches
 -------------------
@@ -231,6 +271,6 @@ Known weaknesses
 - ``STATUS[1]`` is checked only with ``result_ready`` high through the record, and ``STATUS[0]`` is not checked cycle by cycle. A read samples one cycle in about 18, so each fit is checked at its start or its end in the cycles placed on purpose, and elsewhere wherever the reads fall.
 - The framing checks cannot place a read in the cycle right after a clear, since the register port serves one access at a time, and the exact-cycle cases of a clear against an event one cycle apart use discards only.
 - Scan paths are not exercised by this bench. The scan shift check on the final netlists (``tests/scan_tb.sv``) covers every chain.
-- The top is built at ``OFFSETS`` = 12 only, because its sequencer is fixed at two passes with a 12-column step. Three-pass schedules (``OFFSETS`` 8 and 10) are run on the lane alone by ``make test-lane``.
+- Release 1.2's top is built at ``OFFSETS`` = 12 only, because its sequencer is fixed at two passes with a 12-column step. Its three-pass schedules (``OFFSETS`` 8 and 10) are run on the lane alone by ``make test-lane``. The compact derivative is run at every size by ``make test-compact-sizes``.
 - Mutants that survive the benches and are not proved equivalent (sign-off's draw, each level with its own bench): in the lane, the seam entry 16 gate enable stuck at 1, the template load condition stuck at 1, and the lost resets of ``window_valid_q`` and ``row_first_q``, which only change registers that are reloaded or cleared before any output uses them. The lost reset of ``score_valid_q`` was proved equivalent in one run and left undecided in another, so the lane's control count is 16 or 17 of 20. At the top: the lost resets of the fit's ``mask_q`` and ``valid1_q``, the reset term of one clock gate, the host reset synchronizer's bypass input (scan mode only), a seam gate enable stuck at 1 in a lane, and one bit of the fit's cycle-count load. Release 1.1 adds one at the top: the search counter's increment condition stuck at 1 (``rtl/apl_sequencer.sv``, ``cycles_q``). The counter now sits behind a gate that opens only on its update conditions, so the stuck condition changes the count only in the rare cycles where the gate opens for another register of the group, and no run reaches one. The top's control count fell from 17 to 16 of 20. Release 1.2 looked for a test and found none: with ``scan_mode`` at 0 the gate opens after the last peak is collected only on a start, which clears the count, on a lane's collection, of which none follows the last one since that one ends the count, or on a row read, of which none comes 11 cycles after the last row. A copy of the bench that looked inside the design counted no such opening in any of the twelve runs. The mutant shows only with ``scan_mode`` at 1, which functional mode excludes.
 - An enable of the clock gates added in release 1.1 that is held at 1 changes no output wherever the process behind the gate still tests the same condition (search, count, pending, index, column, sort, skid, word, coefficient, sums and divisor gates). Such a mutant survives whenever sign-off draws one. ``make check-power-fault`` shows what open gates cost, and the power check's figures would show such a fault in a layout.

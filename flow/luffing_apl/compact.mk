@@ -175,3 +175,83 @@ $(COMPACT_STAMP)/eco: $(COMPACT_STAMP)/gds $(call compact_stale,eco)
 		{ echo "compact-eco: FAIL, $$(wc -l < $(COMPACT_ECO_REPORTS)/antenna_nets.txt) nets still break an antenna rule"; exit 1; }
 	@echo "compact-eco: no antenna faults left"
 	$(call compact_stamp,eco)
+
+# Release 2.0's derivative RTL, the reference of the equivalence check at OFFSETS = 12
+COMPACT_REF20 := $(COMPACT_BUILD)/ref20
+COMPACT_REF20_PATCHES := eco/rtl.patch compact/rtl.patch
+COMPACT_SUM_ref20 := $(firstword $(shell cat $(COMPACT_REF20_PATCHES) $(sort $(wildcard rtl/*.sv)) | sha1sum))
+
+$(COMPACT_REF20)/stamp: $(if $(filter $(COMPACT_SUM_ref20),$(file < $(COMPACT_REF20)/stamp)),,FORCE)
+	rm -rf $(COMPACT_REF20) && mkdir -p $(COMPACT_REF20)
+	cp --parents $(sort $(wildcard rtl/*.sv)) $(COMPACT_REF20)/
+	for patch in $(COMPACT_REF20_PATCHES); do \
+		patch -p1 -d $(COMPACT_REF20) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	echo $(COMPACT_SUM_ref20) > $@
+
+# Synthesis of a patched copy of the derivative's RTL, for the equivalence check's fault cases
+# $(1): folder, $(2): RTL files, $(3): parameters of the top
+compact_synth_copy = mkdir -p $(1) && \
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(2)" SYNTH_SDC=constraints/$(TOP).flow.sdc SYNTH_PARAMETERS="$(3)" \
+	SYNTH_RESULTS=$(1) SYNTH_REPORTS=$(1) \
+	SYNTH_LIB=$(SYNTH_LIB) SYNTH_TECH_LEF=$(SYNTH_TECH_LEF) SYNTH_CELL_LEF=$(SYNTH_CELL_LEF) \
+	SYNTH_MACRO_LIBS="$(filter %.lib,$(COMPACT_SRAM_VIEWS)) $(TOP_LANE_VIEWS)/apl_lane_slow.lib" \
+	SYNTH_MACRO_LEFS="$(filter %.lef,$(COMPACT_SRAM_VIEWS)) $(TOP_LANE_LEF)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH) > $(1)/synth.log 2>&1 || { echo "synthesis of $(1) failed, see $(1)/synth.log"; exit 1; }
+
+# Equivalence at OFFSETS = 12: the generic RTL's synthesized netlist against release 2.0's derivative RTL
+COMPACT_EQ_SETUP = SYNTH_LIB=$(SYNTH_LIB) \
+	EQ_GOLDEN_RTL="$(filter-out $(wildcard $(COMPACT_REF20)/rtl/apl_lane*.sv),$(sort $(wildcard $(COMPACT_REF20)/rtl/*.sv)))" \
+	EQ_MACRO_LIBS="$(filter %.lib,$(COMPACT_SRAM_VIEWS)) $(TOP_LANE_VIEWS)/apl_lane_slow.lib"
+
+.PHONY: compact-equivalence compact-equivalence-fault
+compact-equivalence: $(COMPACT_SYNTH)/stamp $(COMPACT_REF20)/stamp
+	$(COMPACT_EQ_SETUP) EQ_DIR=$(COMPACT_BUILD)/equivalence EQ_NETLIST=$(COMPACT_SYNTH)/1_2_yosys.v \
+		EQ_STAGES=$(COMPACT_SYNTH)/1_2_stages EQ_EXPECT=equivalent $(COMPACT_EQUIVALENCE)
+
+# The check must reject a netlist that drives the lanes' pass one bit up, and must not prove one whose
+# pass counter has a spare bit that only a power-up state sets
+COMPACT_EQ_FAULT := $(COMPACT_BUILD)/equivalence_fault
+COMPACT_EQ_FAULTS := offsets_row_pass:apl_sequencer_rows:different offsets_wide_pass:apl_sequencer:power_up
+compact-equivalence-fault: $(COMPACT_SRC)/stamp $(COMPACT_REF20)/stamp $(COMPACT_SRAM_VIEWS) $(TOP_LANE_LEF)
+	@rm -rf $(COMPACT_EQ_FAULT) && mkdir -p $(COMPACT_EQ_FAULT)
+	for fault in $(COMPACT_EQ_FAULTS); do \
+		name=$${fault%%:*}; module=$$(echo $$fault | cut -d: -f2); expect=$${fault##*:}; \
+		dir=$(COMPACT_EQ_FAULT)/$$name; \
+		echo "compact-equivalence-fault: $$name in $$module, expected $$expect"; \
+		mkdir -p $$dir/rtl && cp $(COMPACT_RTL) $$dir/rtl/ || exit 1; \
+		sed -f tests/cases/$$name.sed $(COMPACT_SRC)/rtl/$$module.sv > $$dir/rtl/$$module.sv; \
+		if cmp -s $(COMPACT_SRC)/rtl/$$module.sv $$dir/rtl/$$module.sv; then \
+			echo "compact-equivalence-fault: FAIL, $$name changed nothing"; exit 1; fi; \
+		$(call compact_synth_copy,$$dir/synth,$$(ls $$dir/rtl/*.sv)); \
+		$(COMPACT_EQ_SETUP) EQ_DIR=$$dir/equivalence EQ_NETLIST=$$dir/synth/1_2_yosys.v \
+			EQ_STAGES=$$dir/synth/1_2_stages EQ_EXPECT=$$expect $(COMPACT_EQUIVALENCE) || exit 1; \
+	done
+	@echo "compact-equivalence-fault: both faults were caught"
+
+# Synthesis of the lane and of the derivative's top at 8, 12 and 16 offsets, for the specification's size
+# table. Only 12 is laid out; at the other sizes the top's lanes stay black boxes named as the lane hardened
+# at 12, so these netlists serve for counting cells alone.
+COMPACT_SIZES_SYNTH := $(COMPACT_BUILD)/sizes
+COMPACT_SIZE_LIST := 8 12 16
+SYNTH_CELLS = awk -f tools/synth_cells.awk
+COMPACT_MACRO_CELLS := apl_lane $(TOP_TILE_MACRO) $(basename $(notdir $(filter %.lef,$(COMPACT_SRAM_VIEWS))))
+
+.PHONY: compact-sizes-synth
+compact-sizes-synth: $(COMPACT_SRC)/stamp $(COMPACT_SRAM_VIEWS) $(TOP_LANE_LEF)
+	@rm -rf $(COMPACT_SIZES_SYNTH) && mkdir -p $(COMPACT_SIZES_SYNTH)
+	@echo "offsets lane_cells lane_area_um2 top_cells top_area_um2" > $(COMPACT_SIZES_SYNTH)/cells.txt
+	@for size in $(COMPACT_SIZE_LIST); do \
+		lane=$(COMPACT_SIZES_SYNTH)/lane_$$size; top=$(COMPACT_SIZES_SYNTH)/top_$$size; mkdir -p $$lane; \
+		echo "compact-sizes-synth: lane and top at OFFSETS = $$size"; \
+		SYNTH_TOP=$(LANE) SYNTH_RTL="$(LANE_RTL)" SYNTH_SDC=constraints/$(LANE).flow.sdc SYNTH_PARAMETERS=OFFSETS=$$size \
+		SYNTH_RESULTS=$$lane SYNTH_REPORTS=$$lane \
+		SYNTH_LIB=$(SYNTH_LIB) SYNTH_TECH_LEF=$(SYNTH_TECH_LEF) SYNTH_CELL_LEF=$(SYNTH_CELL_LEF) \
+		SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		$(SYNTH) > $$lane/synth.log 2>&1 || { echo "lane synthesis at $$size failed, see $$lane/synth.log"; exit 1; }; \
+		$(call compact_synth_copy,$$top,$(COMPACT_RTL),OFFSETS=$$size); \
+		echo "$$size $$($(SYNTH_CELLS) -v macros= $$lane/synth_stat.txt) \
+			$$($(SYNTH_CELLS) -v macros="$(COMPACT_MACRO_CELLS)" $$top/synth_stat.txt)" >> $(COMPACT_SIZES_SYNTH)/cells.txt || exit 1; \
+	done
+	@column -t $(COMPACT_SIZES_SYNTH)/cells.txt
