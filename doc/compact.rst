@@ -64,7 +64,7 @@ Release 1.2 starts the loads of batch b + 1 at the end of pass 0 of batch b, whi
 
 Ordering at the lane's inputs. Here t is the cycle in which the copy row's read is requested (``read_request_q``), one cycle before the tile SRAM's clock edge. That row reaches the lane's inputs in t + 3 (row control, row register, repeater), and the lane copies at the edge after. Lane k's first step is issued in t + 1 at the earliest, so its first pair reaches the lane's inputs in t + 1 + 1 + 4 = t + 6, three cycles after the copy row. A shadow write in the same cycle as the copy row would still be safe (the copy takes the shadow's old value), and the schedule keeps three cycles.
 
-No stall. Let batch b's first row be requested in cycle t0, let p_k be the place of lane k's first row in pass 0 (p_0 = 0, p_k ≤ p_3), and R_b ≥ max(47, p_3 + 47) the rows of a pass. Steps are issued one a cycle from t0 + 1, lane k waiting for ``copied[k]`` and for lane k - 1, so the last step is issued by t0 + max over k of (p_k + 16 (4 - k)). For y0 = 0, 30, 30, 30 that is t0 + 78, not t0 + 64. Its pair reaches lane 3 four cycles later. Batch b + 1's first row is requested in t0 + 2 R_b and reaches the lanes in t0 + 2 R_b + 3. Since p_k + 16 (4 - k) ≤ p_3 + 48 and R_b ≥ p_3 + 47, the last shadow write comes at least 29 cycles before the copy that uses it (29 for the workload, 75 for y0 = 0, 30, 30, 30), with no stall of the stream, so ``anchor_cycles`` stays 97 and the row-to-window latency 4 cycles. The next batch's band registers (``next_*``), filled at each lane's first step, are complete by then too.
+No stall. Let batch b's first row be requested in cycle t0, let p_k be the place of lane k's first row in pass 0 (p_0 = 0, p_k ≤ p_3), and R_b ≥ max(47, p_3 + 47) the rows of a pass. Steps are issued one a cycle from t0 + 1, lane k waiting for ``copied[k]`` and for lane k - 1, so the last step is issued by t0 + max over k of (p_k + 16 (4 - k)). For y0 = 0, 30, 30, 30 that is t0 + 78, not t0 + 64. Its pair reaches lane 3 four cycles later. Batch b + 1's first row is requested in t0 + 2 R_b and reaches the lanes in t0 + 2 R_b + 3 (t0 + 3 R_b at three passes, from release 2.1 on, which only adds slack). Since p_k + 16 (4 - k) ≤ p_3 + 48 and R_b ≥ p_3 + 47, the last shadow write comes at least 29 cycles before the copy that uses it (29 for the workload, 75 for y0 = 0, 30, 30, 30), with no stall of the stream, so ``anchor_cycles`` stays 97 and the row-to-window latency 4 cycles. The next batch's band registers (``next_*``), filled at each lane's first step, are complete by then too.
 
 An assertion in the RTL (``apl_sequencer_rows``) checks the order at each lane's inputs: the lane receives exactly the eight pairs 0 to 7 in order between two copies, so every shadow write follows its lane's copy of the batch before and precedes the copy that uses it.
 

@@ -460,3 +460,83 @@ Release 2.0 replaces the two template SRAMs by one and takes the macros out of t
      - Listed as a weakness of the bench (document Verification plan).
      - Reviewed by a checker run with n = 1 and 2, which matched the old logic.
 
+
+Release 2.1
+-----------
+
+Release 2.1 makes the compact derivative's top generic in ``OFFSETS`` (specification, section Sizing parameter of the compact derivative). The change was reviewed by reading the requirements, the plan, the RTL patch, the model and the bench, and by running a copy of the bench at other sizes. Rows S1 to S4 come from a first reading of the plan, rows S5 to S13 from the review of the change, which found no serious fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case or property
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A two-bit pass counter at 12 leaves a bit stuck at 0 that an equivalence proof against release 2.0's one-bit ``pass_q`` takes as free (at 2 the top would drive ``row_pass`` 2 and column x0 + 24), and whose mutants no run can kill.
+     - medium
+     - ``pass_q`` has ``$clog2(PASSES)`` bits, one at 12 to 16.
+     - ``make compact-equivalence`` proves the netlist at 12 equal to release 2.0's RTL from every power-up with no reset assumed. ``make compact-equivalence-fault`` shows that a two-bit counter is not proved (the designs differ from a power-up state) and that a pass driven one bit up is found not equivalent.
+   * - S2
+     - No planned run reached what only other sizes have: the workload peaks at the seam at 12 but inside a pass at 8, 10 and 16, at 8 the second seam needs offset 15 in the seam store from pass 1, and at 16 with x0 = 89 pass 1 reads the zero-filled columns 128 to 135, whose offsets 24 to 31 must be discarded.
+     - medium
+     - Directed cases sized from ``OFFSETS`` in the edges run.
+     - Peaks at k ``OFFSETS`` - 1 and k ``OFFSETS`` for each pass boundary, one in a partial last pass at x0 = 89 where a discarded offset scores above the peak, and one at offset 23, against the model at 8, 10, 11, 12 and 16 (``make test-compact-sizes``). A lane that kept offsets of 24 and above failed at 10 and 16.
+   * - S3
+     - Runs at 8 and 10 give ``anchor_cycles`` 144, above the limit of 110 that sign-off compares.
+     - low
+     - Only the default size prints ``anchor_cycles``. The others print ``anchor_cycles_offsets_N`` and check it against the model's schedule.
+     - ``make test-compact-sizes``: 144 at 8, 10 and 11, 97 at 12 and 16.
+   * - S4
+     - The largest column is 111, at ``OFFSETS`` = 11, which also discards 9 of its last pass's 11 offsets.
+     - low
+     - Size 11 is run.
+     - ``make test-compact-sizes`` and ``make test-lane`` at 11.
+   * - S5
+     - The range check stops synthesis and the simulator at 7 and 17. Verilator reports it as warning USERERROR, and ``$fatal`` does the same, so a build with warnings made non-fatal elaborates at 7. The sequencer's and the lane's own checks are simulation assertions.
+     - low
+     - Stated in the specification.
+     - ``make test-compact-elab`` elaborates 8 to 16 and expects the range check to stop 7 and 17.
+   * - S6
+     - Synthesis at a size other than 12 keeps the lanes as black boxes with the parameter, named as the lane hardened at 12, so such a netlist can't be laid out.
+     - low
+     - The size table counts the lane and the top in runs of their own.
+     - ``make compact-sizes-synth``; the specification says that those netlists serve for counting alone.
+   * - S7
+     - The documents still described two passes (specification, the derivative's plan, the integration guide), and no review rows stood for release 2.1.
+     - low
+     - Updated, and these rows added.
+     - None needed.
+   * - S8
+     - The plan and the specification give no record latency at three passes. At 8 the workload record comes 1,699 cycles after the last beat (1,511 at 12), and the spread run's longest search 2,299 cycles after it, later than the next tile's last beat.
+     - low
+     - Both stated in the specification.
+     - ``make test-compact-sizes`` checks each record's cycle against the model, and the spread run's stall check passes at 8, 10 and 11.
+   * - S9
+     - The top takes a parameter, but every hand-off view is at 12 and the netlist has none, so a chip simulation that sets ``OFFSETS`` would not match the delivered netlist.
+     - low
+     - The integration guide says that ``OFFSETS`` stays at its default.
+     - None needed.
+   * - S10
+     - The plan's search cycles of a batch, PASSES R_b + L, count L for every batch, where it is paid once a search.
+     - note
+     - The specification gives PASSES (R_0 + R_1 + ...) + L.
+     - None needed.
+   * - S11
+     - The sequencer's column check repeats the largest x0, 89, as a literal, and its pass-count property can't fail at two passes.
+     - note
+     - None needed.
+     - None needed.
+   * - S12
+     - The lane bench left out 11, the only size with 2 of 11 candidates in its last pass, and no size of 9, 13, 14 and 15 was elaborated.
+     - note
+     - 11 added to the lane bench, and every size elaborated.
+     - ``make test-lane``, ``make test-compact-elab``.
+   * - S13
+     - At 12 the netlist is release 2.0's, so the rebuilt layout should be release 2.0's and its open full-load power item carries over.
+     - note
+     - Compare the final DEF with release 2.0's before signing off again.
+     - The rebuilt final DEF was byte-identical to release 2.0's (``runs/offsets.rst``).

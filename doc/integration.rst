@@ -3,6 +3,15 @@ Integration
 
 luffing_apl is delivered as a hard block for sky130hd. You place it as one macro, feed its power grid from your rings, balance your clock tree against its insertion delay and time it from its Liberty views. This guide gives what you need for each of these steps. The functional behaviour at the ports is described in the interface document (``doc/interface.rst``), and the floorplan inside the block in the floorplan document (``doc/floorplan.rst``).
 
+Release 2.1: sizing parameter of the compact derivative
+-------------------------------------------------------
+
+Release 2.1 gives the compact derivative's RTL the parameter ``OFFSETS`` (document Specification, section Sizing parameter of the compact derivative). The derivative is built at the default of 12, where its netlist and layout are release 2.0's, so nothing changes at the ports or in the views. What it means for you:
+
+- Keep ``OFFSETS`` at its default wherever you simulate the derivative's RTL in the chip. Every view and the netlist are at 12, and the netlist has no parameter, so another size would simulate a block that was not delivered.
+- The other sizes (8 to 16) are verified in the top testbench and synthesized, but not laid out. A three-pass size (8 to 11) costs 144 cycles an anchor against 97, and its workload record follows the tile's last beat by 1,699 cycles against 1,511.
+- Release 1.2 has no parameter and stays at 12.
+
 Release 2.0: compact derivative
 -------------------------------
 
@@ -229,5 +238,5 @@ Known weaknesses
 - The SRAMs have no built-in test and are on no scan chain.
 - The template SRAMs keep their contents through a reset, and nothing in the block initialises them, so the templates must be loaded after power-up.
 - Most of the idle power is in the tree of the free clock: 11.7% of full load in the worst frame gap against a limit of 15% (release 1.2 run).
-- The top is built at ``OFFSETS`` = 12 only. Three-pass lanes (8 and 10) are tested on the lane alone.
+- Release 1.2's top is built at ``OFFSETS`` = 12 only, and its three-pass lanes (8, 10 and 11) are tested on the lane alone. The compact derivative is tested at every size from release 2.1 on, and built at 12.
 - The register port's timing in the testbench follows the RTL's synchronizers cycle for cycle. In silicon a synchronizer can take one cycle more, which the interface document allows for.

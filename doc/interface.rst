@@ -181,7 +181,7 @@ performed, ``reg_ack`` not yet high       ``reg_ack`` stays low. Performed again
 request down, ``reg_ack`` still high      ``reg_ack`` falls, idle                          ``reg_ack`` falls, idle
 ========================================  ===============================================  ===============================================
 
-A host must therefore treat a fall of ``reg_ack`` that it did not cause as the end of the access, and keep ``reg_req`` up only while it still wants the access done.
+A host must therefore treat a fall of ``reg_ack`` that it did not cause as the end of the access, and keep ``reg_req`` up only while it still wants the access done. A request that the host lowers before its acknowledge may still be performed once, and is then never acknowledged, so the next request is answered for itself alone.
 
 Scan
 ----

@@ -37,7 +37,7 @@ The lane synthesizes to 16,641 cells and 196,147 um2 at OFFSETS = 12 (3,423 flip
 Lane search
 -----------
 
-The lane has one parameter, ``OFFSETS``, the number of horizontal offsets scored per row. It is 12 in this design (legal 8 to 16), and the number of passes per anchor is ``PASSES = ceil(24 / OFFSETS)``, which is 2.
+The lane has one parameter, ``OFFSETS``, the number of horizontal offsets scored per row. It is 12 in this design (legal 8 to 16), and the number of passes per anchor is ``PASSES = ceil(24 / OFFSETS)``, which is 2. The compact derivative's top takes the parameter too (section Sizing parameter of the compact derivative).
 
 For anchor origin (x0, y0), template pattern P and care mask M (16 x 16 each), the score at offset (x, y), with x from 0 to 23 and y from 0 to 31, is
 
@@ -70,7 +70,7 @@ The row is in every lane's window 4 cycles after its read. An assertion in the R
 Batch schedule
 --------------
 
-At the start of a search the n latched anchors are sorted by y0, ties by table index, and batch b takes sorted anchors 4b to 4b+3 (the last batch may hold fewer). Lanes with no anchor in a batch receive no rows. For batch b, let R_b be the number of distinct tile rows inside the union of its anchors' bands. The sequencer streams those R_b rows in ascending order for pass 0, then again for pass 1, with no idle cycle between passes or between batches. The templates of batch b + 1 are loaded into the lanes' shadow templates while batch b streams, and those of batch 0 before its first row.
+At the start of a search the n latched anchors are sorted by y0, ties by table index, and batch b takes sorted anchors 4b to 4b+3 (the last batch may hold fewer). Lanes with no anchor in a batch receive no rows. For batch b, let R_b be the number of distinct tile rows inside the union of its anchors' bands. The sequencer streams those R_b rows in ascending order for pass 0, then again for each later pass, with no idle cycle between passes or between batches. The templates of batch b + 1 are loaded into the lanes' shadow templates while batch b streams, and those of batch 0 before its first row.
 
 The search cycle count is counted from the cycle of the first row read to the cycle in which the last peak beat of the tile is collected at the top, both included:
 
@@ -251,3 +251,45 @@ Each lane's clock starts two cycles after the loader issues that lane's first re
 The last batch may hold one to three anchors. Its lanes without an anchor are neither loaded nor sent rows, as in release 1.2. A search of fewer than four anchors loads only the lanes it uses before its first row, which the start latency above counts.
 
 The host reaches the template SRAM on its read and write port and the loader on its read port. A template write is refused while a search runs, and the loader reads only while a search runs, so a write never meets a load. A write performed in the cycle before a search start reaches the SRAM at the edge that ends the start cycle, at least four edges before the loader's first read. A host read and a loader read in one cycle are both served, at one address or at two. ``rst_n`` in the middle of a load stops the loader and clears the lanes' templates, and the next search loads every lane it uses from row pair 0. Template SRAM contents are kept.
+
+Sizing parameter of the compact derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+New in release 2.1. The compact derivative's top ``luffing_apl`` takes the parameter ``OFFSETS`` (default 12) and passes it to the four lanes and the sequencer. Elaboration stops outside 8 to 16. The simulator and synthesis stop on the range check, and Verilator reports it as warning USERERROR, which stops the build unless warnings are made non-fatal. Release 1.2's top has no parameter and stays at 12.
+
+The sequencer streams ``PASSES = ceil(24 / OFFSETS)`` passes of each batch's rows, pass p at column x0 + p ``OFFSETS``. Its pass counter has ``$clog2(PASSES)`` bits and is zero-extended onto the lanes' 2-bit ``row_pass`` port, so at 12 it is the single bit of release 2.0 and the synthesized netlist is release 2.0's. The last pass ends the band, the batch and the stream. The loader keeps its schedule, so at three passes the loads of batch b + 1 have one more pass of slack. The search takes
+
+    search cycles = PASSES x (R_0 + R_1 + ... ) + L
+
+with L = 11, and the start latency, the row latency and the fit are as at 12.
+
+=======  ======  ==================  ==============  =================  ================  ================
+OFFSETS  Passes  Offsets of the      Largest column  ``anchor_cycles``  Workload record   Longest search,
+                 last pass           (x0 = 89)       (workload)         after the last    its record after
+                                                                        beat              the last beat
+=======  ======  ==================  ==============  =================  ================  ================
+8        3       16 to 23            105             144                1,699             1,202, 2,299
+10       3       20 to 29 (24 to 29  109             144                1,699             1,202, 2,299
+                 discarded)
+11       3       22 to 32 (24 to 32  111             144                1,699             1,202, 2,299
+                 discarded)
+12       2       12 to 23            101             97                 1,511             805, 1,902
+16       2       16 to 31 (24 to 31  105             97                 1,511             805, 1,902
+                 discarded)
+=======  ======  ==================  ==============  =================  ================  ================
+
+Columns above 127 read 0. The longest search is that of anchors spread in y, 397 rows a pass, and takes 87 + 1,202 = 1,289 cycles from its start at three passes, inside the 2,048-cycle period of a tile. Its record then comes 2,299 cycles after the tile's last beat, later than the next tile's last beat, and ingest still accepts the next tile without a stall. The throughput target of 110 cycles an anchor holds at 12 to 16. At 8 to 11 the third pass costs 144 cycles an anchor, the price of the smaller lane. The figures are from ``make test-compact-sizes``, which checks each against the model at that size.
+
+The best is the first maximum in the order pass, row, offset, so two equal scores in different passes at one size can lie in one pass at another, and a tie can resolve to a different position. Each size is checked against the model at that size only.
+
+Synthesized cells at three sizes (``make compact-sizes-synth``, the run of release 2.1 in ``runs/runs.csv``), the top's own logic without the lanes and the SRAMs:
+
+=======  ===========================  ===========================
+OFFSETS  Lane                         Top
+=======  ===========================  ===========================
+8        12,311 cells, 150,957 um2    19,807 cells, 256,557 um2
+12       16,652 cells, 197,945 um2    20,052 cells, 257,239 um2
+16       21,158 cells, 244,906 um2    20,054 cells, 256,849 um2
+=======  ===========================  ===========================
+
+Only 12 is hardened. The lane's outline is sized for its logic at 12, and the lane at 16 has 27% more cells with no gain in throughput, while 8 to 11 miss the throughput target. The other sizes are run in the top testbench and synthesized, but not laid out, and every hand-off view is at 12.

@@ -13,8 +13,11 @@ step compact_src make compact-src
 step signoff_compact_bench signoff run signoff/luffing_apl_compact.toml --only lock,design,bench --out build/ci/signoff_compact
 step compact_bench make test-compact
 step compact_bench_fault make test-compact-fault
+step compact_elab make test-compact-elab
+step compact_sizes_short make test-compact-sizes-short
+step compact_mutants make test-compact-mutants
 
-# Lane bench at OFFSETS 12 and 16
+# Lane bench at OFFSETS 8, 10, 11, 12 and 16
 step lane_bench make test-lane
 
 # Lane flow through placement, with the flow's own gates
@@ -33,3 +36,7 @@ step top_synth make top-synth
 step early_top signoff run signoff/luffing_apl.toml --early build/luffing_apl/results/sky130hd/luffing_apl/base/1_2_yosys.v --out build/ci/early_top
 step compact_synth make compact-synth
 step early_compact signoff run signoff/luffing_apl_compact.toml --early build/compact/synth/1_2_yosys.v --out build/ci/early_compact
+
+# The derivative's netlist at OFFSETS 12 against release 2.0's RTL, and the check on two bad inputs
+step compact_equivalence make compact-equivalence
+step compact_equivalence_fault make compact-equivalence-fault

@@ -55,6 +55,10 @@ step lane_bench make test-lane
 # The same targets on the compact derivative's layout
 compact=(CHECK_VARIANT=compact)
 step compact_bench make test-compact
+step compact_sizes make test-compact-sizes
+step compact_mutants make test-compact-mutants
+step compact_equivalence make compact-equivalence
+step compact_equivalence_fault make compact-equivalence-fault
 step compact_flat make check-flat "${compact[@]}"
 step compact_hold make check-hold "${compact[@]}"
 step compact_power make check-power "${compact[@]}"
