@@ -255,6 +255,18 @@ Command                                 Runs                                    
 
 Both run in the four-state simulator with the RTL's assertions and fail on any failed run. All 40 runs pass. The times are wall-clock times on this machine.
 
+``make test-compact-elab`` elaborates the top at every ``OFFSETS`` from 7 to 17 and expects the range check to stop 7 and 17 and nothing else.
+
+At 12 the generic RTL must be release 2.0's derivative. ``make compact-equivalence`` synthesizes it and proves the netlist equal to release 2.0's derivative RTL (the ECO's and the derivative's patches without ``compact/offsets.patch``), with the SRAMs and the lanes compared at their pins, both clocks and no reset assumed, so the proof holds from every power-up state of the netlist. It passes in about 5 seconds. ``make compact-equivalence-fault`` synthesizes two bad copies and expects each to be caught: a row pass driven one bit up at the lanes' port (``tests/cases/offsets_row_pass.sed``) is found not equivalent, and a pass counter of two bits at 12 (``tests/cases/offsets_wide_pass.sed``), equal to the good one after a reset, is not proved, because its spare bit can power up at 1. A proof that ends with no answer fails both targets.
+
+Weaknesses of the runs at other sizes:
+
+- The size targets leave out the host, collide, status and backpressure runs, whose timed placements were written for 12 and were not checked at three passes. The withdrawn-write case of the host run is run at 12 only.
+- Sizes 8, 10, 11 and 16 run on the RTL only. No netlist at those sizes is simulated or laid out.
+- The last-pass case checks that a discarded offset scores above the peak with the model's own score function.
+- The offset-23 case shows little at the ports, since the fit rejects an edge peak and the record only shows the accepted bit cleared.
+- Sizes 9, 13, 14 and 15 are elaborated but not run.
+
 Running the benches
 -------------------
 
