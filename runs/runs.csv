@@ -97,3 +97,12 @@ release_2_0_lane,2026-12-25,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,1bcdc9
 release_2_0_top,2026-12-25,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,1bcdc9a,"release 2.0: release 1.1's top rebuilt, checksum equal; SIGNOFF PASS at the release bars, 31 checks"
 release_2_0_eco1,2026-12-25,luffing_apl_eco1,signoff,1.064,0.000,0.127,0,0,351197,1bcdc9a,"release 2.0: ECO 1, SIGNOFF PASS at the release bars, 32 checks; full load 32.785 mW"
 release_2_0_compact,2026-12-25,luffing_apl_compact,signoff,1.123,0.000,0.096,0,0,358237,1bcdc9a,"release 2.0: compact derivative, SIGNOFF PASS at the release bars, 31 checks, record compared; 4,885,698 um2; full load 33.521 mW (pending); 28 of 28 project steps; hand-off 54 files each"
+offsets_synth,2026-12-25,luffing_apl_compact,1_synth,,,,,,257239,251828c,"release 2.1: generic RTL at OFFSETS 12; 20,052 cells, netlist byte-identical to release 2.0's"
+offsets_equivalence,2026-12-25,luffing_apl_compact,equivalence,,,,,,,3e02fb4,"release 2.1: netlist at 12 proved equal to release 2.0's derivative RTL from every power-up (about 5 s); a row pass shifted up found not equivalent, a two-bit pass counter not proved"
+offsets_sizes_lane_8,2026-12-25,apl_lane,1_synth,,,,,,150957,3e02fb4,"release 2.1 size table: lane at OFFSETS 8, 12,311 cells"
+offsets_sizes_lane_12,2026-12-25,apl_lane,1_synth,,,,,,197945,3e02fb4,"release 2.1 size table: lane at OFFSETS 12, 16,652 cells"
+offsets_sizes_lane_16,2026-12-25,apl_lane,1_synth,,,,,,244906,3e02fb4,"release 2.1 size table: lane at OFFSETS 16, 21,158 cells"
+offsets_sizes_top_8,2026-12-25,luffing_apl_compact,1_synth,,,,,,256557,3e02fb4,"release 2.1 size table: top at OFFSETS 8 without lanes and SRAMs, 19,807 cells; not laid out"
+offsets_sizes_top_12,2026-12-25,luffing_apl_compact,1_synth,,,,,,257239,3e02fb4,"release 2.1 size table: top at OFFSETS 12 without lanes and SRAMs, 20,052 cells"
+offsets_sizes_top_16,2026-12-25,luffing_apl_compact,1_synth,,,,,,256849,3e02fb4,"release 2.1 size table: top at OFFSETS 16 without lanes and SRAMs, 20,054 cells; not laid out"
+offsets_layout,2026-12-25,luffing_apl_compact,signoff,1.123,0.000,0.096,0,0,358237,df1700b,"release 2.1: layout from the generic RTL, final DEF byte-identical to release 2.0's; SIGNOFF PASS, 30 checks, --record wrote the same 19 figures; mutants 27/30, 15/20; full load 33.521 mW (pending)"
