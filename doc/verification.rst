@@ -283,6 +283,6 @@ Known weaknesses
 - ``STATUS[1]`` is checked only with ``result_ready`` high through the record, and ``STATUS[0]`` is not checked cycle by cycle. A read samples one cycle in about 18, so each fit is checked at its start or its end in the cycles placed on purpose, and elsewhere wherever the reads fall.
 - The framing checks cannot place a read in the cycle right after a clear, since the register port serves one access at a time, and the exact-cycle cases of a clear against an event one cycle apart use discards only.
 - Scan paths are not exercised by this bench. The scan shift check on the final netlists (``tests/scan_tb.sv``) covers every chain.
-- Release 1.2's top is built at ``OFFSETS`` = 12 only, because its sequencer is fixed at two passes with a 12-column step. Its three-pass schedules (``OFFSETS`` 8 and 10) are run on the lane alone by ``make test-lane``. The compact derivative is run at every size by ``make test-compact-sizes``.
+- Release 1.2's top is built at ``OFFSETS`` = 12 only, because its sequencer is fixed at two passes with a 12-column step. Its three-pass schedules (``OFFSETS`` 8, 10 and 11) are run on the lane alone by ``make test-lane``. The compact derivative is run at every size by ``make test-compact-sizes``.
 - Mutants that survive the benches and are not proved equivalent (sign-off's draw, each level with its own bench): in the lane, the seam entry 16 gate enable stuck at 1, the template load condition stuck at 1, and the lost resets of ``window_valid_q`` and ``row_first_q``, which only change registers that are reloaded or cleared before any output uses them. The lost reset of ``score_valid_q`` was proved equivalent in one run and left undecided in another, so the lane's control count is 16 or 17 of 20. At the top: the lost resets of the fit's ``mask_q`` and ``valid1_q``, the reset term of one clock gate, the host reset synchronizer's bypass input (scan mode only), a seam gate enable stuck at 1 in a lane, and one bit of the fit's cycle-count load. Release 1.1 adds one at the top: the search counter's increment condition stuck at 1 (``rtl/apl_sequencer.sv``, ``cycles_q``). The counter now sits behind a gate that opens only on its update conditions, so the stuck condition changes the count only in the rare cycles where the gate opens for another register of the group, and no run reaches one. The top's control count fell from 17 to 16 of 20. Release 1.2 looked for a test and found none: with ``scan_mode`` at 0 the gate opens after the last peak is collected only on a start, which clears the count, on a lane's collection, of which none follows the last one since that one ends the count, or on a row read, of which none comes 11 cycles after the last row. A copy of the bench that looked inside the design counted no such opening in any of the twelve runs. The mutant shows only with ``scan_mode`` at 1, which functional mode excludes.
 - An enable of the clock gates added in release 1.1 that is held at 1 changes no output wherever the process behind the gate still tests the same condition (search, count, pending, index, column, sort, skid, word, coefficient, sums and divisor gates). Such a mutant survives whenever sign-off draws one. ``make check-power-fault`` shows what open gates cost, and the power check's figures would show such a fault in a layout.
