@@ -24,4 +24,5 @@ Record                           Subject
 ``compact.rst``                   release 2.0: the compact derivative's floorplan, every layout and its power, against release 1.2
 ``release_2_0.rst``               the release 2.0 run: both levels, the ECO and the compact derivative at the release bars, checks, hand-off
 ``offsets.rst``                   release 2.1: the derivative generic in ``OFFSETS``, its sizes, equivalence at 12 and its layout
+``release_2_1.rst``               the release 2.1 run: both levels, the ECO and the derivative at the release bars, checks, hand-off
 ===============================  ==========================================================

@@ -106,3 +106,7 @@ offsets_sizes_top_8,2026-12-25,luffing_apl_compact,1_synth,,,,,,256557,3e02fb4,"
 offsets_sizes_top_12,2026-12-25,luffing_apl_compact,1_synth,,,,,,257239,3e02fb4,"release 2.1 size table: top at OFFSETS 12 without lanes and SRAMs, 20,052 cells"
 offsets_sizes_top_16,2026-12-25,luffing_apl_compact,1_synth,,,,,,256849,3e02fb4,"release 2.1 size table: top at OFFSETS 16 without lanes and SRAMs, 20,054 cells; not laid out"
 offsets_layout,2026-12-25,luffing_apl_compact,signoff,1.123,0.000,0.096,0,0,358237,df1700b,"release 2.1: layout from the generic RTL, final DEF byte-identical to release 2.0's; SIGNOFF PASS, 30 checks, --record wrote the same 19 figures; mutants 27/30, 15/20; full load 33.521 mW (pending)"
+release_2_1_lane,2026-12-25,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,df1700b,"release 2.1: SIGNOFF PASS at the release bars, 29 checks, record compared; lane unchanged"
+release_2_1_top,2026-12-25,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,df1700b,"release 2.1: release 1.1's top rebuilt, checksum equal; SIGNOFF PASS at the release bars, 31 checks"
+release_2_1_eco1,2026-12-25,luffing_apl_eco1,signoff,1.064,0.000,0.127,0,0,351197,df1700b,"release 2.1: ECO 1, SIGNOFF PASS at the release bars, 32 checks"
+release_2_1_compact,2026-12-25,luffing_apl_compact,signoff,1.123,0.000,0.096,0,0,358237,df1700b,"release 2.1: derivative from the generic RTL, SIGNOFF PASS at the release bars, 31 checks, record compared; final DEF equal to release 2.0's; 32 of 32 project steps; hand-off 54 files each"
