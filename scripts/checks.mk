@@ -195,3 +195,23 @@ insertion-report-fault:
 		bash scripts/insertion_report.sh $(INSERTION_FAULT)/no_clocks.rpt
 	grep -q 'FAIL  func ss_100C_1v60  no clock clk' $(INSERTION_FAULT)/no_clocks/func_ss_100C_1v60.log
 	@echo "insertion: the report failed on both bad inputs, as it must"
+
+# Spare cells of the compact derivative: every one that the spare stage placed must be in the final layout,
+# with the placed cells of the top at most 29,000 and the distance from each top cell to a cluster recorded
+SPARE_LIST ?= $(COMPACT_RESULTS)/spares.txt
+SPARE_CHECK = python3 scripts/spare_check.py --spares $(SPARE_LIST) --max-cells 29000 \
+	$(addprefix --lef ,$(filter %.lef,$(COMPACT_SRAM_VIEWS)) $(TOP_LANE_LEF))
+.PHONY: check-spares check-spares-fault
+check-spares:
+	@mkdir -p $(CHECK_OUT)
+	$(SPARE_CHECK) --def $(CHECK_TOP_FINAL_DEF) --record $(CHECK_OUT)/spares.txt
+
+# A final layout without one spare gate must fail
+SPARE_FAULT = $(CHECK_OUT)/spare_fault
+check-spares-fault:
+	@mkdir -p $(SPARE_FAULT)
+	sed '0,/^    - spare_[a-z0-9]*_nand0 /{//d}' $(CHECK_TOP_FINAL_DEF) > $(SPARE_FAULT)/6_final.def
+	test "$$(diff $(CHECK_TOP_FINAL_DEF) $(SPARE_FAULT)/6_final.def | grep -c '^< ')" -eq 1
+	! $(SPARE_CHECK) --def $(SPARE_FAULT)/6_final.def > $(SPARE_FAULT)/check.log
+	grep 'spares: FAIL  spare_[a-z0-9]*_nand0 (sky130_fd_sc_hd__nand2_2) is not in the final layout' $(SPARE_FAULT)/check.log
+	@echo "spares: the check failed on a layout without one spare, as it must"

@@ -298,6 +298,7 @@ def main():
     parser.add_argument("--top-module", default="luffing_apl")
     parser.add_argument("--lane-module", default="apl_lane")
     parser.add_argument("--plusargs", required=True, help="file of +chain_length_K=N lines for the bench")
+    parser.add_argument("--spare-prefix", default="spare_", help="names of spare flip-flops, kept off the chains")
     options = parser.parse_args()
 
     try:
@@ -321,9 +322,15 @@ def main():
     # Trace the top chains through the lane copies
     top_chains = Chains(top, lane, lane_found)
     top_found, top_chained = trace(top_chains, options.top_module, failures)
-    missing = sorted(top_chains.flops - top_chained)
+
+    # List the unused spare flip-flops, which stay outside the chains, by name
+    spares = sorted(name for name in top_chains.flops - top_chained
+                    if shown(name).startswith(options.spare_prefix))
+    if spares:
+        print(f"scan: {len(spares)} spare flip-flops outside the chains: {' '.join(shown(name) for name in spares)}")
+    missing = sorted(top_chains.flops - top_chained - set(spares))
     print(f"scan: {'pass' if not missing else 'FAIL'}  {options.top_module} coverage  "
-          f"{len(top_chained)} of {len(top_chains.flops)} scan flip-flops on a chain"
+          f"{len(top_chained)} of {len(top_chains.flops) - len(spares)} scan flip-flops on a chain"
           + (f", off every chain: {' '.join(shown(name) for name in missing[:5])}" if missing else ""))
     if missing:
         failures.append(f"{options.top_module} coverage")

@@ -18,6 +18,7 @@ UNITS = [
     ("registers", "Registers", "#911eb4", ["u_regs"]),
     ("host", "Host port", "#f032e6", ["u_host_port", "u_host_reset_sync"]),
     ("result", "Result", "#42d4f4", ["u_result"]),
+    ("spare", "Spare cells", "#000000", ["spare"]),
     ("clock", "Clock tree", "#505050", []),
     ("other", "Not attributed", "#c8c8c8", []),
 ]
@@ -33,7 +34,8 @@ def unit_of(name):
     for prefix, key in PREFIXES:
         if name.startswith(prefix):
             rest = name[len(prefix):]
-            if not rest or rest[0] in "./[" or (prefix.endswith("sram") and rest[0].isdigit()):
+            if not rest or rest[0] in "./[_" and (rest[0] != "_" or key == "spare") \
+                    or (prefix.endswith("sram") and rest[0].isdigit()):
                 return key
     return None
 

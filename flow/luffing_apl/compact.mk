@@ -68,7 +68,7 @@ compact_stamp = @mkdir -p $(COMPACT_STAMP) && echo $(call compact_sum,$(COMPACT_
 COMPACT_IN_synth := $(COMPACT_SYNTH)/stamp
 COMPACT_IN_floorplan := $(COMPACT_STAMP)/synth $(COMPACT_CONFIG) $(TOP_CONFIG) $(addprefix flow/scripts/,top_plan.tcl \
 	compact_plan.tcl compact_outline.tcl compact_macros.tcl top_pdn.tcl top_power_sources.tcl scan_swap.tcl)
-COMPACT_IN_gpl := $(COMPACT_STAMP)/floorplan $(addprefix flow/scripts/,top_pins.tcl scan_stitch.tcl top_report.tcl)
+COMPACT_IN_gpl := $(COMPACT_STAMP)/floorplan $(addprefix flow/scripts/,top_pins.tcl scan_stitch.tcl compact_spares.tcl top_report.tcl)
 COMPACT_IN_place := $(COMPACT_STAMP)/gpl flow/scripts/top_padding.tcl
 COMPACT_IN_cts := $(COMPACT_STAMP)/place $(addprefix flow/scripts/,top_cts.tcl top_cts_detach.tcl top_clock.tcl) \
 	$(TOP_SDC)
@@ -104,9 +104,10 @@ $(COMPACT_STAMP)/floorplan: $(COMPACT_STAMP)/synth $(call compact_stale,floorpla
 	$(COMPACT_ORFS) do-floorplan
 	$(call compact_stamp,floorplan)
 
-# Global placement, then pins, and a picture with the congestion to judge the spine by
+# Global placement, then pins, and the spare cells placed by the units' cells
 $(COMPACT_STAMP)/gpl: $(COMPACT_STAMP)/floorplan $(call compact_stale,gpl)
 	$(COMPACT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(COMPACT_RUN)/compact_spares.tcl
 	$(COMPACT_RUN)/top_report.tcl TOP_STAGE=3_3_place_gp TOP_STAGE_SDC=2_floorplan.sdc TOP_STAGE_LEGAL=0
 	$(call compact_stamp,gpl)
 
@@ -158,13 +159,15 @@ $(COMPACT_STAMP)/gds: $(COMPACT_STAMP)/final $(call compact_stale,gds)
 	$(call compact_stamp,gds)
 
 # Antenna ECO: a diode at each pin where the open tool's antenna check still finds a fault on the routed
-# layout, then the final stages again as the flow variant compact_eco, whose check must come out clean
+# layout, then the final stages again as the flow variant compact_eco, whose check must come out clean.
+# A lane pin gets two diodes: with the spares in place, one left a lane 3 pin at a met3 side-area ratio of
+# 3,583 against 2,774.
 $(COMPACT_STAMP)/eco: $(COMPACT_STAMP)/gds $(call compact_stale,eco)
 	@mkdir -p $(COMPACT_ECO_RESULTS) $(COMPACT_ECO_REPORTS)
 	$(TOP_OPEN_VIEWS) TOP_DEF=$(COMPACT_RESULTS)/6_final.def TOP_ANTENNA_REPORT=$(COMPACT_REPORTS)/antenna_open.rpt \
 		TOP_ANTENNA_NETS=$(COMPACT_ECO_RESULTS)/antenna_nets.txt $(OPENROAD_VIEW) flow/scripts/top_antenna_nets.tcl
 	$(COMPACT_RUN)/top_eco.tcl TOP_ECO_ANTENNA_NETS=$(COMPACT_ECO_RESULTS)/antenna_nets.txt \
-		TOP_ECO_RESULTS=$(COMPACT_ECO_RESULTS)
+		TOP_ECO_RESULTS=$(COMPACT_ECO_RESULTS) TOP_ECO_MACRO_DIODES=2
 	cp $(COMPACT_RESULTS)/5_route.sdc $(COMPACT_ECO_RESULTS)/5_route.sdc
 	@test ! -s $(COMPACT_REPORTS)/eco_route_drc.rpt || { echo "compact-eco: FAIL, router violations after the ECO"; exit 1; }
 	$(call top_final_stages,$(COMPACT_ORFS) FLOW_VARIANT=compact_eco)

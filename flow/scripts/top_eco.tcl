@@ -23,8 +23,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Put a diode beside each pin
+# TOP_ECO_MACRO_DIODES puts more than one beside a macro pin, in a row away from the macro, where one diode
+# left the pin over its side-area ratio.
 # A pin on a macro edge gets its diode 4 um outside the macro, on the side that the pin faces.
 set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set macro_diodes 1
+if {[info exists ::env(TOP_ECO_MACRO_DIODES)]} {
+    set macro_diodes $::env(TOP_ECO_MACRO_DIODES)
+}
 set touched {}
 set count 0
 foreach entry $entries {
@@ -46,12 +52,22 @@ foreach entry $entries {
             3 { set y [expr {[$box yMax] + $outside}] }
         }
     }
-    set inst [odb::dbInst_create $block $diode eco_antenna_$count]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm DIODE] connect $net
+    set side -1
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+        set copies $macro_diodes
+    } else {
+        set copies 1
+    }
+    for {set copy 0} {$copy < $copies} {incr copy} {
+        set step [expr {$copy * [$diode getWidth]}]
+        set inst [odb::dbInst_create $block $diode eco_antenna_$count]
+        $inst setLocation [expr {$side == 0 ? $x - $step : $x + $step}] $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm DIODE] connect $net
+        incr count
+    }
     lappend touched $net
-    incr count
 }
 global_connect
 
