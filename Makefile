@@ -170,5 +170,6 @@ clean-lane:
 include flow/luffing_apl/rules.mk
 include flow/luffing_apl/eco1.mk
 include flow/luffing_apl/compact.mk
+include flow/luffing_apl/eco2.mk
 include scripts/checks.mk
 include scripts/handoff.mk

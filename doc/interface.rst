@@ -212,3 +212,33 @@ last beat of a workload tile to its record       1,479                  1,511
 ===============================================  =====================  ======================
 
 The search of every legal anchor table still ends within 2,048 cycles, so the full swath rate is kept. ``STATUS[0]`` rises and falls at the same points of a search as in release 1.2. A template read during a search returns the stored word, and a template write during a search is refused and flagged, as in release 1.2.
+
+Result stall flag
+^^^^^^^^^^^^^^^^^
+
+New in release 2.2, in the compact derivative only. ``STATUS`` gains one field, and every other field and address stays as given above:
+
+===========  ==========  ======  ===========================================================================
+Address      Name        Access  Fields
+===========  ==========  ======  ===========================================================================
+0x01         ``STATUS``  RO/W1C  [0] search running, [1] fit running, [2] write refused (write 1 to clear),
+                                 [4:3] full tile buffers, [5] framing error (write 1 to clear), [6] result
+                                 stall (write 1 to clear; new in release 2.2)
+===========  ==========  ======  ===========================================================================
+
+``STATUS[6]`` is set in every ``clk`` cycle in which a search would start but for a free result bank: a full tile buffer is waiting, ``CONTROL.hold`` is clear, no search runs and both result banks are occupied. You see it when ``result_ready`` has held back two records and a third tile is complete. Ingest then takes one more tile before ``swath_ready`` falls. It shows from the cycle after each set and stays 1 until you write 1 to it. The specification, section Result stall flag of the compact derivative, gives the cycles in which each term changes and the cycle of the first set after a tile's last beat.
+
+============================================================  ========================================================================
+Case                                                          Outcome
+============================================================  ========================================================================
+a set of ``STATUS[6]`` and a write of 1 to it in one cycle    both performed; the set wins and ``STATUS[6]`` reads 1 from the next
+                                                              cycle. A stall sets it in every cycle, so a write of 1 during a stall
+                                                              leaves it at 1
+a set of ``STATUS[6]`` and a read of ``STATUS`` in one cycle  the read returns the value before the set, which shows from the next
+                                                              cycle
+a write of 1 to ``STATUS[6]`` with ``CONTROL.hold`` set       performed; hold stops every set, so the flag reads 0 from the next cycle
+                                                              even while a tile waits and both banks are occupied
+a stall with no register access around it                     ``STATUS[6]`` is set all the same and stays set
+============================================================  ========================================================================
+
+``rst_n`` clears ``STATUS[6]`` and frees both banks. ``host_rst_n`` alone leaves it as it is, and the first read after it returns the value that it held before, updated by any stall since. As for ``STATUS[5]``, a write of 1 to ``STATUS[6]`` that a reset makes the block perform a second time also clears a set that came between the two, unless the stall still lasts.

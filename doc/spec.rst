@@ -293,3 +293,35 @@ OFFSETS  Lane                         Top
 =======  ===========================  ===========================
 
 Only 12 is hardened. The lane's outline is sized for its logic at 12, and the lane at 16 has 27% more cells with no gain in throughput, while 8 to 11 miss the throughput target. The other sizes are run in the top testbench and synthesized, but not laid out, and every hand-off view is at 12.
+
+Result stall flag of the compact derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+New in release 2.2. The compact derivative sets ``STATUS[6]`` when a waiting tile is held back by the result banks alone, which tells you that the mapper is holding back records while ingest can still take tiles. Release 1.2 does not have it, and its ``STATUS[6]`` reads 0. The derivative's ``STATUS`` register (0x01) holds:
+
+=====  ====================  ======
+Bits   Field                 Access
+=====  ====================  ======
+0      search running        RO
+1      fit running           RO
+2      write refused         W1C
+4:3    full tile buffers     RO
+5      framing error         W1C
+6      result stall          W1C
+31:7   0                     RO
+=====  ====================  ======
+
+A search starts in the first cycle in which a tile waits, ``CONTROL.hold`` is clear, the sequencer is idle and a result bank is free (section Latencies). ``STATUS[6]`` is set at the rising edge of ``clk`` that ends every cycle in which the first three hold but neither bank is free. Each term comes from registers and changes only at a clock edge:
+
+- a tile whose last beat is accepted in cycle t waits from cycle t + 3 until its search starts,
+- hold takes a written value from the cycle after the one in which the write of ``CONTROL`` is performed,
+- the sequencer is idle in exactly the cycles in which ``STATUS[0]`` reads 0,
+- a bank is occupied from the cycle after its search start until the cycle in which its record's last beat leaves the fit unit, and is free from the cycle in which ``STATUS[1]`` falls.
+
+With ``result_ready`` high, a bank is free from the cycle in which its record's last beat is taken at the result port. While ``result_ready`` is low, the record's last two beats can wait in the output stage after they have left the fit unit, so the bank is free before they are taken.
+
+In the usual case ``result_ready`` is held low through two records, the sequencer is idle, and a third tile completes. Its last beat, accepted in cycle t, sets the flag at the end of cycle t + 3, the cycle in which its search would otherwise have started. With the flag at 0 before, a read performed in cycle t + 3 returns 0, and a read performed in cycle t + 4 or later returns 1. The stall ends in the cycle in which a bank becomes free. The waiting tile's search starts in that cycle, and the last set is in the cycle before. The flag stays 1 after the stall until you clear it.
+
+A write to ``STATUS`` with bit 6 set, performed in cycle t, clears ``STATUS[6]`` from cycle t + 1, unless the flag is set in cycle t too: the set wins, and the field reads 1 from cycle t + 1. A stall sets the flag in every one of its cycles, so a write of 1 during a stall leaves it at 1, and you can clear it only once the stall is over. Nothing sets it while hold is set, so a write of 1 under hold clears it even while a tile waits and both banks are occupied. If the stall is still there when a write clearing hold is performed in cycle t, the flag is set again at the end of cycle t + 1. A write with bit 6 clear leaves the flag, and no read changes it.
+
+The flag is a register of the main domain on ``clk`` with no clock gate, so a stall sets it whether or not the host makes an access. ``rst_n`` clears it as it clears every other field, and also empties both tile buffers and frees both banks, so the flag stays 0 until the next stall. ``host_rst_n`` alone leaves it as it is, and the first read after it returns the value that the flag held before, updated by any stall since.
