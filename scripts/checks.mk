@@ -21,6 +21,17 @@ export INSERTION_SRAMS := u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_
 export FLAT_BRANCHES := 10
 endif
 
+# CHECK_VARIANT=compact_eco2 takes them to the derivative's ECO 2 layout, its sign-off and its patched sources
+ifeq ($(CHECK_VARIANT),compact_eco2)
+CHECK_TOP_RESULTS := $(TOP_WORK)/results/sky130hd/$(TOP)/compact_eco2
+SIGNOFF_TOP_OUT := build/signoff/luffing_apl_compact_eco2
+CHECK_OUT := build/checks/compact_eco2
+RTL_DESIGN := designs/luffing_apl_compact_eco2.json
+POWER_BENCH := $(addprefix build/compact_eco2/src/,model/apl_model.sv tb/apl_tb_pkg.sv tb/apl_tb.sv)
+export INSERTION_SRAMS := u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_tmpl_sram
+export FLAT_BRANCHES := 10
+endif
+
 # The patched sources of the ECO and the derivative come from make eco1-src and make compact-src
 ECO1_SRC_CHECKS := $(if $(filter $(ECO1_SRC)/%,$(POWER_BENCH)),check-power check-power-fault) \
 	$(if $(filter $(ECO1_SRC)/%,$(RTL_FILES)),check-xprop check-xprop-fault)
@@ -28,6 +39,9 @@ $(ECO1_SRC_CHECKS): eco1-src
 COMPACT_SRC_CHECKS := $(if $(filter $(COMPACT_SRC)/%,$(POWER_BENCH)),check-power check-power-fault) \
 	$(if $(filter $(COMPACT_SRC)/%,$(RTL_FILES)),check-xprop check-xprop-fault)
 $(COMPACT_SRC_CHECKS): compact-src
+COMPACT_ECO2_SRC_CHECKS := $(if $(filter build/compact_eco2/src/%,$(POWER_BENCH)),check-power check-power-fault) \
+	$(if $(filter build/compact_eco2/src/%,$(RTL_FILES)),check-xprop check-xprop-fault)
+$(COMPACT_ECO2_SRC_CHECKS): compact-eco2-src
 
 .PHONY: ci check-floorplan-lane check-floorplan-top check-floorplan-compact check-floorplan-top-final check-floorplan-fault
 
@@ -200,7 +214,7 @@ insertion-report-fault:
 # with the placed cells of the top at most 29,000 and the distance from each top cell to a cluster recorded
 SPARE_LIST ?= $(COMPACT_RESULTS)/spares.txt
 SPARE_CHECK = python3 scripts/spare_check.py --spares $(SPARE_LIST) --max-cells 29000 \
-	$(addprefix --lef ,$(filter %.lef,$(COMPACT_SRAM_VIEWS)) $(TOP_LANE_LEF))
+	$(addprefix --lef ,$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(COMPACT_SRAM_VIEWS)) $(TOP_LANE_LEF))
 .PHONY: check-spares check-spares-fault
 check-spares:
 	@mkdir -p $(CHECK_OUT)

@@ -269,12 +269,12 @@ handoff-sdc-check-fault: constraints/$(TOP).func.sdc $(HANDOFF_SDC_FAULT_FILE) t
 	test -z "$$(grep ' FAIL$$' $(HANDOFF_SDC_FAULT)/check.rpt | grep -v ' \(result_ready\|swath_ready\) \| clk  *u_fit\.u_bank\.g_entry\[11\]\.')"
 	@echo "handoff-sdc-check-fault: the check failed on the moved budget, the dropped reference pin and the moved one, as it must"
 
-# Views of the compact derivative, in a folder of their own, from its layout and sign-off. Run make top-compact
-# and its sign-off first.
+# Views of the compact derivative, in a folder of their own, from its ECO 2 layout and sign-off. Run make
+# top-compact-eco2 and its sign-off first.
 HANDOFF_COMPACT := build/handoff_compact
 .PHONY: handoff-compact
 handoff-compact:
 	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_COMPACT) HANDOFF_WORK=build/h_handoff_compact \
-		HANDOFF_TOP_RESULTS=$(TOP_BUILD)/results/sky130hd/$(TOP)/compact_eco HANDOFF_TOP_SIGNOFF=$(TOP)_compact \
-		TOP_SRAMS=$(TOP_TILE_MACRO) CHECK_VARIANT=compact INSERTION_REPORT=$(HANDOFF_COMPACT)/insertion_delay.rpt \
-		HANDOFF_TOP_RUN="compact derivative layout, compact_eco variant (make top-compact)"
+		HANDOFF_TOP_RESULTS=$(TOP_BUILD)/results/sky130hd/$(TOP)/compact_eco2 HANDOFF_TOP_SIGNOFF=$(TOP)_compact_eco2 \
+		TOP_SRAMS=$(TOP_TILE_MACRO) CHECK_VARIANT=compact_eco2 INSERTION_REPORT=$(HANDOFF_COMPACT)/insertion_delay.rpt \
+		HANDOFF_TOP_RUN="compact derivative, ECO 2 layout on the base with spares (make top-compact-eco2)"

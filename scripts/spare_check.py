@@ -10,16 +10,22 @@ PHYSICAL = re.compile(r"__(fill|tap|decap)")
 
 def read_lef_sizes(paths):
     sizes = {}
+    inputs = {}
     for path in paths:
         macro = None
+        pin = None
         with open(path) as file:
             for line in file:
-                words = line.split()
+                words = line.replace(";", " ").split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     macro = words[1]
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[:2] == ["DIRECTION", "INPUT"]:
+                    inputs.setdefault(macro, set()).add(pin)
+    return sizes, inputs
 
 
 def read_components(path):
@@ -67,7 +73,7 @@ def main():
     try:
         listed = [line.split() for line in open(options.spares) if line.strip()]
         components, nets = read_components(options.def_file)
-        sizes = read_lef_sizes(options.lef)
+        sizes, inputs = read_lef_sizes(options.lef)
     except (OSError, ValueError) as error:
         print(f"spares: FAIL  not read: {error}")
         return 1
@@ -104,9 +110,21 @@ def main():
     for net, members in nets.items():
         for instance, pin in members:
             pins_of[instance].add(net)
+    connected = collections.defaultdict(set)
+    for net, members in nets.items():
+        for instance, pin in members:
+            connected[instance].add(pin)
     for cluster, name, cell in listed:
         if cell.endswith("conb_1"):
             continue
+        if cell not in inputs:
+            print(f"spares: FAIL  no input pins of {cell} in the LEF")
+            failures += 1
+            continue
+        floating = sorted(inputs[cell] - connected.get(name, set()))
+        if floating and name in components:
+            print(f"spares: FAIL  {name} has inputs on no net: {' '.join(floating)}")
+            failures += 1
         off_tie = [net for net in pins_of.get(name, ()) if net != f"spare_{cluster}_tie_lo"]
         if off_tie:
             used.append((name, cell, sorted(off_tie)))

@@ -150,10 +150,10 @@ $(TOP_STAMP)/route: $(TOP_STAMP)/grt
 	@echo "top-route: no router or antenna violations"
 	@touch $@
 
-# Metal fill, the final database, parasitics at each corner, and the slack and clock with them. The
-# argument runs the flow in the variant at hand.
+# Metal fill, the final database, parasitics at each corner, and the slack and clock with them. The first
+# argument runs the flow in the variant at hand; a second leaves out the fill, for a filled database.
 define top_final_stages
-	$(1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(1) $(if $(2),,do-6_1_fill do-6_1_fill.sdc) do-6_final.sdc do-6_report
 	for corner in slow fast; do \
 		$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_extract.tcl TOP_CORNER=$$corner || exit 1; \
 	done
