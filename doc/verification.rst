@@ -267,6 +267,51 @@ Weaknesses of the runs at other sizes:
 - The offset-23 case shows little at the ports, since the fit rejects an edge peak and the record only shows the accepted bit cleared.
 - Sizes 9, 13, 14 and 15 are elaborated but not run.
 
+Result stall flag (ECO 2)
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.2 adds ``STATUS[6]`` to the compact derivative as ECO 2. Its RTL, model and bench changes are patches (``eco2/rtl.patch``, ``eco2/model.patch``, ``eco2/bench.patch``), which ``make compact-eco2-src`` applies after the derivative's, and ``designs/luffing_apl_compact_eco2.json`` keeps the twelve runs and seeds of the derivative. The bench patch adds checks and cases and removes none.
+
+The bench steps the model's ``apl_result_stall`` once in every ``clk`` cycle with what it sees at the ports. A tile waits from 3 cycles after its last beat, and a performed write of ``CONTROL`` sets or clears hold from the next cycle. A search ends in the last cycle of the model's timeline for its tile, counted from the cycle in which the model started it. A result bank is free from the cycle after the record's last beat leaves the fit unit. The output stage holds two beats, so that is the cycle after beat 22 is taken at the port, whatever ``result_ready`` does. Every ``STATUS`` read whose cycle is known is checked against the model's flag in that cycle, and every run reads ``STATUS`` once more at its end and prints how many reads it checked. No run but backpressure has a stall, so all other runs check that the flag reads 0 (1,615 reads in the status run, 340 in each reset run).
+
+The stall cases follow the release 1.2 cases of the backpressure run. ``result_ready`` is held low, so that two records fill both result banks, and each stall is ended by taking beats up to a record's beat 22. Every timed read is compared with the case as built, with the model and with the design:
+
+=============================================  ==========================================================================
+Case                                           Checks
+=============================================  ==========================================================================
+flag left by the earlier backpressure cases    reads 1, a write of every bit but 6 leaves it at 1, a write of 1 clears it
+two records held, no tile waiting              reads 0
+third tile, last beat timed to a read          the read in the cycle in which the tile starts to wait reads 0 and the
+                                               model sets the flag in that cycle, the next read gives 1
+tile waiting behind a search                   a write of 1 while the search runs clears the flag, a read in the cycle
+                                               after the search's last cycle reads 0 where the model sets it, and a
+                                               second case reads 1 one cycle later
+write of 1 in the last cycle of a stall        the set wins, the flag reads 1
+write of 1 in the cycle after a stall ends     the flag reads 0
+tile arriving, read one cycle after the set    reads 1, set cycle as the model gives it
+two tiles under hold, both banks occupied      reads 0, and the flag sets in the cycle after hold is written 0
+stall with no host access                      no host request from about 2,000 cycles before the stall to 300 cycles
+                                               after it ends, then a read gives 1
+``host_rst_n`` alone in mid-stall              a ``STATUS`` read held through the reset reads 1 in the first access after
+                                               it, and again with the tile under hold, so that nothing sets the flag again
+``CONTROL`` written with every bit set, and a  the flag stays at 1, a write of 1 under hold clears it although a tile
+``STATUS`` read with every write data bit set  waits with both banks occupied, and hold written 0 sets it again
+``rst_n`` alone in mid-stall                   the held read and the next read give 0
+=============================================  ==========================================================================
+
+``make test-compact-eco2`` runs the twelve runs in the four-state simulator with the RTL's assertions (11 to 16 s). The stall cases add 310 us of simulated time, 6,266 us over the twelve runs against 5,956 us. Built with sign-off's options in the compiled simulator, the twelve runs took 26 to 29 s on a loaded machine, where release 2.1's bench took 26 to 27.5 s in the same build at the same times. At the speed of release 2.1's sign-off run (16.2 s) that is about 17 s.
+
+``make test-compact-eco2-mutants`` applies each script ``tests/cases/stall_*.sed`` to a copy of the patched RTL, checks that it changes one line, and runs the backpressure run and then the others until one fails. The 24 scripts cover each input of the set term (sequencer idle, tile waiting, hold, bank free) stuck at 0, stuck at 1 and inverted, the set stuck at 0 and at 1, a set sampled only in cycles with a host access, the clear stuck at 0 and at 1, decoded from any address, from bit 5 or from a read, a clear that wins over a set, the lost reset, a reset to 1 and the read data bit stuck at 0. The backpressure run catches all 24. ``make test-compact-eco2-fault`` shows the stall case failing on a register file whose flag never sets (``tests/cases/stall_never_set.sed``).
+
+Weaknesses of the stall cases:
+
+- The document Interface, section Searches, frees a result bank when its record's last beat is taken at the port, so that at most two tiles are between a search start and the end of their record. The model and the RTL free it when that beat leaves the fit unit for the output stage, and the bench follows the model. The two rules give different values in the case of a write of 1 in the cycle after a stall ends (the flag reads 0, and would read 1 by the interface's rule). With ``result_ready`` low after beat 22, the waiting tile's search started 4,370 cycles before that record's last beat was taken in the backpressure run at seed 9, with three tiles between search start and record end.
+- The bench takes a bank as free from the cycle after beat 22 is taken at the port. This rests on the output stage holding two beats and on the fit unit offering the beats of a record back to back.
+- The sequencer's idle cycle after a search comes from the model's timeline. It is checked only by the two cases of a tile waiting behind a search, at one table of four anchors.
+- Every stall case is in the backpressure run, so only that run can catch a fault that sets the flag late or keeps it set.
+- A write of 1 to ``STATUS[6]`` that a reset makes the block perform a second time is not run.
+- The stall cases were run on the RTL. The netlists of ECO 2 are left to sign-off's gate runs.
+
 Running the benches
 -------------------
 
