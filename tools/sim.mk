@@ -268,3 +268,75 @@ test-compact-elab: compact-src
 			echo "compact elab: OFFSETS $$size stopped by the range check"; \
 		fi; \
 	done
+
+# Top bench of ECO 2 on the compact derivative, every run of its design file, with the RTL's assertions
+COMPACT_ECO2_DESIGN = designs/luffing_apl_compact_eco2.json
+COMPACT_ECO2_BENCH_FILES = tests/models/sky130_fd_sc_hd__sdlclkp_2.v \
+	$(call design_list,$(COMPACT_ECO2_DESIGN),d['bench']['files'][:1] + d['files'] + d['bench']['files'][1:])
+COMPACT_ECO2_RUNS = $(call design_list,$(COMPACT_ECO2_DESIGN),[run.replace(' ', ',') for run in d['bench']['plusargs']])
+compact_eco2_failed = [ "$$(tail -n 1 $(1))" != "BENCH PASS" ] || grep -q '^BENCH FAIL\|ProcAssertFail' $(1)
+
+.PHONY: test-compact-eco2
+test-compact-eco2: compact-eco2-src
+	@mkdir -p build/tests
+	@start=$$(date +%s.%N); \
+	for run in $(COMPACT_ECO2_RUNS); do \
+		args=$$(echo $$run | tr , ' '); name=$$(echo $$args | sed 's/+test=//; s/ +seed=/_/'); \
+		log=build/tests/compact_eco2_$$name.log; \
+		echo "compact eco2 bench: $$args"; \
+		$(SIM) $(COMPACT_ECO2_BENCH_FILES) --top apl_tb --threads 4 $$args +period_ns=12.5 > $$log 2>&1; status=$$?; \
+		grep "^run .*STATUS\[6\] checked" $$log; tail -n 1 $$log; \
+		if [ $$status -ne 0 ] || $(call compact_eco2_failed,$$log); then \
+			grep -m 3 '^MISMATCH' $$log; echo "compact eco2 bench: $$args FAIL, see $$log"; exit 1; fi; \
+	done; \
+	echo "compact eco2 bench: $(words $(COMPACT_ECO2_RUNS)) runs passed in $$(echo "$$(date +%s.%N) - $$start" | bc | cut -d. -f1) s"
+
+# The stall cases must fail on a copy of the register file whose result stall flag never sets
+COMPACT_ECO2_FAULT = build/tests/compact_eco2_fault
+.PHONY: test-compact-eco2-fault
+test-compact-eco2-fault: compact-eco2-src
+	@mkdir -p $(COMPACT_ECO2_FAULT)
+	sed -f tests/cases/stall_never_set.sed $(COMPACT_ECO2_SRC)/rtl/apl_regs.sv > $(COMPACT_ECO2_FAULT)/apl_regs.sv
+	test "$$(diff $(COMPACT_ECO2_SRC)/rtl/apl_regs.sv $(COMPACT_ECO2_FAULT)/apl_regs.sv | grep -c "^> .*end else if (1'b0) begin")" -eq 1
+	$(SIM) $(subst $(COMPACT_ECO2_SRC)/rtl/apl_regs.sv,$(COMPACT_ECO2_FAULT)/apl_regs.sv,$(COMPACT_ECO2_BENCH_FILES)) \
+		--top apl_tb --threads 4 +test=backpressure +seed=9 +period_ns=12.5 > $(COMPACT_ECO2_FAULT)/backpressure.log 2>&1; \
+	grep -m 3 '^MISMATCH.*STATUS\[6\]' $(COMPACT_ECO2_FAULT)/backpressure.log; \
+	! grep -q '^BENCH PASS' $(COMPACT_ECO2_FAULT)/backpressure.log
+	grep -q '^MISMATCH.* read after the set: STATUS\[6\] reads 0' $(COMPACT_ECO2_FAULT)/backpressure.log
+	@echo "compact eco2 bench: the stall case failed with a result stall flag that never sets, as it must"
+
+# Mutants of the result stall logic, one changed line each from a sed script. Every mutant must make a run
+# fail. The backpressure run, which holds the stall cases, goes first, then the others in the design file's
+# order, two mutants at a time.
+COMPACT_ECO2_MUTANT = build/tests/compact_eco2_mutants
+COMPACT_ECO2_MUTANTS = $(patsubst tests/cases/%.sed,%,$(sort $(wildcard tests/cases/stall_*.sed)))
+COMPACT_ECO2_MUTANT_RUNS = $(filter +test=backpressure%,$(COMPACT_ECO2_RUNS)) \
+	$(filter-out +test=backpressure%,$(COMPACT_ECO2_RUNS))
+
+.PHONY: test-compact-eco2-mutants
+test-compact-eco2-mutants: compact-eco2-src
+	@rm -rf $(COMPACT_ECO2_MUTANT) && mkdir -p $(COMPACT_ECO2_MUTANT)
+	@$(MAKE) --no-print-directory -j 2 -k $(addprefix $(COMPACT_ECO2_MUTANT)/,$(addsuffix .verdict,$(COMPACT_ECO2_MUTANTS))) || \
+		{ echo "compact eco2 mutants: FAIL"; exit 1; }
+	@survivors=$$(cat $(COMPACT_ECO2_MUTANT)/*.verdict | grep -c 'survived'); \
+	echo "compact eco2 mutants: $$(($(words $(COMPACT_ECO2_MUTANTS)) - survivors)) of $(words $(COMPACT_ECO2_MUTANTS)) caught"; \
+	[ $$survivors -eq 0 ]
+
+# A mutant's folder holds its RTL file, the logs of its runs and its verdict
+$(COMPACT_ECO2_MUTANT)/%.verdict: FORCE
+	@name=$*; dir=$(COMPACT_ECO2_MUTANT)/$$name; mkdir -p $$dir; \
+	case $$name in stall_idle_*|stall_waiting_*|stall_hold_*|stall_bank_*) module=apl_sequencer;; *) module=apl_regs;; esac; \
+	original=$(COMPACT_ECO2_SRC)/rtl/$$module.sv; \
+	sed -f tests/cases/$$name.sed $$original > $$dir/$$module.sv; \
+	changed=$$(diff $$original $$dir/$$module.sv | grep -c '^>'); \
+	if [ $$changed -ne 1 ]; then echo "compact eco2 mutants: $$name changed $$changed lines of $$module.sv, not one"; exit 1; fi; \
+	files=$$(echo "$(COMPACT_ECO2_BENCH_FILES)" | sed "s#$$original#$$dir/$$module.sv#"); \
+	for run in $(COMPACT_ECO2_MUTANT_RUNS); do \
+		args=$$(echo $$run | tr , ' '); test=$$(echo $$run | sed 's/+test=//; s/,.*//'); log=$$dir/$$test.log; \
+		$(SIM) $$files --top apl_tb --threads 2 $$args +period_ns=12.5 > $$log 2>&1; \
+		grep -q '^run .*: seed' $$log || { echo "compact eco2 mutants: $$name did not build, see $$log"; exit 1; }; \
+		if $(call compact_eco2_failed,$$log); then \
+			echo "$$name: caught by the $$test run, $$(grep -m 1 '^MISMATCH' $$log | sed 's/^MISMATCH at [0-9.]* ns: //')" > $@; \
+			echo "compact eco2 mutants: $$(cat $@)"; exit 0; fi; \
+	done; \
+	echo "$$name: survived every run" > $@; echo "compact eco2 mutants: $$(cat $@)"
