@@ -126,7 +126,7 @@ Every field resets to 0. Template column j of a row is bit j of its half word. T
 Searches
 --------
 
-A search starts when a full tile buffer is waiting, ``CONTROL.hold`` is clear and one of the two result banks is free. When all three already hold, the search starts 3 ``clk`` cycles after the tile's last beat is accepted (specification, section Latencies). At the start the block latches ``ANCHOR_COUNT``, ``SCORE_THRESHOLD`` and ``RESIDUAL_LIMIT`` into the bank that the tile will use. ``STATUS[0]`` is high from the cycle after the start of the search until the fit unit has taken its last peak, and writes are refused from the start cycle itself. The bank is freed when the last beat of the tile's record has been taken at the result port, so at most two tiles are between the start of the search and the end of their record.
+A search starts when a full tile buffer is waiting, ``CONTROL.hold`` is clear and one of the two result banks is free. When all three already hold, the search starts 3 ``clk`` cycles after the tile's last beat is accepted (specification, section Latencies). At the start the block latches ``ANCHOR_COUNT``, ``SCORE_THRESHOLD`` and ``RESIDUAL_LIMIT`` into the bank that the tile will use. ``STATUS[0]`` is high from the cycle after the start of the search until the fit unit has taken its last peak, and writes are refused from the start cycle itself. The bank is freed in the cycle in which the last beat of the tile's record leaves the fit unit for the result output stage. With ``result_ready`` high that is the cycle in which the beat is taken at the result port. While ``result_ready`` is low the output stage can still hold the record's last two beats, so a third search can start before they are taken.
 
 ``STATUS[1]`` is high from the first cycle of a fit until the record's last beat has left the fit unit for the output stage. With ``result_ready`` high that is the cycle before the last beat appears at the result port, and while ``result_ready`` is low and the record waits, ``STATUS[1]`` stays high.
 
