@@ -1,5 +1,5 @@
 #!/bin/bash
-# Full sign-off of both levels, the ECO and the compact derivative from a clean checkout
+# Full sign-off of both levels, the ECO, the compact derivative and its ECO 2 from a clean checkout
 cd "$(dirname "$0")/.."
 logs=${SIGNOFF_LOGS:-build/checks}
 mkdir -p "$logs"
@@ -24,14 +24,16 @@ step() {
     grep -E '^(SIGNOFF|flat:|hold:|power:|scan:|xprop:|floorplan: .*(FAIL|checks))' "$logs/step_$name.log" | tail -n 12 | sed 's/^/    /'
 }
 
-# Layouts: the lane, release 1.1's top, the ECO on it, and the compact derivative
+# Layouts: the lane, release 1.1's top, the ECO on it, the compact derivative's base with spares and its ECO 2
 step lane_layout make lane-abstract
 step top_layout make top-eco
 step eco1_layout make top-eco1
 step compact_layout make top-compact
+step compact_eco2_layout make top-compact-eco2
 
-# Synthesis of the patched RTL, which the ECO's sign-off proves its netlist against
+# Synthesis of the patched RTL, which each ECO's sign-off proves its netlist against
 step eco1_synth make eco1-synth
+step compact_eco2_synth make compact-eco2-synth
 
 # The sign-off command, lane first, since both tops read its report
 # SIGNOFF_ARGS can add --record, which renews runs/signoff.csv
@@ -39,6 +41,7 @@ step signoff_lane signoff run signoff/apl_lane.toml --out build/signoff/apl_lane
 step signoff_top signoff run signoff/luffing_apl.toml --out build/signoff/luffing_apl ${SIGNOFF_ARGS:-}
 step signoff_eco1 signoff run signoff/luffing_apl_eco1.toml --out build/signoff/luffing_apl_eco1 ${SIGNOFF_ARGS:-}
 step signoff_compact signoff run signoff/luffing_apl_compact.toml --out build/signoff/luffing_apl_compact ${SIGNOFF_ARGS:-}
+step signoff_compact_eco2 signoff run signoff/luffing_apl_compact_eco2.toml --out build/signoff/luffing_apl_compact_eco2 ${SIGNOFF_ARGS:-}
 
 # Targets that the command does not measure, on the ECO's layout
 step flat make check-flat
@@ -67,6 +70,23 @@ step compact_xprop make check-xprop "${compact[@]}"
 step compact_xprop_fault make check-xprop-netlist-fault "${compact[@]}"
 step compact_floorplan_top make check-floorplan-compact
 step compact_floorplan_top_final make check-floorplan-top-final "${compact[@]}"
+step compact_spares make check-spares "${compact[@]}"
+step compact_spares_fault make check-spares-fault "${compact[@]}"
+
+# The same targets on the derivative's ECO 2 layout, with its own bench, mutants and start check
+eco2=(CHECK_VARIANT=compact_eco2)
+step compact_eco2_base make check-compact-eco2-base
+step compact_eco2_base_fault make check-compact-eco2-base-fault
+step compact_eco2_bench make test-compact-eco2
+step compact_eco2_mutants make test-compact-eco2-mutants
+step compact_eco2_flat make check-flat "${eco2[@]}"
+step compact_eco2_hold make check-hold "${eco2[@]}"
+step compact_eco2_power make check-power "${eco2[@]}"
+step compact_eco2_scan make check-scan "${eco2[@]}"
+step compact_eco2_xprop make check-xprop "${eco2[@]}"
+step compact_eco2_xprop_fault make check-xprop-netlist-fault "${eco2[@]}"
+step compact_eco2_floorplan_top_final make check-floorplan-top-final "${eco2[@]}"
+step compact_eco2_spares make check-spares "${eco2[@]}"
 
 echo
 if [ "$failed" -gt 0 ]; then
