@@ -41,19 +41,19 @@ luffing_apl_compact,bench_idle_start_ns,241506
 luffing_apl_compact,bench_load_end_ns,220794
 luffing_apl_compact,bench_load_start_ns,118394
 luffing_apl_compact,bench_spread_anchor_cycles,113
-luffing_apl_compact,cell_area_um2,358237
+luffing_apl_compact,cell_area_um2,358680
 luffing_apl_compact,core_area_um2,4.79309e+06
 luffing_apl_compact,die_area_um2,4.8857e+06
-luffing_apl_compact,excepted_endpoints,8006
+luffing_apl_compact,excepted_endpoints,8004
 luffing_apl_compact,exceptions,20
-luffing_apl_compact,hold_slack_ns,0.096264
+luffing_apl_compact,hold_slack_ns,0.083335
 luffing_apl_compact,max_delays_ns,72.5
 luffing_apl_compact,period_ns,12.5
-luffing_apl_compact,power_mw,75.8415
-luffing_apl_compact,setup_slack_ns,1.12347
+luffing_apl_compact,power_mw,75.4031
+luffing_apl_compact,setup_slack_ns,0.387803
 luffing_apl_compact,synth_cells,20052
-luffing_apl_compact,timed_endpoints,39481
-luffing_apl_compact,wire_length_um,2.47207e+06
+luffing_apl_compact,timed_endpoints,39480
+luffing_apl_compact,wire_length_um,2.46545e+06
 luffing_apl_eco1,bench_anchor_cycles,97
 luffing_apl_eco1,bench_idle_end_ns,243606
 luffing_apl_eco1,bench_idle_start_ns,241106

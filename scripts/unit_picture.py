@@ -118,7 +118,7 @@ def read_def(path):
 def attribute(components, nets, classes):
     units = {}
     for name, (macro, _, _, _) in components.items():
-        if classes.get(macro) != "CORE" or PHYSICAL.search(macro):
+        if classes.get(macro) != "CORE" or PHYSICAL.search(macro) and unit_of(name) != "spare":
             continue
         if CLOCK_CELL.search(macro) or name.startswith(("clkbuf", "clkload", "top_cts")):
             units[name] = "clock"
