@@ -389,6 +389,7 @@ if {$level eq "lane"} {
     set expected_clock {8 clk 9 clk 10 host_clk}
 }
 set chained 0
+set chain_members {}
 foreach index $chains {
     set port [$block findBTerm "scan_in\[$index\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -414,6 +415,7 @@ foreach index $chains {
     set ok [expr {[llength $members] > 0 && $clocks eq [list $want] && !$ends_on_sync}]
     verdict scan/chain$index $ok "[llength $members] flip-flops on $clocks (target $want only), ends on [expr {$last eq {} ? {nothing} : [$last getName]}]"
     incr chained [llength $members]
+    lappend chain_members {*}$members
 }
 if {$level eq "lane"} {
     verdict scan/coverage [expr {$chained == [llength $flops]}] "$chained of [llength $flops] scan flip-flops on a chain"
@@ -445,7 +447,17 @@ if {$level eq "lane"} {
         }
         verdict scan/lane_chain$index $ok "scan_in\[$index\] drives u_lane[expr {$index / 2}] scan_in\[[expr {$index % 2}]\]"
     }
-    set top_flops [llength $flops]
+    # List the unused spare flip-flops, which stay outside the chains, by name
+    set spares {}
+    foreach inst $flops {
+        if {[string match spare_* [$inst getName]] && [lsearch -exact $chain_members $inst] < 0} {
+            lappend spares [$inst getName]
+        }
+    }
+    if {[llength $spares] > 0} {
+        puts "floorplan: [llength $spares] spare flip-flops outside the chains: [join $spares { }]"
+    }
+    set top_flops [expr {[llength $flops] - [llength $spares]}]
     verdict scan/coverage [expr {$chained == $top_flops}] "$chained of $top_flops top scan flip-flops on a chain"
 }
 
