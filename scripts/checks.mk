@@ -81,7 +81,7 @@ check-floorplan-top-final:
 	[ $$status -eq 0 ] && grep -q '^floorplan: [0-9]* checks, 0 failed' $(CHECK_OUT)/floorplan_top_final.log
 
 # Small pictures of the final layouts for the documents
-.PHONY: pictures picture-units pictures-compact
+.PHONY: pictures picture-units pictures-compact picture-eco2
 pictures: picture-units pictures-compact
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_BASE_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def \
 	PICTURE_RESOLUTION=1.5 PICTURE_FILE=$(CURDIR)/doc/images/apl_lane.png $(OPENROAD_VIEW) scripts/picture.tcl
@@ -101,6 +101,13 @@ pictures-compact:
 	$(UNIT_PICTURE_PYTHON) scripts/unit_picture.py --macros 9 --def $(COMPACT_PICTURE_DEF) \
 		--out doc/images/luffing_apl_compact_units.png \
 		$(addprefix --lef ,$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(TOP_SRAM_VIEWS)) $(TOP_LANE_LEF))
+
+# ECO 2: the used spares and the change's nets beside the register block
+ECO2_USED = $(shell sed -n 's/^spare \(spare_[a-z0-9_]*\) .*/\1/p' build/compact_eco2/layout/edit.txt)
+picture-eco2:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_CHECK_LEFS)" PICTURE_DEF=$(TOP_WORK)/results/sky130hd/$(TOP)/compact_eco2/6_final.def \
+	PICTURE_INSTS="$(ECO2_USED)" PICTURE_AREA="760 680 1010 1200" PICTURE_RESOLUTION=0.5 \
+	PICTURE_FILE=$(CURDIR)/doc/images/luffing_apl_compact_eco2.png $(OPENROAD_GUI) scripts/eco2_picture.tcl
 
 # The top's placed cells coloured by unit, with the macros and the data flow
 UNIT_PICTURE_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def

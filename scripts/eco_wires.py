@@ -261,6 +261,39 @@ def cut_stub(design, net, instance, pin, lef_pins, sizes, vias):
     return len(removed), sorted(layers)
 
 
+# Old elements of a net that the routed wire no longer has: a segment must lie within the routed segments
+# on its line, and a via or patch must stand as it was
+def uncovered(existing, statements, vias):
+    lines = collections.defaultdict(list)
+    others = set()
+    for statement in statements:
+        for item in elements(statement, vias):
+            if item[0] == "segment":
+                _, layer, (ax, ay), (bx, by) = item
+                key = (layer, "x", ax) if ax == bx else (layer, "y", ay)
+                span = (min(ay, by), max(ay, by)) if ax == bx else (min(ax, bx), max(ax, bx))
+                lines[key].append(span)
+            else:
+                others.add(item)
+    lost = []
+    for statement in existing:
+        for item in elements(statement, vias):
+            if item[0] == "segment":
+                _, layer, (ax, ay), (bx, by) = item
+                key = (layer, "x", ax) if ax == bx else (layer, "y", ay)
+                low, high = (min(ay, by), max(ay, by)) if ax == bx else (min(ax, bx), max(ax, bx))
+                for start, end in sorted(lines[key]):
+                    if start <= low <= end:
+                        low = max(low, end)
+                if low < high:
+                    lost.append(statement)
+                    break
+            elif item not in others:
+                lost.append(statement)
+                break
+    return lost
+
+
 # Leave out the vias of a branch that stand where the net already has one, as where a branch ends on the
 # access of an old pin: two cuts on one spot count as a short
 def drop_repeated_vias(existing, statements, vias):
@@ -360,6 +393,7 @@ def main():
                    + [f"branch {net} {' '.join(pins)}" for net, pins in branches],
                    new + retied + [net for net, _ in branches])]
         added = collections.defaultdict(list)
+        moved_by_router = {}
         for name, spec, nets in passes:
             current = os.path.join(options.work, f"{name}_in.def")
             design.write(current)
@@ -390,6 +424,13 @@ def main():
                 if layers & HELD_LAYERS:
                     raise Failure(f"pass {name} routed {net} on a held layer: {sorted(layers & HELD_LAYERS)}")
                 _, existing = design.routing(net)
+                # Keep every old shape, also where the router had moved one, and say so
+                lost = uncovered(existing, statements, design.vias)
+                if lost:
+                    print(f"eco wires: {net}: {len(lost)} old statements that the router moved are kept as they "
+                          f"were, the first {lost[0]}")
+                    moved_by_router[net] = len(lost)
+                statements = [statement for statement in statements if statement not in existing]
                 statements = drop_repeated_vias(existing, statements, design.vias)
                 design.set_routing(net, existing + statements)
                 added[net] = statements
@@ -408,8 +449,10 @@ def main():
                 layers = set()
                 for statement in added[net]:
                     layers |= statement_layers(statement, design.vias)
+                kept = f", {moved_by_router[net]} old statements kept where the router moved them" \
+                    if net in moved_by_router else ""
                 file.write(f"{net} tapped {'/'.join(sorted(base_layers[net]))} branch to {' '.join(pins)} "
-                           f"on {'/'.join(sorted(layers))}\n")
+                           f"on {'/'.join(sorted(layers))}{kept}\n")
             for net in retied:
                 layers = set()
                 for statement in added[net]:

@@ -160,8 +160,33 @@ proc nearest_spare {block master anchors} {
     return $best
 }
 
-# Nets of a repeater tree, each with its polarity against the root
-proc repeater_tree {root} {
+# Root of the repeater tree that holds a net, with the net's polarity against it
+proc tree_root {net} {
+    set polarity 0
+    while {1} {
+        set driver [driver_of $net]
+        set cell [[$driver getMaster] getName]
+        if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} $cell]} {
+            return [list $net $polarity]
+        }
+        if {[regexp {__(inv|clkinv)_} $cell]} {
+            set polarity [expr {1 - $polarity}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Nets of the repeater tree that holds a net, each with its polarity against that net
+proc repeater_tree {net} {
+    lassign [tree_root $net] root offset
+    set found {}
+    foreach {tree_net polarity} [tree_nets $root] {
+        lappend found $tree_net [expr {$polarity ^ $offset}]
+    }
+    return $found
+}
+
+proc tree_nets {root} {
     set found [list $root 0]
     set queue [list $root 0]
     while {[llength $queue] > 0} {
@@ -182,18 +207,42 @@ proc repeater_tree {root} {
     return $found
 }
 
-# Net of a tree with a given polarity whose nearest pin is nearest to a point
+# Highest routing level of a net's wire: 1 for li1, 4 for met3
+proc wire_level {net} {
+    set level 0
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+        return 0
+    }
+    set shape [odb::new_dbShape]
+    set iterator [odb::new_dbWireShapeItr]
+    odb::dbWireShapeItr_begin $iterator $wire
+    while {[odb::dbWireShapeItr_next $iterator $shape]} {
+        if {[$shape isVia]} {
+            set shape_level [[[$shape getTechVia] getTopLayer] getRoutingLevel]
+        } else {
+            set shape_level [[$shape getTechLayer] getRoutingLevel]
+        }
+        set level [expr {max($level, $shape_level)}]
+    }
+    return $level
+}
+
+# Net of a tree with a given polarity whose nearest pin is nearest to a point. Nets wired on met1 to met3
+# alone come first, since the ECO keeps every shape of a tapped net and may add none on met4.
 proc nearest_tap {root polarity x y} {
     set best ""
     foreach {net net_polarity} [repeater_tree $root] {
         if {$net_polarity != $polarity} {
             continue
         }
+        set held [expr {[wire_level $net] > 4}]
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] found pin_x pin_y
             set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
+            if {$best eq "" || $held < $best_held || ($held == $best_held && $distance < $best_distance)} {
                 set best $net
+                set best_held $held
                 set best_distance $distance
             }
         }
@@ -202,6 +251,16 @@ proc nearest_tap {root polarity x y} {
         error "eco2: no net of polarity $polarity in the tree of [$root getName]"
     }
     return $best
+}
+
+# Driver of the net nearest the root of a tree, with a given polarity, that is wired on met1 to met3 alone
+proc tap_anchor {root polarity} {
+    foreach {net net_polarity} [repeater_tree $root] {
+        if {$net_polarity == $polarity && [wire_level $net] <= 4} {
+            return [driver_of $net]
+        }
+    }
+    error "eco2: no net of polarity $polarity on met1 to met3 in the tree of [$root getName]"
 }
 
 proc driver_of {net} {
@@ -215,18 +274,21 @@ proc driver_of {net} {
 
 # Map the change onto spares. Each gate is anchored at the cells whose pins it joins, and each input that taps
 # an existing signal takes the net of its repeater tree, of the right polarity, that comes nearest the spare,
-# so that no long branch loads a weak driver on the sequencer's start path.
+# so that no long branch loads a weak driver on the sequencer's start path. A gate that only taps sits by the
+# first net of its tree that lies on met1 to met3, and its own output makes the long run: the flag flip-flop
+# alone drove 400 um to the read data register at 1.62 ns and 126 fF at ss.
 set read_mux [driver_of $read6_old]
 set gates [list \
     flag sdfrtp_1 [list CLK $clock D eco2_next RESET_B $reset SCE $scan_enable SCD $scan_link] Q eco2_flag \
         [list $status5] \
     set nor2_2 [list A [list $ready_n 0] B [list $start_n 1]] Y eco2_set \
-        [list [driver_of $ready_n] [driver_of $start_n]] \
+        [list [tap_anchor $ready_n 0] [tap_anchor $start_n 1]] \
     set_n inv_2 [list A eco2_set] Y eco2_set_n [list $status5] \
-    write6_n inv_2 [list A [list $write6 0]] Y eco2_write6_n [list $status5] \
+    write6_n inv_2 [list A [list $write6 0]] Y eco2_write6_n [list [tap_anchor $write6 0]] \
     keep_n o21ai_2 [list A1 [list $strobe_n 0] A2 eco2_write6_n B1 eco2_flag] Y eco2_keep_n [list $status5] \
     next nand2_2 [list A eco2_set_n B eco2_keep_n] Y eco2_next [list $status5] \
-    read_n nand2_2 [list A [list $status_select 0] B eco2_flag] Y eco2_read_n [list $read_mux $read6_register] \
+    read_n nand2_2 [list A [list $status_select 0] B eco2_flag] Y eco2_read_n \
+        [list [tap_anchor $status_select 0] $status5] \
     read_term nor2_2 [list A [list $template_done 0] B eco2_read_n] Y eco2_read_term [list $read_mux $read6_register] \
     read_or_n nor2_2 [list A $read6_old B eco2_read_term] Y eco2_read_or_n [list $read_mux $read6_register] \
     read6 inv_2 [list A eco2_read_or_n] Y eco2_read6 [list $read_mux $read6_register] \
@@ -264,6 +326,14 @@ foreach {function master inputs output_pin output anchors} $gates {
     [$spare findITerm $output_pin] connect [$block findNet $output]
     note $record [format "spare %-28s %-14s as %-10s at %7.1f %7.1f um" [$spare getName] $master $function \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Every tapped net must lie on met1 to met3, so that its wire can stay as it is
+foreach name [lsort -unique $touched] {
+    set level [wire_level [$block findNet $name]]
+    if {$level > 4} {
+        error "eco2: tapped net $name has wire above met3"
+    }
 }
 
 # Move the read data register's D pin onto the new OR, and splice the flag into the chain ahead of STATUS[5]
