@@ -423,18 +423,23 @@ def main():
                     layers |= statement_layers(statement, design.vias)
                 if layers & HELD_LAYERS:
                     raise Failure(f"pass {name} routed {net} on a held layer: {sorted(layers & HELD_LAYERS)}")
+                # Take the router's wire of a tapped net, which holds the old one, split where the branch
+                # joins it, so that the joint is a real one. Put back any old shape that the router moved,
+                # so that every old shape stays.
                 _, existing = design.routing(net)
-                # Keep every old shape, also where the router had moved one, and say so
                 lost = uncovered(existing, statements, design.vias)
                 if lost:
                     print(f"eco wires: {net}: {len(lost)} old statements that the router moved are kept as they "
                           f"were, the first {lost[0]}")
                     moved_by_router[net] = len(lost)
-                statements = [statement for statement in statements if statement not in existing]
-                statements = drop_repeated_vias(existing, statements, design.vias)
-                design.set_routing(net, existing + statements)
-                added[net] = statements
-                print(f"eco wires: {net}: {len(statements)} statements added on {', '.join(sorted(layers))}")
+                    statements = statements + drop_repeated_vias(statements, lost, design.vias)
+                design.set_routing(net, statements)
+                added[net] = [statement for statement in statements if statement not in existing]
+                layers = set()
+                for statement in added[net]:
+                    layers |= statement_layers(statement, design.vias)
+                print(f"eco wires: {net}: {len(statements)} statements, {len(added[net])} new, on "
+                      f"{', '.join(sorted(layers))}")
         design.write(options.out)
 
         # Record every touched net with its base layers and what the ECO did to it
