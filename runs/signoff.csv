@@ -54,6 +54,25 @@ luffing_apl_compact,setup_slack_ns,0.387803
 luffing_apl_compact,synth_cells,20052
 luffing_apl_compact,timed_endpoints,39480
 luffing_apl_compact,wire_length_um,2.46545e+06
+luffing_apl_compact_eco2,bench_anchor_cycles,97
+luffing_apl_compact_eco2,bench_idle_end_ns,244006
+luffing_apl_compact_eco2,bench_idle_start_ns,241506
+luffing_apl_compact_eco2,bench_load_end_ns,220794
+luffing_apl_compact_eco2,bench_load_start_ns,118394
+luffing_apl_compact_eco2,bench_spread_anchor_cycles,113
+luffing_apl_compact_eco2,cell_area_um2,358680
+luffing_apl_compact_eco2,core_area_um2,4.79309e+06
+luffing_apl_compact_eco2,die_area_um2,4.8857e+06
+luffing_apl_compact_eco2,excepted_endpoints,8006
+luffing_apl_compact_eco2,exceptions,20
+luffing_apl_compact_eco2,hold_slack_ns,0.083201
+luffing_apl_compact_eco2,max_delays_ns,72.5
+luffing_apl_compact_eco2,period_ns,12.5
+luffing_apl_compact_eco2,power_mw,75.414
+luffing_apl_compact_eco2,setup_slack_ns,0.385043
+luffing_apl_compact_eco2,synth_cells,19972
+luffing_apl_compact_eco2,timed_endpoints,39486
+luffing_apl_compact_eco2,wire_length_um,2.46814e+06
 luffing_apl_eco1,bench_anchor_cycles,97
 luffing_apl_eco1,bench_idle_end_ns,243606
 luffing_apl_eco1,bench_idle_start_ns,241106
