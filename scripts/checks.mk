@@ -16,6 +16,7 @@ CHECK_TOP_RESULTS := $(COMPACT_ECO_RESULTS)
 SIGNOFF_TOP_OUT := build/signoff/luffing_apl_compact
 CHECK_OUT := build/checks/compact
 RTL_DESIGN := designs/luffing_apl_compact.json
+export FLAT_CLOCK_LEAF := $(shell sed -n 's/^STATUS\[5\] flip-flop .*, clock \([^,]*\),.*/\1/p' build/compact_eco2/layout/edit.txt 2>/dev/null)
 POWER_BENCH := $(COMPACT_SRC)/model/apl_model.sv $(COMPACT_SRC)/tb/apl_tb_pkg.sv $(COMPACT_SRC)/tb/apl_tb.sv
 export INSERTION_SRAMS := u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_tmpl_sram
 export FLAT_BRANCHES := 10
@@ -27,6 +28,7 @@ CHECK_TOP_RESULTS := $(TOP_WORK)/results/sky130hd/$(TOP)/compact_eco2
 SIGNOFF_TOP_OUT := build/signoff/luffing_apl_compact_eco2
 CHECK_OUT := build/checks/compact_eco2
 RTL_DESIGN := designs/luffing_apl_compact_eco2.json
+export FLAT_CLOCK_LEAF := $(shell sed -n 's/^STATUS\[5\] flip-flop .*, clock \([^,]*\),.*/\1/p' build/compact_eco2/layout/edit.txt 2>/dev/null)
 POWER_BENCH := $(addprefix build/compact_eco2/src/,model/apl_model.sv tb/apl_tb_pkg.sv tb/apl_tb.sv)
 export INSERTION_SRAMS := u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_tmpl_sram
 export FLAT_BRANCHES := 10
@@ -156,6 +158,14 @@ check-flat-fault:
 	grep -q 'FAIL  setup/func' $(CHECK_OUT)/flat_fault.log
 	grep -q 'FAIL  sram_slew/func' $(CHECK_OUT)/flat_fault.log
 	@grep '^flat:' $(CHECK_OUT)/flat_fault.log
+ifneq ($(FLAT_CLOCK_LEAF),)
+	leaf=$$(sed -n 's/.*on the other leaves (worst \(.*\))$$/\1/p' $(CHECK_OUT)/flat_func_ss_100C_1v60.log); \
+	test -n "$$leaf" && ! FLAT_CLOCK_LEAF=$$leaf FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_LANE=$(SIGNOFF_LANE_OUT) FLAT_MODE=func \
+		FLAT_CORNER=ss_100C_1v60 FLAT_SDC=constraints/luffing_apl.func.sdc FLAT_REPORT=$(CHECK_OUT)/flat_leaf_fault \
+		FLAT_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_TYPICAL_LIBS)" \
+		sta -no_splash -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat_leaf_fault.log 2>&1
+	grep 'FAIL  clock_leaf/func' $(CHECK_OUT)/flat_leaf_fault.log
+endif
 
 # The power check with every clock gate held open through the idle windows must fail
 .PHONY: check-power-fault

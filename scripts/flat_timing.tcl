@@ -56,6 +56,31 @@ verdict hold [expr {$hold >= 0.0}] [format "worst hold slack %.3f ns" $hold]
 report_checks -path_delay max -group_path_count 3 -format end > $env(FLAT_REPORT).setup
 report_checks -path_delay min -group_path_count 3 -format end > $env(FLAT_REPORT).hold
 
+# Slew at the register clock pins of one leaf, against those of every other leaf
+if {[info exists env(FLAT_CLOCK_LEAF)] && $env(FLAT_CLOCK_LEAF) eq ""} {
+    verdict clock_leaf 0 "no clock leaf named, as from a missing ECO record"
+} elseif {[info exists env(FLAT_CLOCK_LEAF)]} {
+    set leaf_worst -1.0
+    set tree_worst -1.0
+    set tree_worst_leaf none
+    foreach pin [all_registers -clock_pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[get_full_name $net] eq $env(FLAT_CLOCK_LEAF)} {
+            set leaf_worst [expr {max($leaf_worst, $slew)}]
+        } elseif {$slew > $tree_worst} {
+            set tree_worst $slew
+            set tree_worst_leaf [get_full_name $net]
+        }
+    }
+    verdict clock_leaf [expr {$leaf_worst >= 0.0 && $leaf_worst <= $tree_worst}] \
+        [format "clock pins of %s at %.3f ns at most, %.3f ns on the other leaves (worst %s)" \
+            $env(FLAT_CLOCK_LEAF) $leaf_worst $tree_worst $tree_worst_leaf]
+}
+
 # SRAM input slew
 # The design limit is the cells' 1.5 ns, and sign-off holds the SRAM address and mask pins to it. The
 # SRAM view's own default of 0.5 ns holds here, on every data and control input.
