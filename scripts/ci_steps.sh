@@ -17,6 +17,13 @@ step compact_elab make test-compact-elab
 step compact_sizes_short make test-compact-sizes-short
 step compact_mutants make test-compact-mutants
 
+# The derivative's ECO 2 sources, sign-off configuration, RTL rules and testbench, its mutants and bad input
+step compact_eco2_src make compact-eco2-src
+step signoff_compact_eco2_bench signoff run signoff/luffing_apl_compact_eco2.toml --only lock,design,bench --out build/ci/signoff_compact_eco2
+step compact_eco2_bench make test-compact-eco2
+step compact_eco2_bench_fault make test-compact-eco2-fault
+step compact_eco2_mutants make test-compact-eco2-mutants
+
 # Lane bench at OFFSETS 8, 10, 11, 12 and 16
 step lane_bench make test-lane
 
