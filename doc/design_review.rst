@@ -540,3 +540,83 @@ Release 2.1 makes the compact derivative's top generic in ``OFFSETS`` (specifica
      - note
      - Compare the final DEF with release 2.0's before signing off again.
      - The rebuilt final DEF was byte-identical to release 2.0's (``runs/offsets.rst``).
+
+Release 2.2
+-----------
+
+Release 2.2 places spare cells in the compact derivative's base and adds ``STATUS[6]`` by a metal-only ECO on them (document ECO 2). Rows H1 to H5 come from a first review of the plan, which was changed for each before anything was built. Rows R1 to R8 come from a second review by a fresh reviewer, who read the requirements, the plan, the RTL as released and release 2.1's netlist and layout, and tried a netlist with one tied spare flip-flop in the timer. The plan and the ECO script were then changed as the rows say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case or property
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Spares in the spine alone do not reach the ingest strip or the logic in the SRAM column's channels, where a fix would need a 683 um run with no repeater. The plan also miscounted the cluster size, the spine distance and the cluster count.
+     - high
+     - 12 clusters in the ingest strip and one or two in each channel that holds logic: 52 clusters, 780 cells.
+     - ``make check-spares``: the largest distance from a top cell to a cluster is 199.4 um inside the spine, 379.5 um west of it (a repeater in the channel north of the template SRAM) and 992.0 um east of it (repeaters between the lanes, where no cluster stands); 27,638 placed cells against 29,000.
+   * - H2
+     - A flag clocked from a gated leaf of the register block samples only on host writes and never sets in a real stall, and scan mode, which opens every gate, hides it.
+     - medium
+     - The flag's ``CLK`` is on the leaf of ``STATUS[5]``'s flip-flop, which the ECO script walks back to the ``clk`` port through buffers and inverters alone.
+     - The script's record (20 buffers and inverters, no gate); sign-off's ``equiv`` on the ECO; the bench's stall with no host access for 2,052 cycles before it.
+   * - H3
+     - A new sink on a leaf can break the clock slew at ss, which a metal-only change cannot mend by resizing.
+     - medium
+     - Check the leaf at ss and ff in both modes, and drive the flag through a spare ``buf_4`` if it has no room.
+     - ``make check-flat`` on the ECO compares the slew at the leaf's clock pins with every other leaf's at ss and ff in both modes; sign-off's ``clocks``. No buffer was needed.
+   * - H4
+     - Rerouting a net whose pins change drops its met4 segments and via3 cuts, which the ECO must keep.
+     - medium
+     - Stubs are cut and new branches added, with every other shape kept. The cut fails on a held layer, and taps are only taken on nets wired on met1 to met3. The flag joins ``STATUS[5]``'s chain ahead of it, since the branch behind it runs on met4.
+     - Sign-off's ``frozen`` (layers met4, via3, via4, met5; base layers); the table of touched nets in ``runs/eco2.rst``.
+   * - H5
+     - The base reads ``STATUS[6]`` as 0, so synthesis need not have kept a ``STATUS`` read select or write strobe.
+     - low
+     - Find both in the base netlist first.
+     - Both exist (``_11496_``, ``_13630_``), found by query beside ``STATUS[5]``; no decode was drawn (document ECO 2).
+   * - R1
+     - A spare flip-flop with its clock tied low may leave an unclocked register pin, which sign-off's ``constrained`` check could fail.
+     - high
+     - Kept as planned, and tried on the base's first sign-off run.
+     - ``constrained`` passed on the base (19 of 19) and on the ECO with the 103 unused spare flip-flops tied.
+   * - R2
+     - Drawing the fill again after the ECO changes met4 and met5 fill, and the new routes must get past the base's fill.
+     - high
+     - The ECO starts from the filled final layout, the router treats the fill as obstacles, and no fill is drawn again.
+     - Sign-off's ``frozen``: layers met4, via3, via4, met5 and base layers unchanged.
+   * - R3
+     - The plan's set terms (full buffer count, bank-occupied flags) are not the RTL's, and the base has no ``bank_free`` net.
+     - medium
+     - The RTL's set is the start term with ``!bank_free``. In the netlist it is a ``nor2`` of the start logic's ``nand3b`` output and start itself.
+     - Sign-off's ``equiv`` on the ECO against the patched RTL's synthesis; the bench's set-cycle cases.
+   * - R4
+     - "The read data register" and "the held address flip-flops" each fit a register in either clock domain, and the ``host_clk`` ones would make an unsynchronized crossing.
+     - medium
+     - The OR feeds ``read_data_q[6]`` on ``clk``, and the clear uses the ``clk`` strobe and ``command_write_data_q[6]``.
+     - Sign-off's ``crossings`` on the ECO with no new entry.
+   * - R5
+     - Several new nets are 400 to 850 um long, with one ``buf_4`` a cluster, and a metal-only change cannot add a diode.
+     - medium
+     - Taps come from the repeater tree nearest the spare, and each tapping gate sits by its tap.
+     - The first layout's flag net broke the slew and load limits (1.62 ns, 126 fF at ss). On the final one, sign-off's ``electrical`` and ``antenna`` and the open antenna check pass.
+   * - R6
+     - Unused spares have constant outputs, which ``structure`` may fail, and the equivalence checks meet registers with no partner.
+     - medium
+     - Tried on the base's first sign-off run before adding any entry.
+     - ``structure``, ``equiv`` and ``rtl`` passed on the base and on the ECO with no entry for the spares.
+   * - R7
+     - The new scan links cross clock branches in shift mode.
+     - low
+     - Time them, with a spare delay cell where short.
+     - Sign-off's ``slack`` and ``make check-flat`` in shift mode; ``make check-scan`` shifts every chain with the flag in it. No delay cell was needed.
+   * - R8
+     - The bench left out a tile waiting in the hand-over cycle and one cycle later, full-rate runs ending with the flag at 0, hold cleared while both banks are occupied, a ``STATUS`` write with bit 6 at 0, and a frame of no anchors.
+     - low
+     - Added: every run reads ``STATUS`` at its end and checks every read against the model, hold is cleared while both banks are occupied, a write sets every bit but 6, and a tile waits behind a running search with reads one cycle either side of the search's end.
+     - The backpressure run's stall cases (document Verification plan). A stall that ends in a bank's hand-over cycle with the beats still in the output stage, and a frame of no anchors under a stall, are not run, and are listed there as weaknesses.

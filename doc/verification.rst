@@ -305,11 +305,12 @@ stall with no host access                      no host request from about 2,000 
 
 Weaknesses of the stall cases:
 
-- The document Interface, section Searches, frees a result bank when its record's last beat is taken at the port, so that at most two tiles are between a search start and the end of their record. The model and the RTL free it when that beat leaves the fit unit for the output stage, and the bench follows the model. The two rules give different values in the case of a write of 1 in the cycle after a stall ends (the flag reads 0, and would read 1 by the interface's rule). With ``result_ready`` low after beat 22, the waiting tile's search started 4,370 cycles before that record's last beat was taken in the backpressure run at seed 9, with three tiles between search start and record end.
+- The bench follows the model, which frees a result bank when its record's last beat leaves the fit unit for the output stage. The document Interface, section Searches, had the bank freed when that beat is taken at the port; the two rules differ in the case of a write of 1 in the cycle after a stall ends, and the guide now states the RTL's rule. With ``result_ready`` low after beat 22, the waiting tile's search started 4,370 cycles before that record's last beat was taken in the backpressure run at seed 9, with three tiles between search start and record end.
 - The bench takes a bank as free from the cycle after beat 22 is taken at the port. This rests on the output stage holding two beats and on the fit unit offering the beats of a record back to back.
 - The sequencer's idle cycle after a search comes from the model's timeline. It is checked only by the two cases of a tile waiting behind a search, at one table of four anchors.
 - Every stall case is in the backpressure run, so only that run can catch a fault that sets the flag late or keeps it set.
 - A write of 1 to ``STATUS[6]`` that a reset makes the block perform a second time is not run.
+- A stall that ends in a bank's hand-over cycle while the record's last beats still wait in the output stage, and a frame of no anchors under a stall (which also claims a bank), are not run.
 - The stall cases were run on the RTL. The netlists of ECO 2 are left to sign-off's gate runs.
 
 Running the benches
