@@ -3,6 +3,16 @@ Integration
 
 luffing_apl is delivered as a hard block for sky130hd. You place it as one macro, feed its power grid from your rings, balance your clock tree against its insertion delay and time it from its Liberty views. This guide gives what you need for each of these steps. The functional behaviour at the ports is described in the interface document (``doc/interface.rst``), and the floorplan inside the block in the floorplan document (``doc/floorplan.rst``).
 
+Release 2.2: spare cells and the result stall flag
+--------------------------------------------------
+
+Release 2.2 places 780 spare cells in the compact derivative and adds ``STATUS[6]``, the result stall flag, to it by a metal-only ECO on ten of them (document ECO 2). Release 1.2 is unchanged and does not get the flag. What changes for you in the derivative:
+
+- ``STATUS[6]`` (RO/W1C) is set in every ``clk`` cycle in which a waiting tile's search is held back only because both result banks are occupied, so it tells you that the mapper's ``result_ready`` is holding records back before ingest stalls. Write 1 to clear it. The document Interface gives the cycles, the requests that meet and the resets. Software that writes ``STATUS`` with all bits set to clear bits 2 and 5 now clears bit 6 too.
+- The ports, pins, outline and power feed are release 2.1's. The spares are tied off and held in reset, draw leakage alone and are on no scan chain. The ECO left the base's cells, their places and its met4, via3, via4 and met5 as they were, so a later fix of the same kind changes met1 to met3 and their vias alone.
+- Scan chain 8 holds 3,498 flip-flops in place of 3,497, since the flag sits in it ahead of ``STATUS[5]`` (``make check-scan CHECK_VARIANT=compact_eco2``). Chains 9 and 10 and the lanes' chains are unchanged.
+- The views come from the ECO layout: ``make handoff-compact`` builds them from ``make top-compact-eco2`` and its sign-off. The largest ``clk`` insertion delay at ss is 5.239 ns and the skew 0.576 ns (flat, ``make check-flat CHECK_VARIANT=compact_eco2``), against 5.533 and 0.477 ns in release 2.1, so take the mean arrivals from the new hand-off's ``insertion_delay.rpt``.
+
 Release 2.1: sizing parameter of the compact derivative
 -------------------------------------------------------
 
