@@ -110,3 +110,9 @@ release_2_1_lane,2026-12-25,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,df1700
 release_2_1_top,2026-12-25,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,df1700b,"release 2.1: release 1.1's top rebuilt, checksum equal; SIGNOFF PASS at the release bars, 31 checks"
 release_2_1_eco1,2026-12-25,luffing_apl_eco1,signoff,1.064,0.000,0.127,0,0,351197,df1700b,"release 2.1: ECO 1, SIGNOFF PASS at the release bars, 32 checks"
 release_2_1_compact,2026-12-25,luffing_apl_compact,signoff,1.123,0.000,0.096,0,0,358237,df1700b,"release 2.1: derivative from the generic RTL, SIGNOFF PASS at the release bars, 31 checks, record compared; final DEF equal to release 2.0's; 32 of 32 project steps; hand-off 54 files each"
+spares_base_1,2026-12-25,luffing_apl_compact,final,0.297,0.000,0.106,0,0,358680,ce1ad73,"release 2.2 base: 52 spare clusters (780 cells) after global placement; open antenna check failed on one lane 3 pin after the antenna ECO (met3 side-area ratio 3,583 against 2,774); spare CLK pins on no net"
+spares_base_3,2026-12-25,luffing_apl_compact,signoff,0.388,0.000,0.083,0,0,358680,40374bf,"release 2.2 base: CLK tied, two diodes at a faulty lane pin; SIGNOFF PASS, 30 checks, --record; 27,638 placed cells; spares 199.4 um in the spine; full load 33.098 mW (pending)"
+eco2_layout_4,2026-12-25,luffing_apl_compact_eco2,final,-0.880,-14.430,0.105,0,0,358680,7d64ffb,"release 2.2 ECO 2: one routing session, tapped wires held under another name; a 327 um branch on the start logic's nand2_1 slowed the sort's start path"
+eco2_layout_5,2026-12-25,luffing_apl_compact_eco2,signoff,0.294,0.000,0.106,0,2,358680,7d64ffb,"taps from repeater trees; sign-off failed electrical (flag net 1.624 ns, 126.1 fF at ss) and routing and DRC (mcon and met1 spacing at net676's target pin)"
+eco2_layout_6,2026-12-25,luffing_apl_compact_eco2,signoff,0.294,0.000,0.106,0,0,358680,6ee7504,"taps only on met1 to met3 nets, gates by their taps, tapped wires extended by the router; sign-off failed parasitics (net1393 open at its joint)"
+eco2_layout_7,2026-12-25,luffing_apl_compact_eco2,signoff,0.385,0.000,0.083,0,0,358680,9e8791b,"release 2.2 ECO 2: SIGNOFF PASS, 31 checks, --record; frozen 12 of 12, 0 cells added, removed, moved or resized, met4 to met5 unchanged; 10 spares used; +2,690 um on met1 to met3; full load 33.109 mW (pending)"
