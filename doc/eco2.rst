@@ -112,7 +112,7 @@ Spare                    Cell               Function       Inputs
 Clock, reset and scan
 ---------------------
 
-The flag's ``CLK`` is on ``clknet_leaf_107_clk``, the leaf that clocks ``STATUS[5]``'s flip-flop. The script walks it back to the ``clk`` port through 20 buffers and inverters and fails if it meets anything else, so the flag samples in every cycle, also when the host makes no access. The leaf's ``buf_4`` drives the new sink without a spare buffer. ``RESET_B`` takes ``STATUS[5]``'s reset net and ``SCE`` its scan enable net. The flag joins ``STATUS[5]``'s chain just ahead of it: ``u_regs.bin_threshold_q[4]`` shifts into the flag, and the flag into ``STATUS[5]``. The branch from ``STATUS[5]``'s own output to the next scan input runs on met4, so the flag could not join behind it without new met4. Its chain becomes one flip-flop longer.
+The flag's ``CLK`` is on ``clknet_leaf_107_clk``, the leaf that clocks ``STATUS[5]``'s flip-flop. The script walks it back to the ``clk`` port through 20 buffers and inverters and fails if it meets anything else, so the flag samples in every cycle, also when the host makes no access. The leaf's ``buf_4`` drives the new sink without a spare buffer. ``RESET_B`` takes ``STATUS[5]``'s reset net and ``SCE`` its scan enable net. The flag joins ``STATUS[5]``'s chain just ahead of it: ``u_regs.bin_threshold_q[4]`` shifts into the flag, and the flag into ``STATUS[5]``. The branch from ``STATUS[5]``'s own output to the next scan input runs on met4, so the flag could not join behind it without new met4. Chain 8 becomes one flip-flop longer (3,498).
 
 Layout
 ------
@@ -120,9 +120,29 @@ Layout
 ``make top-compact-eco2`` first checks that its start is the base: the final DEF, comment lines aside, must have the checksum in ``eco2/base.sha1`` (``make check-compact-eco2-base``; ``make check-compact-eco2-base-fault`` shows it failing on a layout with one cell moved). The netlist edit writes a patched DEF whose wires are the base's. ``scripts/eco_wires.py`` then wires it:
 
 1. At each pin that left a net, the access and every piece of that net's wire that then leads nowhere are cut (the old D net of ``read_data_q[6]``, and the scan link into ``STATUS[5]``). It fails if a cut piece lies on met4 or above.
-2. A spare's tie net runs as a met1 comb over the pins that it ties, so the tie nets of the four used clusters, which lie on li1 to met2, are taken up whole and routed again.
+2. A spare's tie net runs as a met1 comb over the pins that it ties, so cutting stubs leaves a used spare's pins covered. The tie nets of the four used clusters, which lie on li1 to met2, are taken up whole and routed again, which changes no held layer.
 3. The new nets, the tapped nets and those tie nets are routed in one session (``flow/scripts/eco_route.tcl``), from the DEF, in which every other net is made special with its shapes as special wires, so that the router can neither move nor reroute them, and with the routing layers set to met1 to met3. A tapped net keeps its wire in that session and the router extends it to the new pins. The router is seen to leave no violation.
 4. Only the ECO's nets are taken back into the DEF. It fails if any of their wiring lies on met4 or above. A tapped net takes the router's wire, which holds its old one split where the branch joins, and any old shape that the router moved is put back as it was.
+
+Every net that the ECO touched, with the layers of its base wire:
+
+===================================  =============  ==============  =====================================
+Net                                  Kind           Base layers     Change
+===================================  =============  ==============  =====================================
+``eco2_*`` (10 nets)                 new            -               routed on li1 to met3
+``_00754_``, ``_11496_``,            tapped         li1 to met2     branch on li1 to met3
+``_13630_``, ``clknet_leaf_107_clk``,
+``net1393``,
+``u_regs.bin_threshold_q[4]``
+``_00762_``, ``_11774_``,            tapped         li1 to met3     branch on li1 to met3
+``net4521``, ``net4917``, ``net676``
+``_11774_``                          stub cut       li1 to met3     10 pieces at ``read_data_q[6]``/D
+``u_regs.bin_threshold_q[4]``        stub cut       li1 to met2     4 pieces at ``framing_error_q``/SCD
+tie nets of ``host0``, ``host1``,    routed again   li1 to met2     on li1 to met3
+``spine03w``, ``spine05w``
+===================================  =============  ==============  =====================================
+
+The stage writes this table to ``build/compact_eco2/layout/touched.txt`` on every run.
 
 The wired DEF becomes the filled database of the flow variant ``compact_eco2``, since the base's metal fill stays, and the final stages (extraction at each corner, reports, GDS merged with the lane and the SRAMs, the open antenna check) run from it. The router treats the fill as obstacles, so no fill is drawn again.
 

@@ -25,4 +25,6 @@ Record                           Subject
 ``release_2_0.rst``               the release 2.0 run: both levels, the ECO and the compact derivative at the release bars, checks, hand-off
 ``offsets.rst``                   release 2.1: the derivative generic in ``OFFSETS``, its sizes, equivalence at 12 and its layout
 ``release_2_1.rst``               the release 2.1 run: both levels, the ECO and the derivative at the release bars, checks, hand-off
+``eco2.rst``                      release 2.2: the derivative's base with spares and ECO 2 on it, each layout and its figures
+``release_2_2.rst``               the release 2.2 run: both levels, both ECOs and the derivative's base at the release bars, checks, hand-off
 ===============================  ==========================================================
