@@ -1,7 +1,7 @@
 Compact derivative: one template SRAM (release 2.0)
 ===================================================
 
-Release 2.0 is a derivative of release 1.2 with one 2 KB template SRAM in the west column, a spine without macros and a die of at most 4.9 mm². Function, ports, registers, result records, the lane (the hardened ``apl_lane`` and its abstract, placed four times, not rebuilt) and the tile store are release 1.2's. This document is the derivative's plan: memory map, loader and host access schedule, lane port timing, floorplan, clock and power. The specification, section Compact derivative, states the derivative's differences beside release 1.2's.
+Release 2.0 is a derivative of release 1.2 with one 2 KB template SRAM in the west column, a spine without macros and a die of at most 4.9 mm². Function, ports, registers, result records, the lane (the hardened ``apl_lane`` and its abstract, placed four times, not rebuilt) and the tile store are release 1.2's. This document is the derivative's plan: memory map, loader and host access schedule, lane port timing, floorplan, clock and power. The specification, section Compact derivative, states the derivative's differences beside release 1.2's. From release 2.2 the derivative's base also holds 780 spare cells, and ``STATUS[6]`` is added on some of them by a metal-only ECO (document ECO 2).
 
 Design sources
 --------------
