@@ -116,3 +116,8 @@ eco2_layout_4,2026-12-25,luffing_apl_compact_eco2,final,-0.880,-14.430,0.105,0,0
 eco2_layout_5,2026-12-25,luffing_apl_compact_eco2,signoff,0.294,0.000,0.106,0,2,358680,7d64ffb,"taps from repeater trees; sign-off failed electrical (flag net 1.624 ns, 126.1 fF at ss) and routing and DRC (mcon and met1 spacing at net676's target pin)"
 eco2_layout_6,2026-12-25,luffing_apl_compact_eco2,signoff,0.294,0.000,0.106,0,0,358680,6ee7504,"taps only on met1 to met3 nets, gates by their taps, tapped wires extended by the router; sign-off failed parasitics (net1393 open at its joint)"
 eco2_layout_7,2026-12-25,luffing_apl_compact_eco2,signoff,0.385,0.000,0.083,0,0,358680,9e8791b,"release 2.2 ECO 2: SIGNOFF PASS, 31 checks, --record; frozen 12 of 12, 0 cells added, removed, moved or resized, met4 to met5 unchanged; 10 spares used; +2,690 um on met1 to met3; full load 33.109 mW (pending)"
+release_2_2_lane,2026-12-25,apl_lane,signoff,0.293,0.000,0.085,0,0,243285,b4c9914,"release 2.2: SIGNOFF PASS at the release bars, 29 checks, record compared; lane unchanged"
+release_2_2_top,2026-12-25,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,b4c9914,"release 2.2: release 1.1's top rebuilt, checksum equal; SIGNOFF PASS at the release bars, 31 checks"
+release_2_2_eco1,2026-12-25,luffing_apl_eco1,signoff,1.064,0.000,0.127,0,0,351197,b4c9914,"release 2.2: ECO 1, SIGNOFF PASS at the release bars, 32 checks"
+release_2_2_compact,2026-12-25,luffing_apl_compact,signoff,0.388,0.000,0.083,0,0,358680,b4c9914,"release 2.2: base with 780 spares, SIGNOFF PASS at the release bars, 31 checks, record compared; start checksum of ECO 2 equal"
+release_2_2_compact_eco2,2026-12-25,luffing_apl_compact_eco2,signoff,0.385,0.000,0.083,0,0,358680,b4c9914,"release 2.2: ECO 2, SIGNOFF PASS at the release bars, 32 checks, record compared; final DEF equal to the checkout's; 49 of 49 project steps; hand-off 54 files each, the derivative's from ECO 2"
