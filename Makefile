@@ -171,5 +171,6 @@ include flow/luffing_apl/rules.mk
 include flow/luffing_apl/eco1.mk
 include flow/luffing_apl/compact.mk
 include flow/luffing_apl/eco2.mk
+include flow/luffing_apl_100/rules.mk
 include scripts/checks.mk
 include scripts/handoff.mk
