@@ -340,3 +340,40 @@ $(COMPACT_ECO2_MUTANT)/%.verdict: FORCE
 			echo "compact eco2 mutants: $$(cat $@)"; exit 0; fi; \
 	done; \
 	echo "$$name: survived every run" > $@; echo "compact eco2 mutants: $$(cat $@)"
+
+# Speed grade benches at 10 ns: the top bench, every run of its design file, and the lane bench at OFFSETS 12
+SPEED_DESIGN = designs/luffing_apl_100.json
+SPEED_BENCH_FILES = tests/models/sky130_fd_sc_hd__sdlclkp_2.v \
+	$(call design_list,$(SPEED_DESIGN),d['bench']['files'][:1] + d['files'] + d['bench']['files'][1:])
+SPEED_RUNS = $(call design_list,$(SPEED_DESIGN),[run.replace(' ', ',') for run in d['bench']['plusargs']])
+SPEED_LANE_DESIGN = designs/apl_lane_100.json
+SPEED_LANE_BENCH_FILES = tests/models/sky130_fd_sc_hd__sdlclkp_2.v \
+	$(call design_list,$(SPEED_LANE_DESIGN),d['bench']['files'][:2] + d['files'] + d['bench']['files'][2:])
+SPEED_LANE_RUNS = $(call design_list,$(SPEED_LANE_DESIGN),[run.replace(' ', ',') for run in d['bench']['plusargs']])
+
+.PHONY: test-speed test-speed-lane
+test-speed: speed-src
+	@mkdir -p build/tests
+	@start=$$(date +%s.%N); \
+	for run in $(SPEED_RUNS); do \
+		args=$$(echo $$run | tr , ' '); name=$$(echo $$args | sed 's/+test=//; s/ +seed=/_/'); \
+		log=build/tests/speed_$$name.log; \
+		echo "speed grade bench: $$args"; \
+		$(SIM) $(SPEED_BENCH_FILES) --top apl_tb --threads 4 $$args +period_ns=10 > $$log 2>&1; status=$$?; \
+		grep "^FIGURE" $$log; tail -n 1 $$log; \
+		if [ $$status -ne 0 ] || $(call compact_eco2_failed,$$log); then \
+			grep -m 3 '^MISMATCH\|^ERROR\|FAIL' $$log; echo "speed grade bench: $$args FAIL, see $$log"; exit 1; fi; \
+	done; \
+	echo "speed grade bench: $(words $(SPEED_RUNS)) runs passed in $$(echo "$$(date +%s.%N) - $$start" | bc | cut -d. -f1) s"
+
+test-speed-lane: speed-src
+	@mkdir -p build/tests
+	@for run in $(SPEED_LANE_RUNS); do \
+		args=$$(echo $$run | tr , ' '); name=$$(echo $$args | sed 's/+test=//; s/+seed=//; s/ /_/g'); \
+		log=build/tests/speed_lane_$$name.log; \
+		echo "speed grade lane bench: $$args"; \
+		$(SIM) $(SPEED_LANE_BENCH_FILES) --top apl_lane_tb $$args +period_ns=10 > $$log 2>&1; status=$$?; \
+		grep '^FIGURE anchor_cycles' $$log; tail -n 1 $$log; \
+		if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+			echo "speed grade lane bench: $$args FAIL, see $$log"; exit 1; fi; \
+	done
