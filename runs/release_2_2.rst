@@ -49,9 +49,9 @@ Excerpt of the ECO's report::
     PASS  mutants      27 of 30 caught; control 15 of 20 caught
     PASS  record       bench_anchor_cycles 97, recorded as 97 ...
 
-The project's checks on it (``CHECK_VARIANT=compact_eco2``) and the ECO 2 steps::
+The project's checks on it (``CHECK_VARIANT=compact_eco2``) and the ECO 2 steps, with the clone's path given from its checkout::
 
-    eco2 base: /work/release9/build/.../compact_eco/6_final.def is the derivative's base layout
+    eco2 base: build/luffing_apl/results/sky130hd/luffing_apl/compact_eco/6_final.def is the derivative's base layout
     compact eco2 bench: 12 runs passed in 10 s
     compact eco2 mutants: 24 of 24 caught
     flat: pass  clock_leaf/shift/ss_100C_1v60  clock pins of clknet_leaf_107_clk at 0.203 ns at most, 0.260 ns on the other leaves
