@@ -167,13 +167,13 @@ define top_final_stages
 endef
 
 # GDS merged with the lane's and the SRAMs', with the top's pins drawn on metal and the metal fill added,
-# and a picture. The arguments are the flow, its results folder and, where not the top's, the picture and
-# the SRAM masters.
+# and a picture. The arguments are the flow, its results folder and, where not the top's, the picture, the SRAM
+# masters, the lane master and the views for the open tools.
 define top_gds_stage
 	$(1) do-gds
 	python3 flow/scripts/top_gds.py $(2)/6_1_merged.gds $(2)/6_final.gds $(2)/6_final.def \
-		$(or $(4),$(TOP_TILE_MACRO) $(TOP_TEMPLATE_MACRO)) apl_lane
-	QT_QPA_PLATFORM=offscreen $(TOP_OPEN_VIEWS) TOP_DEF=$(2)/6_final.def \
+		$(or $(4),$(TOP_TILE_MACRO) $(TOP_TEMPLATE_MACRO)) $(or $(5),apl_lane)
+	QT_QPA_PLATFORM=offscreen $(or $(6),$(TOP_OPEN_VIEWS)) TOP_DEF=$(2)/6_final.def \
 		TOP_IMAGE=$(CURDIR)/$(or $(3),$(TOP_BUILD)/final.png) TOP_IMAGE_NETS=1 $(OPENROAD_VIEW) flow/scripts/top_image.tcl
 endef
 

@@ -21,3 +21,14 @@ $(SPEED_SRC)/stamp: $(if $(filter $(SPEED_SUM_src),$(file < $(SPEED_SRC)/stamp))
 		patch -p1 -d $(SPEED_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	echo $(SPEED_SUM_src) > $@
+
+# Lane of the speed grade, by the lane's rules with its own name, sources, settings and build folder
+SPEED_LANE := apl_lane_100
+SPEED_LANE_RTL := $(addprefix $(SPEED_SRC)/rtl/,apl_lane_100.sv apl_lane_peak.sv apl_lane_row_best.sv apl_lane_score.sv \
+	apl_lane_template.sv apl_lane_window.sv apl_clock_gate.sv apl_sync.sv apl_reset_sync.sv)
+SPEED_LANE_MAKE = $(MAKE) --no-print-directory LANE=$(SPEED_LANE) LANE_RTL="$(SPEED_LANE_RTL)"
+SPEED_LANE_STAGES := synth floorplan gpl place cts grt route final gds abstract equivalence early
+
+.PHONY: $(addprefix speed-lane-,$(SPEED_LANE_STAGES))
+$(addprefix speed-lane-,$(SPEED_LANE_STAGES)): speed-lane-%: speed-src
+	$(SPEED_LANE_MAKE) lane-$*

@@ -13,6 +13,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
 
 # Write the view with the tree's insertion delay in its arcs
-set view $::env(LANE_VIEWS)/apl_lane_$corner.lib
-write_timing_model -library_name apl_lane_$corner -cell_name apl_lane $view
+set lane $::env(DESIGN_NAME)
+set view $::env(LANE_VIEWS)/${lane}_$corner.lib
+write_timing_model -library_name ${lane}_$corner -cell_name $lane $view
 puts "lane_abstract: wrote $view from [file tail $::env(LANE_LIB_$corner)]"

@@ -5,7 +5,7 @@ read_lef $::env(SC_LEF)
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Write the outline, pins and blockages
-set lef $::env(LANE_VIEWS)/apl_lane.lef
+set lef $::env(LANE_VIEWS)/$::env(DESIGN_NAME).lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # Set the gate area of every input pin to 0.06 um2

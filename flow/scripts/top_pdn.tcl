@@ -22,5 +22,5 @@ define_pdn_grid -name sram -macro -cells {sky130_sram_.*} -halo 2.0 -grid_over_b
 add_pdn_connect -grid sram -layers {met4 met5}
 
 # Lanes, joined from met5 to their met4 straps
-define_pdn_grid -name lane -macro -cells {apl_lane} -halo 2.0 -grid_over_boundary
+define_pdn_grid -name lane -macro -cells [list $::env(TOP_LANE_MACRO)] -halo 2.0 -grid_over_boundary
 add_pdn_connect -grid lane -layers {met4 met5}

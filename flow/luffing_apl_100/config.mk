@@ -1,0 +1,28 @@
+# Speed grade at 100 MHz, the compact derivative's top with its own lane
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../luffing_apl/compact_config.mk
+
+export DESIGN_NICKNAME = luffing_apl_100
+export SDC_FILE = $(TOP_ROOT)/constraints/luffing_apl_100.flow.sdc
+
+# Views
+export TOP_LANE_MACRO = apl_lane_100
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(TOP_TILE_MACRO).lef \
+                         $(TOP_VIEWS)/$(TOP_LANE_MACRO).lef
+export ADDITIONAL_GDS = $(SRAM_GDS_DIR)/$(TOP_TILE_MACRO).gds \
+                        $(TOP_LANE_VIEWS)/$(TOP_LANE_MACRO).gds
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TOP_LANE_VIEWS)/$(TOP_LANE_MACRO)_slow.lib
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) $(TOP_LANE_VIEWS)/$(TOP_LANE_MACRO)_slow.lib
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) $(TOP_LANE_VIEWS)/$(TOP_LANE_MACRO)_fast.lib
+
+# Floorplan, from the speed grade's lane
+TOP_OUTLINE := $(shell ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" TOP_TILE_MACRO=$(TOP_TILE_MACRO) TOP_LANE_MACRO=$(TOP_LANE_MACRO) \
+    TOP_DIE_MARGIN=$(TOP_DIE_MARGIN) TOP_INGEST_WIDTH=$(TOP_INGEST_WIDTH) TOP_WRITE_MARGIN=$(TOP_WRITE_MARGIN) \
+    TOP_READ_CHANNEL=$(TOP_READ_CHANNEL) TOP_WRITE_CHANNEL=$(TOP_WRITE_CHANNEL) \
+    TOP_TEMPLATE_CHANNEL=$(TOP_TEMPLATE_CHANNEL) TOP_SPINE_WIDTH=$(TOP_SPINE_WIDTH) \
+    TOP_LANE_CHANNEL=$(TOP_LANE_CHANNEL) TOP_EAST_MARGIN=$(TOP_EAST_MARGIN) \
+    tclsh $(TOP_ROOT)/flow/scripts/compact_outline.tcl)
+
+# Placement
+# Spare clusters also stand in the channels between the lanes, beside the repeaters there.
+export TOP_SPARE_LANE_CHANNELS = 1
