@@ -138,6 +138,18 @@ lappend clusters host0 [expr {$x - 30}] $y host1 [expr {$x + 30}] $y
 lassign [centre $logic "u_result.result_data*"] x y count
 lappend clusters result0 [expr {$x - 30}] $y result1 [expr {$x + 30}] $y
 
+# Channels between the lanes, at a quarter and three quarters of the lanes' width, where the repeaters of
+# the wires to the east edge stand. Only the speed grade asks for them.
+if {[info exists ::env(TOP_SPARE_LANE_CHANNELS)] && $::env(TOP_SPARE_LANE_CHANNELS)} {
+    set lanes [lsort -real -index 1 $lanes]
+    for {set index 1} {$index < [llength $lanes]} {incr index} {
+        lassign [lindex $lanes [expr {$index - 1}]] lane_x0 - lane_x1 below
+        set y [expr {($below + [lindex $lanes $index 1]) / 2}]
+        set quarter [expr {($lane_x1 - $lane_x0) / 4}]
+        lappend clusters "lanes${index}a" [expr {$lane_x0 + $quarter}] $y "lanes${index}b" [expr {$lane_x1 - $quarter}] $y
+    }
+}
+
 # Create each cluster around its centre, inputs on its own tie cell
 set db [ord::get_db]
 set row_height 2.72
