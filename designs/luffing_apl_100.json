@@ -4,6 +4,7 @@
   "build/speed/src/rtl/apl_clock_gate.sv",
   "build/speed/src/rtl/apl_sync.sv",
   "build/speed/src/rtl/apl_reset_sync.sv",
+  "build/speed/src/rtl/apl_reset_stage.sv",
   "build/speed/src/rtl/apl_lane_template.sv",
   "build/speed/src/rtl/apl_lane_window.sv",
   "build/speed/src/rtl/apl_lane_score.sv",
