@@ -22,8 +22,8 @@ export LANE_FLOW_SDC = $(SDC_FILE)
 export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_2_yosys.v
 
 # Floorplan (doc/speed.rst, Lane outline)
-export DIE_AREA ?= 0 0 760.38 590.24
-export CORE_AREA ?= 4.6 5.44 755.78 584.8
+export DIE_AREA ?= 0 0 780.62 606.56
+export CORE_AREA ?= 4.6 5.44 776.02 601.12
 export FOOTPRINT_TCL = $(LANE_SCRIPTS)/lane_pins.tcl
 export POST_FLOORPLAN_TCL = $(LANE_SCRIPTS)/scan_swap.tcl
 export PDN_TCL = $(LANE_SCRIPTS)/lane_pdn.tcl
@@ -36,7 +36,7 @@ export PRE_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/lane_gpl.tcl
 # Full adder padding in sites, and the score area (x1 y1 x2 y2 in um) with its
 # density cap in percent, which global placement alone sees (doc/speed.rst)
 export LANE_ADDER_PAD ?= 2
-export LANE_SCORE_AREA ?= 300 180 470 330 80
+export LANE_SCORE_AREA ?= 308 185 483 339 80
 export GLOBAL_PLACEMENT_ARGS ?= -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/lane_gpl_post.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_SCRIPTS)/scan_stitch.tcl
