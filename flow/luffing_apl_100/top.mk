@@ -180,5 +180,4 @@ SPEED_STAGE ?= 3_3_place_gp
 SPEED_STAGE_SDC = $(if $(filter 3_3_place_gp,$(SPEED_STAGE)),2_floorplan.sdc,$(SPEED_STAGE).sdc)
 .PHONY: speed-paths
 speed-paths:
-	$(SPEED_RUN)/speed_paths.tcl SPEED_STAGE=$(SPEED_STAGE) SPEED_STAGE_SDC=$(SPEED_STAGE_SDC) \
-		SPEED_NAMED_PATHS='$(SPEED_NAMED_PATHS)'
+	$(SPEED_RUN)/speed_paths.tcl SPEED_STAGE=$(SPEED_STAGE) SPEED_STAGE_SDC=$(SPEED_STAGE_SDC)
