@@ -6,7 +6,8 @@ set -euo pipefail
 # in the real folder with the inputs in in/ below it.
 mkdir -p "$LANE_EQ_DIR"
 work=$(readlink -f "$LANE_EQ_DIR")
-rm -rf "$work/in" "$work/apl_lane.report.json"
+top=${LANE_EQ_TOP:-apl_lane}
+rm -rf "$work/in" "$work/$top.report.json"
 mkdir -p "$work/in"
 if [ ! -f "$LANE_EQ_ODB" ]; then
     echo "lane_eqcheck: FAIL, no lane database to check"
@@ -15,7 +16,7 @@ fi
 
 # Write the reference from the RTL, without the scan outputs
 echo "lane_eqcheck: reference from the RTL"
-gatesyn ref --top apl_lane --lib "$SYNTH_LIB" --remove-port scan_out \
+gatesyn ref --top "$top" --lib "$SYNTH_LIB" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/in/ref.found" $LANE_RTL
 
 # Copy the netlist, and take scan_out off its port list, declaration and drivers
@@ -33,10 +34,10 @@ fi
 cp -r "$LANE_RESULTS/1_2_stages" "$work/in/stages"
 
 # Prove
-sed -e "s|@LIB@|$SYNTH_LIB|" "$(dirname "$0")/lane_eqcheck.yaml.in" > "$work/apl_lane.eqy.yaml"
+sed -e "s|@LIB@|$SYNTH_LIB|" -e "s|@TOP@|$top|g" "$(dirname "$0")/lane_eqcheck.yaml.in" > "$work/$top.eqy.yaml"
 echo "lane_eqcheck: proving, log in $work/eqcheck.log"
 status=0
-(cd "$work" && eqcheck --config apl_lane.eqy.yaml > eqcheck.log 2>&1) || status=$?
+(cd "$work" && eqcheck --config "$top.eqy.yaml" > eqcheck.log 2>&1) || status=$?
 grep -h 'Verdict' "$work/eqcheck.log" || true
 if [ "$status" -ne 0 ]; then
     echo "lane_eqcheck: FAIL, eqcheck exit $status"
