@@ -120,7 +120,7 @@ POWER_LANE ?= $(SIGNOFF_LANE_OUT)
 POWER_WORK ?= $(CHECK_OUT)/power
 POWER_BENCH ?= $(ECO1_SRC)/model/apl_model.sv $(ECO1_SRC)/tb/apl_tb_pkg.sv $(ECO1_SRC)/tb/apl_tb.sv
 POWER_SIM = $(filter-out %/final.v,$(NETLIST_SIM)) $(POWER_LANE)/layout/final.v $(POWER_TOP)/layout/final.v $(POWER_BENCH)
-POWER_SETUP = POWER_TOP=$(POWER_TOP) POWER_LANE=$(POWER_LANE) POWER_SDC=constraints/luffing_apl.func.sdc \
+POWER_SETUP = POWER_TOP=$(POWER_TOP) POWER_LANE=$(POWER_LANE) POWER_SDC=$(FLAT_FUNC_SDC) \
 	POWER_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TYPICAL_LIBS)"
 .PHONY: check-power
 check-power:
@@ -377,3 +377,53 @@ test-speed-lane: speed-src
 		if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
 			echo "speed grade lane bench: $$args FAIL, see $$log"; exit 1; fi; \
 	done
+
+# Mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register), one
+# changed line each from a sed script. Each runs the design file's runs in order until one fails, two mutants
+# at a time. A mutant in SPEED_MUTANTS_FREE may survive, and every other survivor fails the target.
+SPEED_MUTANT = build/tests/speed_mutants
+SPEED_MUTANTS = $(patsubst tests/cases/%.sed,%,$(sort $(wildcard tests/cases/speed_*.sed)))
+
+# The scan_mode bypass acts in scan mode only, which the scan shift simulation of the netlists covers. A reset
+# stage on the lane's gated clock holds the lane in reset until the gate wakes for the first search, 4 cycles
+# before the lane's first template word, so no port shows it.
+SPEED_MUTANTS_FREE = speed_reset_stage_no_bypass speed_reset_lane_gated_clock
+
+.PHONY: test-speed-mutants
+test-speed-mutants: speed-src
+	@rm -rf $(SPEED_MUTANT) && mkdir -p $(SPEED_MUTANT)
+	@$(MAKE) --no-print-directory -j 2 -k $(addprefix $(SPEED_MUTANT)/,$(addsuffix .verdict,$(SPEED_MUTANTS))) || \
+		{ echo "speed grade mutants: FAIL"; exit 1; }
+	@survivors=$$(grep -l 'survived' $(SPEED_MUTANT)/*.verdict | xargs -r -n 1 basename | sed 's/\.verdict$$//'); \
+	missed=; \
+	echo "speed grade mutants: $$(($(words $(SPEED_MUTANTS)) - $$(echo $$survivors | wc -w))) of $(words $(SPEED_MUTANTS)) caught"; \
+	for name in $$survivors; do \
+		if echo " $(SPEED_MUTANTS_FREE) " | grep -q " $$name "; then echo "speed grade mutants: $$name survived, allowed"; \
+		else echo "speed grade mutants: $$name survived and must be caught"; missed="$$missed $$name"; fi; \
+	done; \
+	[ -z "$$missed" ]
+
+# A mutant's folder holds its RTL file, the logs of its runs and its verdict
+$(SPEED_MUTANT)/%.verdict: FORCE
+	@name=$*; dir=$(SPEED_MUTANT)/$$name; mkdir -p $$dir; \
+	case $$name in \
+		speed_score_*) module=apl_lane_score;; \
+		speed_reset_lane_*) module=luffing_apl;; \
+		speed_reset_*) module=apl_reset_stage;; \
+		*) module=apl_sequencer_rows;; \
+	esac; \
+	original=$(SPEED_SRC)/rtl/$$module.sv; \
+	sed -f tests/cases/$$name.sed $$original > $$dir/$$module.sv; \
+	changed=$$(diff $$original $$dir/$$module.sv | grep -c '^>'); \
+	if [ $$changed -ne 1 ]; then echo "speed grade mutants: $$name changed $$changed lines of $$module.sv, not one"; exit 1; fi; \
+	files=$$(echo "$(SPEED_BENCH_FILES)" | sed "s#$$original#$$dir/$$module.sv#"); \
+	for run in $(SPEED_RUNS); do \
+		args=$$(echo $$run | tr , ' '); test=$$(echo $$run | sed 's/+test=//; s/,.*//'); log=$$dir/$$test.log; \
+		$(SIM) $$files --top apl_tb --threads 2 $$args +period_ns=10 > $$log 2>&1; \
+		grep -q '^run .*: seed' $$log || { echo "speed grade mutants: $$name did not build, see $$log"; exit 1; }; \
+		if $(call compact_eco2_failed,$$log); then \
+			first=$$(grep -m 1 '^MISMATCH' $$log || grep -m 1 'ProcAssertFail' $$log); \
+			echo "$$name: caught by the $$test run, $$(echo "$$first" | sed 's/^MISMATCH at [0-9.]* ns: //')" > $@; \
+			echo "speed grade mutants: $$(cat $@)"; exit 0; fi; \
+	done; \
+	echo "$$name: survived every run" > $@; echo "speed grade mutants: $$(cat $@)"
