@@ -47,7 +47,9 @@ set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 if {$level eq "lane"} {
-    verdict outline/aspect [expr {$aspect >= 1.0 && $aspect <= 1.3}] [format "%.1f x %.1f um, aspect %.3f, target 1.0 to 1.3" $die_width $die_height $aspect]
+    # The speed grade holds its stacked lane to 1.1 at least (CHECK_LANE_ASPECT_MIN)
+    set aspect_min [expr {[info exists env(CHECK_LANE_ASPECT_MIN)] ? $env(CHECK_LANE_ASPECT_MIN) : 1.0}]
+    verdict outline/aspect [expr {$aspect >= $aspect_min && $aspect <= 1.3}] [format "%.1f x %.1f um, aspect %.3f, target %.1f to 1.3" $die_width $die_height $aspect $aspect_min]
 } else {
     verdict outline/aspect [expr {$aspect <= 1.5}] [format "%.1f x %.1f um, aspect %.3f, target at most 1.5" $die_width $die_height $aspect]
 }

@@ -34,6 +34,36 @@ export INSERTION_SRAMS := u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_
 export FLAT_BRANCHES := 10
 endif
 
+# CHECK_VARIANT=speed takes them to the speed grade at 100 MHz, both of its levels, its sign-off and sources
+ifeq ($(CHECK_VARIANT),speed)
+CHECK_TOP_RESULTS := $(SPEED_ECO_RESULTS)
+SIGNOFF_TOP_OUT := build/signoff/luffing_apl_100
+SIGNOFF_LANE_OUT := build/signoff/apl_lane_100
+CHECK_OUT := build/checks/speed
+RTL_DESIGN := designs/luffing_apl_100.json
+POWER_BENCH := $(addprefix $(SPEED_SRC)/,model/apl_model.sv tb/apl_tb_pkg.sv tb/apl_tb.sv)
+export POWER_PERIOD_NS := 10
+export POWER_TARGET_MW := 44.0
+export INSERTION_SRAMS := u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_tmpl_sram
+export FLAT_BRANCHES := 10
+FLAT_FUNC_SDC := constraints/luffing_apl_100.func.sdc
+CHECK_LANE_LEF := $(SPEED_LANE_LEF)
+CHECK_LANE_MODULE := $(SPEED_LANE)
+CHECK_LANE_CONFIG := flow/apl_lane_100/config.mk
+CHECK_LANE_DEF := build/apl_lane_100/results/sky130hd/apl_lane_100/base/3_place.def
+export CHECK_LANE_ASPECT_MIN := 1.1
+SPARE_LIST := $(SPEED_RESULTS)/spares.txt
+# The speed grade has no target on placed top cells, so the spare check records their count without a bar
+SPARE_MAX_CELLS :=
+HOLD_LANE_DEF := build/apl_lane_100/results/sky130hd/apl_lane_100/base/6_final.def
+endif
+FLAT_FUNC_SDC ?= constraints/luffing_apl.func.sdc
+FLAT_SHIFT_SDC ?= constraints/luffing_apl.shift.sdc
+CHECK_LANE_LEF ?= $(TOP_LANE_LEF)
+CHECK_LANE_MODULE ?= $(LANE)
+CHECK_LANE_CONFIG ?= flow/apl_lane/config.mk
+CHECK_TOP_CONFIG ?= flow/luffing_apl/config.mk
+
 # The patched sources of the ECO and the derivative come from make eco1-src and make compact-src
 ECO1_SRC_CHECKS := $(if $(filter $(ECO1_SRC)/%,$(POWER_BENCH)),check-power check-power-fault) \
 	$(if $(filter $(ECO1_SRC)/%,$(RTL_FILES)),check-xprop check-xprop-fault)
@@ -44,6 +74,9 @@ $(COMPACT_SRC_CHECKS): compact-src
 COMPACT_ECO2_SRC_CHECKS := $(if $(filter build/compact_eco2/src/%,$(POWER_BENCH)),check-power check-power-fault) \
 	$(if $(filter build/compact_eco2/src/%,$(RTL_FILES)),check-xprop check-xprop-fault)
 $(COMPACT_ECO2_SRC_CHECKS): compact-eco2-src
+SPEED_SRC_CHECKS := $(if $(filter $(SPEED_SRC)/%,$(POWER_BENCH)),check-power check-power-fault) \
+	$(if $(filter $(SPEED_SRC)/%,$(RTL_FILES)),check-xprop check-xprop-fault)
+$(SPEED_SRC_CHECKS): speed-src
 
 .PHONY: ci check-floorplan-lane check-floorplan-top check-floorplan-compact check-floorplan-top-final check-floorplan-fault
 
@@ -52,16 +85,16 @@ ci:
 	bash scripts/ci.sh
 
 # Floorplan and scan targets of the placed lane
-check-floorplan-lane: lane-place
+check-floorplan-lane: $(if $(filter speed,$(CHECK_VARIANT)),speed-lane-place,lane-place)
 	CHECK_LEVEL=lane CHECK_DEF=$(CHECK_LANE_DEF) CHECK_LEFS="$(CHECK_BASE_LEFS)" \
-	CHECK_CONFIG=flow/apl_lane/config.mk $(OPENROAD_VIEW) scripts/check_floorplan.tcl
+	CHECK_CONFIG=$(CHECK_LANE_CONFIG) $(OPENROAD_VIEW) scripts/check_floorplan.tcl
 
 # The same check on a lane whose pins were moved off the west edge must fail
 check-floorplan-fault: lane-place
 	bash scripts/check_floorplan_fault.sh $(CHECK_LANE_DEF) "$(CHECK_BASE_LEFS)" "$(OPENROAD_VIEW)"
 
 # Floorplan and scan targets of the placed top
-TOP_CHECK_LEFS = $(CHECK_BASE_LEFS) $(filter %.lef,$(TOP_SRAM_VIEWS)) $(TOP_LANE_LEF)
+TOP_CHECK_LEFS = $(CHECK_BASE_LEFS) $(filter %.lef,$(TOP_SRAM_VIEWS)) $(CHECK_LANE_LEF)
 check-floorplan-top: top-place
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
 	CHECK_CONFIG=flow/luffing_apl/config.mk $(OPENROAD_VIEW) scripts/check_floorplan.tcl
@@ -78,7 +111,7 @@ check-floorplan-top-final:
 	@mkdir -p $(CHECK_OUT)
 	@test -f $(CHECK_TOP_FINAL_DEF) || { echo "floorplan: FAIL  no final DEF $(CHECK_TOP_FINAL_DEF)"; exit 1; }
 	CHECK_LEVEL=top CHECK_DEF=$(CHECK_TOP_FINAL_DEF) CHECK_LEFS="$(TOP_CHECK_LEFS)" \
-	CHECK_CONFIG=flow/luffing_apl/config.mk $(OPENROAD_VIEW) scripts/check_floorplan.tcl > $(CHECK_OUT)/floorplan_top_final.log 2>&1; \
+	CHECK_CONFIG=$(CHECK_TOP_CONFIG) $(OPENROAD_VIEW) scripts/check_floorplan.tcl > $(CHECK_OUT)/floorplan_top_final.log 2>&1; \
 	status=$$?; grep '^floorplan:' $(CHECK_OUT)/floorplan_top_final.log; \
 	[ $$status -eq 0 ] && grep -q '^floorplan: [0-9]* checks, 0 failed' $(CHECK_OUT)/floorplan_top_final.log
 
@@ -141,7 +174,7 @@ check-flat:
 	@status=0; for case in $(FLAT_CASES); do \
 		mode=$${case%%:*}; corner=$${case##*:}; \
 		FLAT_TOP=$(SIGNOFF_TOP_OUT) FLAT_LANE=$(SIGNOFF_LANE_OUT) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-		FLAT_SDC=constraints/luffing_apl.$$mode.sdc FLAT_REPORT=$(CHECK_OUT)/flat_$${mode}_$$corner \
+		FLAT_SDC=$$([ $$mode = func ] && echo $(FLAT_FUNC_SDC) || echo $(FLAT_SHIFT_SDC)) FLAT_REPORT=$(CHECK_OUT)/flat_$${mode}_$$corner \
 		FLAT_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_TYPICAL_LIBS)" \
 		sta -no_splash -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
 		grep '^flat:' $(CHECK_OUT)/flat_$${mode}_$$corner.log; \
@@ -180,7 +213,7 @@ signoff:
 
 # Scan chains traced through the final netlists, the lengths that make check-scan expects
 SCAN_LENGTHS ?= $(CHECK_OUT)/scan_lengths.f
-SCAN_TRACE = python3 scripts/scan_chains.py --lane $(SIGNOFF_LANE_OUT)/layout/final.v
+SCAN_TRACE = python3 scripts/scan_chains.py --lane $(SIGNOFF_LANE_OUT)/layout/final.v --lane-module $(CHECK_LANE_MODULE)
 .PHONY: check-scan-trace check-scan-trace-fault
 check-scan-trace:
 	@mkdir -p $(CHECK_OUT)
@@ -230,8 +263,9 @@ insertion-report-fault:
 # Spare cells of the compact derivative: every one that the spare stage placed must be in the final layout,
 # with the placed cells of the top at most 29,000 and the distance from each top cell to a cluster recorded
 SPARE_LIST ?= $(COMPACT_RESULTS)/spares.txt
-SPARE_CHECK = python3 scripts/spare_check.py --spares $(SPARE_LIST) --max-cells 29000 \
-	$(addprefix --lef ,$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(COMPACT_SRAM_VIEWS)) $(TOP_LANE_LEF))
+SPARE_MAX_CELLS ?= 29000
+SPARE_CHECK = python3 scripts/spare_check.py --spares $(SPARE_LIST) $(addprefix --max-cells ,$(SPARE_MAX_CELLS)) \
+	$(addprefix --lef ,$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(COMPACT_SRAM_VIEWS)) $(CHECK_LANE_LEF))
 .PHONY: check-spares check-spares-fault
 check-spares:
 	@mkdir -p $(CHECK_OUT)

@@ -4,8 +4,9 @@ set -u
 sim="$1"
 work=${POWER_WORK:-build/checks/power}
 idle_args=${POWER_IDLE_ARGS:-}
-run_args="+test=workload +seed=1 +period_ns=12.5"
-tile_ns=25600
+period_ns=${POWER_PERIOD_NS:-12.5}
+run_args="+test=workload +seed=1 +period_ns=$period_ns"
+tile_ns=$(awk -v period=$period_ns 'BEGIN {print 2048 * period}')
 mkdir -p "$work"
 
 # Run the workload once to find its marked windows and its quiet spans

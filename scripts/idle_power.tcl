@@ -170,7 +170,7 @@ foreach window $windows {
 }
 
 # Release targets, reported beside the requirement's limit
-set target_load_mw 33.0
+set target_load_mw [expr {[info exists env(POWER_TARGET_MW)] ? $env(POWER_TARGET_MW) : 33.0}]
 set target_idle 13.5
 set load_mw [expr {$load * 1e3}]
 puts [format "power: target full load at most %.1f mW: %s, %.3f mW" $target_load_mw \

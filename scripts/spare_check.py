@@ -66,7 +66,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final layout")
     parser.add_argument("--spares", required=True, help="list of the spare stage: cluster, name, cell")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the macros' sizes")
-    parser.add_argument("--max-cells", type=int, required=True, help="most placed cells of the top")
+    parser.add_argument("--max-cells", type=int, help="most placed cells of the top, where a target gives one")
     parser.add_argument("--record", help="file for the figures")
     options = parser.parse_args()
 
@@ -163,8 +163,11 @@ def main():
         lines.append(f"largest distance {where} the spine: {distance:.1f} um, from {name} to cluster {cluster}")
     for line in lines:
         print(f"spares: {line}")
-    print(f"spares: {placed} placed cells of the top, spares included, at most {options.max_cells}")
-    if placed > options.max_cells:
+    if options.max_cells is None:
+        print(f"spares: {placed} placed cells of the top, spares included, no target")
+    else:
+        print(f"spares: {placed} placed cells of the top, spares included, at most {options.max_cells}")
+    if options.max_cells is not None and placed > options.max_cells:
         print(f"spares: FAIL  {placed} placed cells, over {options.max_cells}")
         failures += 1
     if options.record:
