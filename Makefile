@@ -155,7 +155,7 @@ $(LANE_STAMP)/abstract: $(LANE_STAMP)/gds $(call lane_stale,abstract)
 # Equivalence of the last lane netlist with the RTL
 LANE_EQ_ODB = $(firstword $(shell ls -t $(addprefix $(LANE_RESULTS)/,6_final.odb 3_place.odb 3_3_place_gp.odb) 2>/dev/null))
 lane-equivalence:
-	LANE_EQ_ODB=$(LANE_EQ_ODB) LANE_RTL="$(LANE_RTL)" LANE_RESULTS=$(LANE_RESULTS) \
+	LANE_EQ_ODB=$(LANE_EQ_ODB) LANE_EQ_TOP=$(LANE) LANE_RTL="$(LANE_RTL)" LANE_RESULTS=$(LANE_RESULTS) \
 	LANE_EQ_DIR=$(LANE_BUILD)/equivalence SYNTH_LIB=$(SYNTH_LIB) \
 	$(LANE_EQUIVALENCE)
 

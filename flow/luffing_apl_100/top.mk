@@ -44,11 +44,13 @@ $(SPEED_LANE_LEF): $(SPEED_LANE_VIEWS)/$(SPEED_LANE).lef
 	! awk '/^ *OBS/,/^ *END *$$/' $@ | grep -q 'LAYER met5'
 	test $$(grep -c '^ *END' $@) -eq $$(grep -c '^ *END' $<)
 
-# Synthesis of the speed grade's RTL, remade when its sources, constraints or the lane's view change in content
+# Synthesis of the speed grade's RTL, remade when the RTL, its patches, the constraints or the lane's view change
+# in content, not for a change of the model or the bench
 SPEED_SYNTH := $(SPEED_BUILD)/synth
 SPEED_TOP_RTL = $(sort $(wildcard $(SPEED_SRC)/rtl/*.sv))
-SPEED_SUM_synth = $(firstword $(shell (echo $(SPEED_SUM_src); cat $(SPEED_SDC) tools/synth.tcl tools/flow.mk \
-	$(SPEED_LANE_VIEWS)/$(SPEED_LANE)_slow.lib /dev/null 2>/dev/null) | sha1sum))
+SPEED_SUM_synth = $(firstword $(shell cat eco/rtl.patch compact/rtl.patch compact/offsets.patch eco2/rtl.patch speed/rtl.patch \
+	$(sort $(wildcard rtl/*.sv)) $(SPEED_SDC) tools/synth.tcl tools/flow.mk $(SPEED_LANE_VIEWS)/$(SPEED_LANE)_slow.lib \
+	/dev/null 2>/dev/null | sha1sum))
 
 .PHONY: speed-synth
 speed-synth: $(SPEED_SYNTH)/stamp
@@ -145,10 +147,12 @@ $(SPEED_STAMP)/route: $(SPEED_STAMP)/grt $(call speed_stale,route)
 	@echo "speed-route: no router or antenna violations"
 	$(call speed_stamp,route)
 
-# Metal fill, the final database, parasitics and reports, then the GDS and a picture
+# Metal fill, the final database, parasitics and reports, then the GDS and a picture. The final stages'
+# clock reports take the speed grade lane's insertion delay.
+$(SPEED_STAMP)/final $(SPEED_STAMP)/eco: TOP_LANE_INSERTION_SLOW = $(SPEED_LANE_INSERTION_SLOW)
+$(SPEED_STAMP)/final $(SPEED_STAMP)/eco: TOP_LANE_INSERTION_FAST = $(SPEED_LANE_INSERTION_FAST)
 $(SPEED_STAMP)/final: $(SPEED_STAMP)/route $(call speed_stale,final)
-	$(call top_final_stages,$(SPEED_ORFS) TOP_LANE_INSERTION_SLOW=$(SPEED_LANE_INSERTION_SLOW) \
-		TOP_LANE_INSERTION_FAST=$(SPEED_LANE_INSERTION_FAST))
+	$(call top_final_stages,$(SPEED_ORFS))
 	$(call speed_stamp,final)
 
 $(SPEED_STAMP)/gds: $(SPEED_STAMP)/final $(call speed_stale,gds)
@@ -165,8 +169,7 @@ $(SPEED_STAMP)/eco: $(SPEED_STAMP)/gds $(call speed_stale,eco)
 		TOP_ECO_RESULTS=$(SPEED_ECO_RESULTS) TOP_ECO_MACRO_DIODES=2
 	cp $(SPEED_RESULTS)/5_route.sdc $(SPEED_ECO_RESULTS)/5_route.sdc
 	@test ! -s $(SPEED_REPORTS)/eco_route_drc.rpt || { echo "speed-eco: FAIL, router violations after the ECO"; exit 1; }
-	$(call top_final_stages,$(SPEED_ORFS) FLOW_VARIANT=eco TOP_LANE_INSERTION_SLOW=$(SPEED_LANE_INSERTION_SLOW) \
-		TOP_LANE_INSERTION_FAST=$(SPEED_LANE_INSERTION_FAST))
+	$(call top_final_stages,$(SPEED_ORFS) FLOW_VARIANT=eco)
 	$(call top_gds_stage,$(SPEED_ORFS) FLOW_VARIANT=eco,$(SPEED_ECO_RESULTS),$(SPEED_TOP_BUILD)/final.png,$(TOP_TILE_MACRO),$(SPEED_LANE),$(SPEED_OPEN_VIEWS))
 	$(SPEED_OPEN_VIEWS) TOP_DEF=$(SPEED_ECO_RESULTS)/6_final.def TOP_ANTENNA_REPORT=$(SPEED_ECO_REPORTS)/antenna_open.rpt \
 		TOP_ANTENNA_NETS=$(SPEED_ECO_REPORTS)/antenna_nets.txt $(OPENROAD_VIEW) flow/scripts/top_antenna_nets.tcl
