@@ -1,5 +1,5 @@
 #!/bin/bash
-# Full sign-off of both levels, the ECO, the compact derivative and its ECO 2 from a clean checkout
+# Full sign-off of both levels, the ECO, the compact derivative, its ECO 2 and the speed grade from a clean checkout
 cd "$(dirname "$0")/.."
 logs=${SIGNOFF_LOGS:-build/checks}
 mkdir -p "$logs"
@@ -30,6 +30,8 @@ step top_layout make top-eco
 step eco1_layout make top-eco1
 step compact_layout make top-compact
 step compact_eco2_layout make top-compact-eco2
+step speed_lane_layout make speed-lane-abstract
+step speed_layout make top-speed
 
 # Synthesis of the patched RTL, which each ECO's sign-off proves its netlist against
 step eco1_synth make eco1-synth
@@ -42,6 +44,8 @@ step signoff_top signoff run signoff/luffing_apl.toml --out build/signoff/luffin
 step signoff_eco1 signoff run signoff/luffing_apl_eco1.toml --out build/signoff/luffing_apl_eco1 ${SIGNOFF_ARGS:-}
 step signoff_compact signoff run signoff/luffing_apl_compact.toml --out build/signoff/luffing_apl_compact ${SIGNOFF_ARGS:-}
 step signoff_compact_eco2 signoff run signoff/luffing_apl_compact_eco2.toml --out build/signoff/luffing_apl_compact_eco2 ${SIGNOFF_ARGS:-}
+step signoff_speed_lane signoff run signoff/apl_lane_100.toml --out build/signoff/apl_lane_100 ${SIGNOFF_ARGS:-}
+step signoff_speed signoff run signoff/luffing_apl_100.toml --out build/signoff/luffing_apl_100 ${SIGNOFF_ARGS:-}
 
 # Targets that the command does not measure, on the ECO's layout
 step flat make check-flat
@@ -87,6 +91,24 @@ step compact_eco2_xprop make check-xprop "${eco2[@]}"
 step compact_eco2_xprop_fault make check-xprop-netlist-fault "${eco2[@]}"
 step compact_eco2_floorplan_top_final make check-floorplan-top-final "${eco2[@]}"
 step compact_eco2_spares make check-spares "${eco2[@]}"
+
+# The same targets on the speed grade, both of its levels, with its own benches and mutants
+speed=(CHECK_VARIANT=speed)
+step speed_bench make test-speed
+step speed_lane_bench make test-speed-lane
+step speed_mutants make test-speed-mutants
+step speed_lane_equivalence make speed-lane-equivalence
+step speed_flat make check-flat "${speed[@]}"
+step speed_flat_fault make check-flat-fault "${speed[@]}"
+step speed_hold make check-hold "${speed[@]}"
+step speed_power make check-power "${speed[@]}"
+step speed_scan make check-scan "${speed[@]}"
+step speed_xprop make check-xprop "${speed[@]}"
+step speed_xprop_fault make check-xprop-netlist-fault "${speed[@]}"
+step speed_floorplan_lane make check-floorplan-lane "${speed[@]}"
+step speed_floorplan_top_final make check-floorplan-top-final "${speed[@]}"
+step speed_spares make check-spares "${speed[@]}"
+step speed_spares_fault make check-spares-fault "${speed[@]}"
 
 echo
 if [ "$failed" -gt 0 ]; then
