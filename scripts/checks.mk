@@ -49,6 +49,7 @@ export FLAT_BRANCHES := 10
 FLAT_FUNC_SDC := constraints/luffing_apl_100.func.sdc
 CHECK_LANE_LEF := $(SPEED_LANE_LEF)
 CHECK_LANE_MODULE := $(SPEED_LANE)
+CHECK_LANE_LIB := $(SPEED_LANE_VIEWS)/$(SPEED_LANE)_slow.lib
 CHECK_LANE_CONFIG := flow/apl_lane_100/config.mk
 CHECK_LANE_DEF := build/apl_lane_100/results/sky130hd/apl_lane_100/base/3_place.def
 export CHECK_LANE_ASPECT_MIN := 1.1
@@ -61,6 +62,7 @@ FLAT_FUNC_SDC ?= constraints/luffing_apl.func.sdc
 FLAT_SHIFT_SDC ?= constraints/luffing_apl.shift.sdc
 CHECK_LANE_LEF ?= $(TOP_LANE_LEF)
 CHECK_LANE_MODULE ?= $(LANE)
+CHECK_LANE_LIB ?= $(TOP_LANE_VIEWS)/$(LANE)_slow.lib
 CHECK_LANE_CONFIG ?= flow/apl_lane/config.mk
 CHECK_TOP_CONFIG ?= flow/luffing_apl/config.mk
 
@@ -280,3 +282,31 @@ check-spares-fault:
 	! $(SPARE_CHECK) --def $(SPARE_FAULT)/6_final.def > $(SPARE_FAULT)/check.log
 	grep 'spares: FAIL  spare_[a-z0-9]*_nand0 (sky130_fd_sc_hd__nand2_2) is not in the final layout' $(SPARE_FAULT)/check.log
 	@echo "spares: the check failed on a layout without one spare, as it must"
+
+# The speed grade's placed and final top, cells coloured by unit, and its final lane
+SPEED_PICTURE_LEFS = $(CHECK_BASE_LEFS) $(filter %.lef,$(SPEED_SRAM_VIEWS)) $(SPEED_LANE_LEF)
+.PHONY: pictures-speed
+pictures-speed:
+	$(UNIT_PICTURE_PYTHON) scripts/unit_picture.py --macros 9 --def $(SPEED_RESULTS)/3_place.def \
+		--out doc/images/luffing_apl_100_placed.png $(addprefix --lef ,$(filter-out %.tlef,$(SPEED_PICTURE_LEFS)))
+	$(UNIT_PICTURE_PYTHON) scripts/unit_picture.py --macros 9 --def $(SPEED_ECO_RESULTS)/6_final.def \
+		--out doc/images/luffing_apl_100_units.png $(addprefix --lef ,$(filter-out %.tlef,$(SPEED_PICTURE_LEFS)))
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_BASE_LEFS)" PICTURE_DEF=build/$(SPEED_LANE)/results/sky130hd/$(SPEED_LANE)/base/6_final.def \
+	PICTURE_RESOLUTION=1.5 PICTURE_FILE=$(CURDIR)/doc/images/apl_lane_100.png $(OPENROAD_VIEW) scripts/picture.tcl
+
+# Registers of the swath and result ports in their edge strips, on the final top
+PORT_CHECK = $(OPENROAD_VIEW) scripts/port_registers.tcl
+PORT_SETUP = PORT_LEFS="$(TOP_CHECK_LEFS)"
+.PHONY: check-ports check-ports-fault
+check-ports:
+	@mkdir -p $(CHECK_OUT)
+	$(PORT_SETUP) PORT_DEF=$(CHECK_TOP_FINAL_DEF) $(PORT_CHECK) > $(CHECK_OUT)/ports.log 2>&1; \
+	status=$$?; grep '^ports:' $(CHECK_OUT)/ports.log | tail -n 12; [ $$status -eq 0 ] && grep -q '^ports: pass' $(CHECK_OUT)/ports.log
+
+# The same check on a layout whose result_valid register was moved into the spine must fail
+PORT_FAULT = $(CHECK_OUT)/port_fault
+check-ports-fault:
+	@mkdir -p $(PORT_FAULT)
+	python3 scripts/port_fault.py $(CHECK_TOP_FINAL_DEF) $(PORT_FAULT)/6_final.def
+	! $(PORT_SETUP) PORT_DEF=$(PORT_FAULT)/6_final.def $(PORT_CHECK) > $(PORT_FAULT)/ports.log 2>&1
+	grep '^ports: FAIL  result_valid: register' $(PORT_FAULT)/ports.log
