@@ -384,10 +384,9 @@ test-speed-lane: speed-src
 SPEED_MUTANT = build/tests/speed_mutants
 SPEED_MUTANTS = $(patsubst tests/cases/%.sed,%,$(sort $(wildcard tests/cases/speed_*.sed)))
 
-# The scan_mode bypass acts in scan mode only, which the scan shift simulation of the netlists covers. A reset
-# stage on the lane's gated clock holds the lane in reset until the gate wakes for the first search, 4 cycles
-# before the lane's first template word, so no port shows it.
-SPEED_MUTANTS_FREE = speed_reset_stage_no_bypass speed_reset_lane_gated_clock
+# The scan_mode bypass acts in scan mode only, which the top bench never enters; the scan shift simulation of
+# the netlists covers it. The RTL's assertions on the lane reset stages catch the stages that no port shows.
+SPEED_MUTANTS_FREE = speed_reset_stage_no_bypass
 
 .PHONY: test-speed-mutants
 test-speed-mutants: speed-src
@@ -408,7 +407,8 @@ $(SPEED_MUTANT)/%.verdict: FORCE
 	@name=$*; dir=$(SPEED_MUTANT)/$$name; mkdir -p $$dir; \
 	case $$name in \
 		speed_score_*) module=apl_lane_score;; \
-		speed_reset_lane_*) module=luffing_apl;; \
+		speed_reset_lane_* | speed_result_*) module=luffing_apl;; \
+		speed_framing_*) module=apl_ingest;; \
 		speed_reset_*) module=apl_reset_stage;; \
 		*) module=apl_sequencer_rows;; \
 	esac; \
