@@ -26,3 +26,6 @@ TOP_OUTLINE := $(shell ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" TOP_TILE_MACRO=$(TOP
 # Placement
 # Spare clusters also stand in the channels between the lanes, beside the repeaters there.
 export TOP_SPARE_LANE_CHANNELS = 1
+# The result port's edge stage stands in the strip east of the lanes, over this height around the result pins
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/scripts/speed_regions.tcl
+export TOP_RESULT_EDGE_HEIGHT = 240

@@ -76,7 +76,8 @@ speed_stamp = @mkdir -p $(SPEED_STAMP) && echo $(call speed_sum,$(SPEED_IN_$(1))
 SPEED_IN_synth := $(SPEED_SYNTH)/stamp
 SPEED_IN_floorplan := $(SPEED_STAMP)/synth $(SPEED_CONFIG) $(COMPACT_CONFIG) $(TOP_CONFIG) $(addprefix flow/scripts/,top_plan.tcl \
 	compact_plan.tcl compact_outline.tcl compact_macros.tcl top_pdn.tcl top_power_sources.tcl scan_swap.tcl)
-SPEED_IN_gpl := $(SPEED_STAMP)/floorplan $(addprefix flow/scripts/,top_pins.tcl scan_stitch.tcl compact_spares.tcl top_report.tcl)
+SPEED_IN_gpl := $(SPEED_STAMP)/floorplan $(addprefix flow/scripts/,top_pins.tcl scan_stitch.tcl compact_spares.tcl top_report.tcl \
+	speed_regions.tcl)
 SPEED_IN_place := $(SPEED_STAMP)/gpl flow/scripts/top_padding.tcl
 SPEED_IN_cts := $(SPEED_STAMP)/place $(addprefix flow/scripts/,top_cts.tcl top_cts_detach.tcl top_clock.tcl) $(SPEED_SDC)
 SPEED_IN_grt := $(SPEED_STAMP)/cts $(addprefix flow/scripts/,top_grt_post.tcl top_grt_check.tcl)
