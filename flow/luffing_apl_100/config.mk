@@ -29,3 +29,10 @@ export TOP_SPARE_LANE_CHANNELS = 1
 # The result port's edge stage stands in the strip east of the lanes, over this height around the result pins
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/scripts/speed_regions.tcl
 export TOP_RESULT_EDGE_HEIGHT = 240
+
+# Global route
+# With the result edge stage and the framing registers in, the full global route after repair left one
+# vertical gcell edge one track over at read channel B's mouth after its 30 rounds. More rounds of rip-up
+# let it finish the same placement. A lower placement density (0.42) had spread the fit into that mouth and
+# left 65 tracks over, and density caps at both read channels' mouths moved the crowding north (1,335).
+export TOP_GRT_CONGESTION_ITERATIONS = 60

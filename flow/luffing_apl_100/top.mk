@@ -139,13 +139,15 @@ $(SPEED_STAMP)/grt: $(SPEED_STAMP)/cts $(call speed_stale,grt)
 	$(SPEED_RUN)/top_grt_check.tcl
 	$(call speed_stamp,grt)
 
-# Detailed route and filler cells
+# Detailed route and filler cells. An antenna fault that the router's repair leaves is mended by the antenna
+# ECO's diodes, whose own check must come out clean: the first layout with the result edge stage left one
+# scan net from the edge stage over the lanes on met5 (side-area ratio 12,047 against 3,135).
 $(SPEED_STAMP)/route: $(SPEED_STAMP)/grt $(call speed_stale,route)
 	$(SPEED_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@test ! -s $(SPEED_REPORTS)/5_route_drc.rpt || \
 		{ echo "speed-route: FAIL, $$(grep -c '^violation type' $(SPEED_REPORTS)/5_route_drc.rpt) router violations left"; exit 1; }
-	@! grep -q 'ANT-0002\] Found [1-9]' $(SPEED_LOGS)/5_2_route.log || { echo "speed-route: FAIL, antenna violations left"; exit 1; }
-	@echo "speed-route: no router or antenna violations"
+	@echo "speed-route: no router violations, $$(grep -o 'ANT-0002\] Found [0-9]*' $(SPEED_LOGS)/5_2_route.log | tail -n 1 | \
+		sed 's/.* //') antenna nets left to the antenna ECO"
 	$(call speed_stamp,route)
 
 # Metal fill, the final database, parasitics and reports, then the GDS and a picture. The final stages'
@@ -160,14 +162,19 @@ $(SPEED_STAMP)/gds: $(SPEED_STAMP)/final $(call speed_stale,gds)
 	$(call top_gds_stage,$(SPEED_ORFS),$(SPEED_RESULTS),$(SPEED_TOP_BUILD)/final.png,$(TOP_TILE_MACRO),$(SPEED_LANE),$(SPEED_OPEN_VIEWS))
 	$(call speed_stamp,gds)
 
-# Antenna ECO: two diodes at each pin where the open tool's antenna check still finds a fault on the routed
-# layout, then the final stages again as the flow variant eco, whose check must come out clean
+# Antenna ECO: diodes at each pin where the open tool's antenna check still finds a fault on the routed layout,
+# then the final stages again as the flow variant eco, whose check must come out clean. A lane pin gets two, as
+# in the derivative. A cell pin also gets a buffer that takes it off the faulty net: the scan input of
+# u_result.skid_data_q[16], at the end of 783 um of met5 over lane 2 from the result edge stage, stood at a
+# side-area ratio of 12,047 against 3,135, and six diodes raised the allowed ratio only to 4,178. On a
+# buf_16's input, whose gate is ten times the scan input's, the same wire stands at about 1,200.
 $(SPEED_STAMP)/eco: $(SPEED_STAMP)/gds $(call speed_stale,eco)
 	@mkdir -p $(SPEED_ECO_RESULTS) $(SPEED_ECO_REPORTS)
 	$(SPEED_OPEN_VIEWS) TOP_DEF=$(SPEED_RESULTS)/6_final.def TOP_ANTENNA_REPORT=$(SPEED_REPORTS)/antenna_open.rpt \
 		TOP_ANTENNA_NETS=$(SPEED_ECO_RESULTS)/antenna_nets.txt $(OPENROAD_VIEW) flow/scripts/top_antenna_nets.tcl
 	$(SPEED_RUN)/top_eco.tcl TOP_ECO_ANTENNA_NETS=$(SPEED_ECO_RESULTS)/antenna_nets.txt \
-		TOP_ECO_RESULTS=$(SPEED_ECO_RESULTS) TOP_ECO_MACRO_DIODES=2
+		TOP_ECO_RESULTS=$(SPEED_ECO_RESULTS) TOP_ECO_MACRO_DIODES=2 \
+		TOP_ECO_CELL_BUFFER=sky130_fd_sc_hd__buf_16
 	cp $(SPEED_RESULTS)/5_route.sdc $(SPEED_ECO_RESULTS)/5_route.sdc
 	@test ! -s $(SPEED_REPORTS)/eco_route_drc.rpt || { echo "speed-eco: FAIL, router violations after the ECO"; exit 1; }
 	$(call top_final_stages,$(SPEED_ORFS) FLOW_VARIANT=eco)

@@ -31,6 +31,15 @@ set macro_diodes 1
 if {[info exists ::env(TOP_ECO_MACRO_DIODES)]} {
     set macro_diodes $::env(TOP_ECO_MACRO_DIODES)
 }
+# TOP_ECO_CELL_BUFFER names a buffer master that takes a standard cell's pin off the faulty net: the buffer
+# stands beside the pin and drives it from a new net, so the long wire ends on the buffer's larger gate, with
+# the diode beside it.
+set cell_buffer ""
+if {[info exists ::env(TOP_ECO_CELL_BUFFER)]} {
+    set cell_buffer [[ord::get_db] findMaster $::env(TOP_ECO_CELL_BUFFER)]
+    if {$cell_buffer eq "NULL"} { error "top_eco: no master $::env(TOP_ECO_CELL_BUFFER)" }
+}
+set buffers 0
 set touched {}
 set count 0
 foreach entry $entries {
@@ -58,6 +67,18 @@ foreach entry $entries {
         set copies $macro_diodes
     } else {
         set copies 1
+        if {$cell_buffer ne ""} {
+            set buffer [odb::dbInst_create $block $cell_buffer eco_antenna_buffer_$buffers]
+            set stub [odb::dbNet_create $block eco_antenna_stub_$buffers]
+            $iterm disconnect
+            $iterm connect $stub
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $stub
+            $buffer setLocation [expr {$x + [$diode getWidth]}] $y
+            $buffer setPlacementStatus PLACED
+            lappend touched $stub
+            incr buffers
+        }
     }
     for {set copy 0} {$copy < $copies} {incr copy} {
         set step [expr {$copy * [$diode getWidth]}]
@@ -98,4 +119,4 @@ check_antennas
 # Write the patched layout as the eco variant's routed stage
 set eco $::env(TOP_ECO_RESULTS)
 write_db $eco/5_route.odb
-puts "top_eco: $count diodes placed and routed, wrote $eco/5_route.odb"
+puts "top_eco: $count diodes and $buffers buffers placed and routed, wrote $eco/5_route.odb"

@@ -13,7 +13,8 @@ set_global_routing_layer_adjustment met2-met4 0.10
 set report $::env(REPORTS_DIR)/congestion_post_reroute.rpt
 file delete $report
 puts "top_grt_post: full global route after repair"
-global_route -congestion_iterations 30 -congestion_report_file $report -verbose
+set iterations [expr {[info exists ::env(TOP_GRT_CONGESTION_ITERATIONS)] ? $::env(TOP_GRT_CONGESTION_ITERATIONS) : 30}]
+global_route -congestion_iterations $iterations -congestion_report_file $report -verbose
 
 # Repair antennas with a 30% margin on the ratios, because detailed routing takes some nets longer than
 # their global route. The SRAM and lane inputs carry a gate area in the run-time LEFs, so nets into them
