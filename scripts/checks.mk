@@ -303,7 +303,7 @@ check-ports:
 	$(PORT_SETUP) PORT_DEF=$(CHECK_TOP_FINAL_DEF) $(PORT_CHECK) > $(CHECK_OUT)/ports.log 2>&1; \
 	status=$$?; grep '^ports:' $(CHECK_OUT)/ports.log | tail -n 12; [ $$status -eq 0 ] && grep -q '^ports: pass' $(CHECK_OUT)/ports.log
 
-# The same check on a layout whose result_valid register was moved into the spine must fail
+# The same check on a layout whose result edge stage's result_valid register was moved into the spine must fail
 PORT_FAULT = $(CHECK_OUT)/port_fault
 check-ports-fault:
 	@mkdir -p $(PORT_FAULT)

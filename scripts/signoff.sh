@@ -109,6 +109,8 @@ step speed_floorplan_lane make check-floorplan-lane "${speed[@]}"
 step speed_floorplan_top_final make check-floorplan-top-final "${speed[@]}"
 step speed_spares make check-spares "${speed[@]}"
 step speed_spares_fault make check-spares-fault "${speed[@]}"
+step speed_ports make check-ports "${speed[@]}"
+step speed_ports_fault make check-ports-fault "${speed[@]}"
 
 echo
 if [ "$failed" -gt 0 ]; then
