@@ -27,4 +27,5 @@ Record                           Subject
 ``release_2_1.rst``               the release 2.1 run: both levels, the ECO and the derivative at the release bars, checks, hand-off
 ``eco2.rst``                      release 2.2: the derivative's base with spares and ECO 2 on it, each layout and its figures
 ``release_2_2.rst``               the release 2.2 run: both levels, both ECOs and the derivative's base at the release bars, checks, hand-off
+``speed.rst``                     release 3.0: the speed grade at 100 MHz, its trials at 10 ns, the first full pass and RTL freeze
 ===============================  ==========================================================

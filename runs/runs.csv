@@ -121,3 +121,16 @@ release_2_2_top,2026-12-25,luffing_apl,signoff,1.056,0.000,0.128,0,0,350421,b4c9
 release_2_2_eco1,2026-12-25,luffing_apl_eco1,signoff,1.064,0.000,0.127,0,0,351197,b4c9914,"release 2.2: ECO 1, SIGNOFF PASS at the release bars, 32 checks"
 release_2_2_compact,2026-12-25,luffing_apl_compact,signoff,0.388,0.000,0.083,0,0,358680,b4c9914,"release 2.2: base with 780 spares, SIGNOFF PASS at the release bars, 31 checks, record compared; start checksum of ECO 2 equal"
 release_2_2_compact_eco2,2026-12-25,luffing_apl_compact_eco2,signoff,0.385,0.000,0.083,0,0,358680,b4c9914,"release 2.2: ECO 2, SIGNOFF PASS at the release bars, 32 checks, record compared; final DEF equal to the checkout's; 49 of 49 project steps; hand-off 54 files each, the derivative's from ECO 2"
+speed_trial0_lane,2026-12-25,apl_lane_100,6_final,-0.030,-0.035,0.098,,0,256537,4334fb5,"trial 0: release 2.2's lane RTL renamed, at 10 ns on release 1.0's outline; 16,892 synthesized cells; +0.215 ns after placement; the score sum is the worst path"
+speed_trial0_top,2026-12-25,luffing_apl_100,3_place,0.543,0.000,,,,344103,4334fb5,"trial 0: ECO 2's top RTL at 10 ns with the trial lane; 20,437 synthesized cells; -0.779 ns at global placement before repair on result_data[27], +0.543 ns after repair"
+speed_lane_1,2026-12-25,apl_lane_100,6_final,0.050,0.000,0.099,0,0,261137,638dc5b,"trial 1: the speed grade's RTL, outline 780.62 x 606.56 um; 17,446 synthesized cells; +0.385 ns after placement"
+speed_top_1,2026-12-25,luffing_apl_100,6_final,0.223,0.000,0.113,0,0,371116,bb2c74a,"trial 1 and first full pass: 20,559 synthesized cells; +0.157 ns after placement; insertion 5.023 ns, skew 0.400 ns at ss; antenna ECO found no faulty net"
+speed_signoff_lane_1,2026-12-25,apl_lane_100,signoff,0.112,0.000,0.096,0,0,253530,ef8505a,"first sign-off of apl_lane_100: SIGNOFF PASS, 27 checks, recorded"
+speed_signoff_top_1,2026-12-25,luffing_apl_100,signoff,0.423,0.000,0.092,0,0,371120,c73ebfc,"first sign-off of luffing_apl_100: SIGNOFF PASS, 30 checks, recorded; make check-ports fails on the result registers and the framing counters"
+speed_top_2a,2026-12-25,luffing_apl_100,5_1_grt,0.369,0.000,0.085,1,,377098,c693468,"second pass: result edge stage in its region and framing registers; one vertical gcell edge a track over at read channel B's mouth after repair"
+speed_top_2b,2026-12-25,luffing_apl_100,5_1_grt,0.379,0.000,0.353,65,,,c693468,"trial setting, not committed: placement density 0.42: 65 tracks over at the same mouth"
+speed_top_2c,2026-12-25,luffing_apl_100,5_1_grt,0.299,0.000,,1335,,,c693468,"trial setting, not committed: density caps of 35% at both read channel mouths: 1,335 tracks over further north, 3.78 m of wire"
+speed_top_2e,2026-12-25,luffing_apl_100,6_final,0.288,0.000,0.080,0,0,378338,8c2509b,"60 rounds of rip-up in the last global route; antenna ECO buffers the scan input left at a side-area ratio of 12,047; insertion 5.023 ns, skew 0.491 ns at ss"
+speed_top_2f,2026-12-25,luffing_apl_100,5_1_grt,,,,1272,,,8c2509b,"trial setting, not committed: every ingest cell held west of the SRAM column: global routing stopped with 1,272 congested edges across the column"
+speed_top_2g,2026-12-25,luffing_apl_100,5_1_grt,0.097,0.000,,32,,,8c2509b,"trial setting, not committed: the ingest's control registers alone held west: 32 tracks over, 4.05 m of wire; back to 2e"
+speed_signoff_top_2,2026-12-25,luffing_apl_100,signoff,0.293,0.000,0.088,0,0,378340,acaad50,"layout 2e rebuilt with the RTL frozen: SIGNOFF PASS, 30 checks, recorded; make check-ports passes on the result pins and fails on the swath control registers (pending)"

@@ -1,0 +1,168 @@
+Speed grade run record
+======================
+
+Release 3.0 builds the compact derivative with ECO 2's ``STATUS[6]`` again from synthesis at a 10.0 ns main clock, with its own lane ``apl_lane_100`` (the speed grade's document). The clock was 10.0 ns from the first run, with scan flip-flops, clock gates, 5% OCV and 0.4 ns of setup uncertainty. Slack below is at ss unless a corner is named, and every figure names the run that made it.
+
+Trial 0: release 2.2's RTL at 10 ns
+-----------------------------------
+
+The first trial took ECO 2's patched tree unchanged, with only the lane module renamed to ``apl_lane_100`` in a copy under ``build/trial0`` (not committed), and ran it through the speed grade's flow at commit 4334fb5. The lane kept release 1.0's outline of 760.38 x 590.24 um.
+
+Lane: synthesis gave 16,892 cells, 3,423 flip-flops and 198,701 um² (release 2.2's lane: 16,652 cells at 12.5 ns). The lane reached +0.215 ns after placement and -0.030 ns at the final stage. The worst path was the score sum, 16 row counts into a 9-bit score in one cycle::
+
+    Startpoint: u_score.row_count_q[661]$_DFF_PN0_
+    Endpoint: u_score.score_q[79]$_DFF_PN0_
+      0.95    0.95 v u_score.row_count_q[661]$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_2)
+      1.25    2.20 v _18536_/SUM (sky130_fd_sc_hd__fa_2)
+      ...     8.72 v u_score.score_q[79]$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_1)
+                                  0.20   slack (MET)     (global placement)
+
+Top: synthesis gave 20,437 cells including the nine macros. At global placement, before repair, the top missed by 0.779 ns on ``result_data[27]``, whose output register stood 1,232 um from its pin with the wire not yet buffered. After repair the top placed at +0.543 ns. Worst path of each pair of units after repair (``make speed-paths SPEED_STAGE=3_place``, slack and arrival in ns, span from start to end in um)::
+
+    0.543    8.371     867  swath_valid                                 u_regs.dropped_tiles_q[6]
+    0.597    8.316     817  swath_first                                 u_ingest.swath_ready_q
+    0.650    8.020      85  u_fit.u_peak.divisor_u_q[1]                 u_fit.u_peak.remainder_u_q[8]
+    0.658    8.244      59  u_sequencer.u_sort.count_q[4]               u_sequencer.u_sort.taken_q[7]
+    0.667    8.448     241  u_fit.u_solve.u_acc.sum_tag[7]              u_fit.u_solve.sum_q[3][20]
+    0.746    8.166     747  u_fit.u_solve.u_acc.sum_tag[7]              u_result.result_data[24]
+    0.959    3.641    1276  u_result.result_data[7]                     result_data[7]
+
+No stage of the fit, the sequencer or the result stage was over the 8.4 ns budget once repaired, so none of them was cut. The plan's three RTL fixes went in all the same, because the lane's final slack was negative and the reset and template wires had no margin to lose to the tree.
+
+Trial 1: the speed grade's RTL
+------------------------------
+
+RTL fixes (speed/rtl.patch, commit 81761a1):
+
+- The lane's score sum is cut in carry-save form: the 16 row counts of each offset are reduced to a sum word and a carry word, which are registered, and the 9-bit add is in the next stage. A cut between two 8-row sums, the plan's example, gained only about 0.1 ns in the synthesis estimate, because its first stage still held a full carry chain. The lane is one stage deeper (216 more flip-flops), and the model's collect latency follows it (11 to 12 cycles).
+- One reset release stage per lane (``u_lane_reset0`` to ``3``) on the never-gated clock, cleared by the main synchronizer's output, with the ``scan_mode`` bypass after its flip-flop.
+- One pipeline register on the template bus in the spine (``u_sequencer.u_rows.tmpl_pipe_*_q``).
+
+Lane: synthesis gave 17,446 cells, 3,647 flip-flops and 206,043 um², from which the outline of 780.62 x 606.56 um was derived (commit 638dc5b). The lane placed at +0.385 ns and ended at +0.050 ns setup and +0.099 ns hold at ff. The score paths had left the worst list. The worst endpoints at the final stage are the recovery of the lane's flip-flops from ``rst_n`` (+0.08 ns) and their scan enables from ``scan_en`` (+0.05 ns), both ports at the lane budget of 5.35 ns outside, driven at the top from a register beside the lane.
+
+Top: synthesis gave 20,559 cells including the nine macros, 7,120 of them flip-flops. Global placement showed -0.226 ns before repair and +0.157 ns after it. The worst paths after repair are the fit's accumulator (``u_fit.u_solve.anchor_q`` to ``sum_q``, +0.157 ns, 574 um) and the sequencer's sort (+0.331 ns). The plan's named paths, from the same run::
+
+    template load to pipe      7.768    1.001     225  u_sequencer.u_rows.load_valid_q          tmpl_pipe_valid_q
+    row hop 1, lane 0          6.125    2.789    1155  u_sequencer.u_rows.row_data_q[71]        repeat_row_data_q[71]
+    row hop 2, lane 0          4.609    1.728     720  u_sequencer.u_rows.repeat_row_data_q[81] u_lane0/row_data[81]
+    row hop 1, lane 3          6.504    2.337    1685  u_sequencer.u_rows.row_data_q[62]        repeat_row_data_q[446]
+    row hop 2, lane 3          3.927    2.348    1363  u_sequencer.u_rows.repeat_row_data_q[399] u_lane3/row_data[15]
+    template hop 1, lane 3     4.034    4.882    1204  u_sequencer.u_rows.tmpl_pipe_valid_q     repeat_tmpl_pattern_q[102]
+    template hop 2, lane 3     5.108    0.779     565  u_sequencer.u_rows.repeat_tmpl_mask_q[116] u_lane3/tmpl_mask[20]
+    reset to stage, lane 3     6.047    3.832     800  u_main_reset_sync.stage2_q               u_lane_reset3.release_q
+    reset to lane 3            3.654    1.960    1106  u_lane_reset3.release_q                  u_lane3/rst_n
+
+Every hop of every lane is in ``speed_paths_3_place.rpt`` of the top's reports. The placer put each row repeater between the read channels and its lane without a region: the longest hops are lane 3's, 1,685 and 1,363 um, each with more than 3.9 ns of slack. The slack of a hop into a lane pin is against the lane's timing view.
+
+The first full pass
+-------------------
+
+The top went on through the clock tree, global route, detailed route, the GDS and the antenna ECO (``make top-speed``). The first final stage failed its own clock report with a skew of 0.704 ns, because the final stages' reports took release 1.0's lane insertion delay (2.814 ns) in place of the speed lane's (2.248 ns) and so showed the lane flip-flops 0.57 ns late. With the speed lane's figure (commit bb2c74a) the same layout reads:
+
+==========================================  ===============  =============
+Figure, top (flow reports)                  Global route     Final
+==========================================  ===============  =============
+Setup WNS at ss, hold WNS at ff             +0.442, +0.087   +0.223, +0.113 ns
+Cells without taps and fill                 28,883           29,275
+Global-route overflow, router violations    0                0
+Insertion delay, skew at ss                                  5.023, 0.400 ns
+Insertion delay, skew at ff                                  1.781, 0.149 ns
+==========================================  ===============  =============
+
+The antenna ECO found no faulty net, and the final antenna check is clean.
+
+Project checks on the first full pass
+-------------------------------------
+
+Sign-off of the first full pass gave ``SIGNOFF PASS apl_lane_100`` (27 checks, setup +0.112 ns, hold +0.096 ns) and ``SIGNOFF PASS luffing_apl_100`` (30 checks, setup +0.423 ns, hold +0.092 ns), both with ``--record``. The project's checks on that layout (``CHECK_VARIANT=speed``):
+
+=================================  ======  ===============================================================
+Check                              Result  Figures
+=================================  ======  ===============================================================
+``check-flat``                     pass    setup +0.185 ns at ss, hold +0.092 ns at ff; insertion 5.078
+                                           ns, skew 0.465 ns at ss; SRAM input slew 0.311 ns
+``check-flat-fault``               pass    the short clock and the SRAM slew limit of 0.05 ns both fail
+``check-hold``                     pass    hold buffers 2.20% of standard-cell area (lane 2.96%, top
+                                           0.13%)
+``check-power``                    pass    full load 42.750 mW, idle 11.6% at worst
+``check-scan``                     pass    11 chains, lanes 1,823 and 1,824, top 3,519, 3,520 and 81
+``check-xprop``, netlist fault     pass    48 registers known after reset; the faults fail
+``check-floorplan-lane``, top      pass    9 and 34 checks
+``check-spares``, fault            pass    870 of 870; 202.9, 410.9 and 450.1 um inside, west and east
+                                           of the spine
+``check-ports``                    FAIL    result registers 889 to 941 um west of the east strip;
+                                           ``swath_valid`` and ``swath_first`` reach ``DROPPED_TILES``
+                                           797 um east of the west strip
+``check-ports-fault``              pass    a result_valid flip-flop moved into the spine fails
+=================================  ======  ===============================================================
+
+Only the port registers failed, a fault of the RTL's structure rather than of the layout. The result edge stage and the registered framing events followed (commit c693468), the last RTL changes before the freeze.
+
+Second full pass: the port registers
+------------------------------------
+
+The second pass takes the RTL with the result edge stage and the registered framing events (commits c693468 and acaad50) through the whole top flow again; the lane is unchanged. The edge stage is held by a placement region in the strip east of the lanes, 240 um high around the result pins (``flow/scripts/speed_regions.tcl``). Its layouts:
+
+=======  ===================================================  ==================================================================
+Layout   Change                                               Result
+=======  ===================================================  ==================================================================
+2a       the new RTL, the edge stage's region                 +0.434 ns after placement; the global route after repair left one
+                                                              vertical gcell edge a track over at read channel B's mouth, where
+                                                              the row register sends 64 bits to each lane's repeaters
+2b       placement density 0.42 in place of 0.45              65 tracks over at the same mouth: the fit spread into it
+2c       density caps of 35% at both read channels' mouths    1,335 tracks over further north, 3.78 m of wire against 3.42 m;
+         in global placement                                  the caps also made the DEF unreadable until removed
+2d       2a with 60 rounds of rip-up in the last global       no overflow; the router left one scan net with an antenna fault
+         route, in place of 30                                (below)
+2e       the antenna ECO buffers the faulty pin               no antenna fault; final +0.288 ns setup, +0.080 ns hold
+=======  ===================================================  ==================================================================
+
+The antenna fault of layout 2d was on ``net6584``, the scan link from the edge stage back to ``u_result.skid_data_q[16]``. The chain is stitched in stripes by location, so it crosses the lane column to the edge stage and back, and this link ran 783 um on met5 over lane 2, the only layer the top has there::
+
+    Net: net6584
+      Pin:   u_result.skid_data_q\[16\]$_DFFE_PP0P_/SCD (sky130_fd_sc_hd__sdfrtp_1)
+          Partial area ratio: 12047.43
+          Required ratio: 3134.60 (Side area) (VIOLATED)
+
+The antenna ECO's one diode left it failing, and six diodes raised the required ratio only to 4,178. The ECO now puts a ``buf_16`` beside a faulty standard-cell pin and drives the pin from it, so the long wire ends on a gate ten times larger, and the open antenna check comes out clean.
+
+``make check-ports`` on layout 2e passes on every result pin: all 70 cells of the edge stage stand east of the lanes. It still fails on the swath side. The ingest's ready, threshold, framing and input-control registers stand in the spine, up to 824 um east of the west strip, because the placer draws them towards the register block and the sequencer that read them. Two more layouts tried to hold them west:
+
+=======  ===================================================  ==================================================================
+Layout   Change                                               Result
+=======  ===================================================  ==================================================================
+2f       every ingest cell in a region west of the SRAM       global routing stopped with 1,272 congested edges across the SRAM
+         column                                               column at read channel B, mostly the input register's 128 nets
+2g       only the ready, threshold, framing and input-        32 tracks over and 4.05 m of wire, 0.6 m more than 2e; -0.937 ns
+         control registers in that region                     after placement on ``swath_first`` to ``threshold_q``
+=======  ===================================================  ==================================================================
+
+The final layout is 2e's, rebuilt from the committed files. The swath pins' registers by the west edge stay open: the swath budget of 5.6 ns outside is met at sign-off, and the fix needs the ingest's control logic arranged so that only registers stand behind the pins (closure).
+
+Sign-off and checks of the second pass
+--------------------------------------
+
+``SIGNOFF PASS luffing_apl_100`` (30 checks, setup +0.293 ns, hold +0.088 ns, recorded) on layout 2e with the RTL frozen at commit acaad50. The lane is the first pass's (``SIGNOFF PASS apl_lane_100``). The project's checks:
+
+=================================  ======  ===============================================================
+Check                              Result  Figures
+=================================  ======  ===============================================================
+``check-flat``                     pass    setup +0.185 ns at ss, hold +0.088 ns at ff, shift +16.569
+                                           and +0.088 ns; insertion 5.051 ns, skew 0.537 ns at ss;
+                                           SRAM input slew 0.353 ns
+``check-flat-fault``               pass    the short clock and the SRAM slew limit of 0.05 ns both fail
+``check-hold``                     pass    2.44% of standard-cell area (lane 2.96%, top 1.07%)
+``check-power``                    pass    full load 43.583 mW against 44.0 mW, idle 12.9% at worst
+``check-scan``                     pass    11 chains, top 3,554, 3,555 and 81, every flip-flop on one
+``check-xprop``, netlist fault     pass    48 registers known after reset; the faults fail
+``check-floorplan-lane``, top      pass    lane 780.6 x 606.6 um, aspect 1.287; top aspect 1.274,
+                                           channels 30.00 um
+``check-spares``, fault            pass    885 of 885; 201.5, 334.2 and 490.1 um inside, west and east
+                                           of the spine
+``check-ports``                    FAIL    every result register east of the lanes; the swath control
+                                           registers up to 824 um east of the west strip (pending)
+``check-ports-fault``              pass    the edge stage's result_valid flip-flop moved into the spine
+                                           fails
+=================================  ======  ===============================================================
+
+Against the first pass, the edge stage and the framing registers cost 0.8 mW at full load (42.750 to 43.583 mW), 1.3 points of idle share (11.6 to 12.9%) and about 7,200 um² of cells, and the top's sign-off setup slack fell from +0.423 to +0.293 ns.
