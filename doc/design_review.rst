@@ -620,3 +620,43 @@ Release 2.2 places spare cells in the compact derivative's base and adds ``STATU
      - low
      - Added: every run reads ``STATUS`` at its end and checks every read against the model, hold is cleared while both banks are occupied, a write sets every bit but 6, and a tile waits behind a running search with reads one cycle either side of the search's end.
      - The backpressure run's stall cases (document Verification plan). A stall that ends in a bank's hand-over cycle with the beats still in the output stage, and a frame of no anchors under a stall, are not run, and are listed there as weaknesses.
+
+Release 3.0
+-----------
+
+Release 3.0 is the speed grade at 100 MHz (document Speed grade at 100 MHz). One fresh reviewer read the requirements and the plan. Rows J1 to J4 were accepted and the plan was changed for each before anything was built. Row J5 was accepted in part: the port budgets count from the mean clock arrival at the port registers, so insertion delay cancels, and only the outside delays were restored to the requirements' figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A lane's reset release register as a plain flip-flop sits on a scan chain, so shifting pulls a lane's ``rst_n`` low and the lane chains unload zeros. On a lane's gated branch it would hold the lane in reset until the gate opens.
+     - high
+     - A reset stage per lane (``apl_reset_stage``) on the never-gated ``clk`` with the ``scan_mode`` bypass after its flip-flop.
+     - ``make check-scan`` and ``make check-xprop`` on the speed grade; the reset runs of the bench at the specification's minimum length; the RTL assertion on each stage's release.
+   * - J2
+     - The hop from the row register in read channel A to a repeater beside lane 3 is about 2.8 mm, which can miss the 8.4 ns stage.
+     - medium
+     - Each repeater stands between the read channels and its lane, and both hops of every lane are in the trial placement's path table.
+     - The path table (run record Speed grade, longest hops 1,685 and 1,363 um with 6.5 and 3.9 ns of slack); sign-off's ``slack`` on ``luffing_apl_100`` and ``make check-flat``.
+   * - J3
+     - Static IR drop was set with each SRAM at 8 mW, its figure at 80 MHz; at 100 MHz it draws about 10 mW.
+     - medium
+     - The speed grade's limits take 10 mW per SRAM.
+     - Sign-off's ``ir`` on ``luffing_apl_100``.
+   * - J4
+     - Four stacked square lanes take the die to an aspect of 1.52, over the top's 1.5.
+     - medium
+     - The lane's aspect is held to 1.1 to 1.3.
+     - ``make check-floorplan-lane CHECK_VARIANT=speed`` in CI (lane aspect 1.29) and the top's floorplan check (1.27).
+   * - J5
+     - A 6.0 ns insertion delay does not fit port budgets at 10 ns (not accepted, see above). The plan had scaled the outside delays to 4.5 and 4.0 ns, more time for the block than the requirements give.
+     - medium, in part
+     - The speed grade keeps 5.6 and 5.0 ns outside, with the port registers in strips by the west and east edges.
+     - Sign-off's port budgets on ``luffing_apl_100``; ``make check-ports`` on the final layout.

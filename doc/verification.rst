@@ -320,6 +320,11 @@ Both benches build with the simulator in its two-state compiled mode (``--binary
 
 The SRAM models in ``tb/models`` sample every input on the rising edge and perform the write and the read after the falling edge, with read data 3 ns after it. 1 ns after every rising edge of a port's clock, read or not, they drop the port's read word, as the kit's model does: to X in the four-state simulator, and to the complement of the last word read in the two-state one, where X would become a constant that can equal the old word. A read on port 1 of the word that port 0 writes in the same cycle returns X. Their contents are not initialised.
 
+Speed grade
+-----------
+
+The speed grade at 100 MHz runs the same benches at a 10 ns clock (``make test-speed`` for the twelve top runs of ``designs/luffing_apl_100.json``, ``make test-speed-lane`` for the lane's six). Its bench patch changes only counts that the bench states itself: the search latency (12), the lane's peak latency (8), the result path's two output stages and the framing event's one cycle of delay, and the lane bench's instance name. Every check that the benches make of the derivative still runs. ``make test-speed-mutants`` runs eighteen one-line mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register, result edge stage and framing registers) against the top bench and fails on any survivor that is not listed with its reason. Seventeen are caught, by a mismatch with the model or by the RTL's assertions on the lane reset stages. The one survivor removes a reset stage's ``scan_mode`` bypass, which acts only in scan mode: the top bench holds ``scan_mode`` at 0, and the scan shift simulation of the netlists (``make check-scan CHECK_VARIANT=speed``) shifts every chain with the bypass in place.
+
 Known weaknesses
 ----------------
 
@@ -332,3 +337,5 @@ Known weaknesses
 - Release 1.2's top is built at ``OFFSETS`` = 12 only, because its sequencer is fixed at two passes with a 12-column step. Its three-pass schedules (``OFFSETS`` 8, 10 and 11) are run on the lane alone by ``make test-lane``. The compact derivative is run at every size by ``make test-compact-sizes``.
 - Mutants that survive the benches and are not proved equivalent (sign-off's draw, each level with its own bench): in the lane, the seam entry 16 gate enable stuck at 1, the template load condition stuck at 1, and the lost resets of ``window_valid_q`` and ``row_first_q``, which only change registers that are reloaded or cleared before any output uses them. The lost reset of ``score_valid_q`` was proved equivalent in one run and left undecided in another, so the lane's control count is 16 or 17 of 20. At the top: the lost resets of the fit's ``mask_q`` and ``valid1_q``, the reset term of one clock gate, the host reset synchronizer's bypass input (scan mode only), a seam gate enable stuck at 1 in a lane, and one bit of the fit's cycle-count load. Release 1.1 adds one at the top: the search counter's increment condition stuck at 1 (``rtl/apl_sequencer.sv``, ``cycles_q``). The counter now sits behind a gate that opens only on its update conditions, so the stuck condition changes the count only in the rare cycles where the gate opens for another register of the group, and no run reaches one. The top's control count fell from 17 to 16 of 20. Release 1.2 looked for a test and found none: with ``scan_mode`` at 0 the gate opens after the last peak is collected only on a start, which clears the count, on a lane's collection, of which none follows the last one since that one ends the count, or on a row read, of which none comes 11 cycles after the last row. A copy of the bench that looked inside the design counted no such opening in any of the twelve runs. The mutant shows only with ``scan_mode`` at 1, which functional mode excludes.
 - An enable of the clock gates added in release 1.1 that is held at 1 changes no output wherever the process behind the gate still tests the same condition (search, count, pending, index, column, sort, skid, word, coefficient, sums and divisor gates). Such a mutant survives whenever sign-off draws one. ``make check-power-fault`` shows what open gates cost, and the power check's figures would show such a fault in a layout.
+- At 10 ns the top runs cover fewer cycles of host traffic than at 12.5 ns, so fewer ``STATUS`` reads are checked: 1,389 in the status run against 1,615, and 292 in each reset run against 340.
+- The lane bench's workload replay follows release 1.2's top (template words every cycle, the clock opened 5 edges after the last beat). It no longer matches lane 0 of the derivative or of the speed grade. No check depends on it, but the lane's power figure in sign-off comes from it.

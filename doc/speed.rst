@@ -1,0 +1,161 @@
+Speed grade at 100 MHz
+======================
+
+The speed grade is the compact derivative of release 2.2 with ECO 2's ``STATUS[6]`` as ordinary RTL, built again from synthesis at a 10.0 ns main clock with a lane of its own. Its function, ports, registers, result record, memories and ``OFFSETS`` of 12 are release 2.2's, so the interface guide and the specification apply to it as they stand, with the cycle counts of this document in place of theirs. Releases 1.2 and 2.2 stay as released.
+
+===================  ================  ============================  ================================
+Level                Module            Build                         Sign-off configuration
+===================  ================  ============================  ================================
+``apl_lane_100``     ``apl_lane_100``  ``make speed-lane-abstract``  ``signoff/apl_lane_100.toml``
+``luffing_apl_100``  ``luffing_apl``   ``make top-speed``            ``signoff/luffing_apl_100.toml``
+===================  ================  ============================  ================================
+
+The lane is a master of its own because its layout differs from ``apl_lane``'s. ``host_clk`` stays at 20 ns and scan shift at 40 ns, so both levels use release 1.0's and 1.1's shift constraints.
+
+Sources
+-------
+
+``make speed-src`` copies ECO 2's patched tree (release 1.2's frozen sources with ``eco/``, ``compact/`` and ``eco2/`` applied) to ``build/speed/src`` and applies the speed grade's own patches in ``speed/``. The model is patched only where a cycle count changes, and the bench only where it states such a count itself, so every check that the bench makes of the derivative still runs on the speed grade.
+
+==========================================================  ======================================================================
+Hunk                                                        Reason
+==========================================================  ======================================================================
+``rtl/apl_lane.sv`` renamed ``rtl/apl_lane_100.sv``,        The speed grade's lane is its own master. Its ports are unchanged.
+module ``apl_lane_100``
+``apl_lane_score.sv``: carry-save tree, ``sum_word_q`` and  The 16-row sum into a 9-bit score misses a 10 ns stage. The tree is
+``carry_word_q`` registered, final add in the next stage    cut after its carry-save levels, one stage more. Carries out of bit 8
+                                                            are dropped, which is exact since a score is at most 256.
+``rtl/apl_reset_stage.sv``, ``u_lane_reset0`` to ``3``      The release of ``main_rst_n`` to the lanes ran as a buffer chain
+                                                            across the spine. Each lane now has a release stage on the never-gated
+                                                            ``clk``, cleared by ``main_rst_n``, with the ``scan_mode`` bypass
+                                                            after its flip-flop, so that a shifting chain never resets a lane.
+``apl_sequencer_rows.sv``: ``tmpl_pipe_*_q``                The template bus from the loader at the template SRAM to the lanes'
+                                                            repeaters runs 2.4 to 2.9 mm. One register set in the spine splits it
+                                                            for all four lanes.
+``apl_ingest.sv``: ``framing_discard_q``,                   The framing events left the ingest through logic from ``swath_valid``
+``framing_restart_q``                                       and ``swath_first`` to the register block, about 1,000 um away. They
+                                                            now leave from flip-flops on the never-gated ``clk``, so every swath
+                                                            pin meets a register by the west edge.
+``luffing_apl.sv``: ``u_result_edge``, a second             The result stage sits with the fit in the spine, about 1,100 um from
+``apl_result`` between ``u_result`` and the result pins     the result pins, with the lane column between. The edge stage stands
+                                                            in the strip east of the lanes, so the result pins leave from its
+                                                            registers and ``result_ready`` goes only into it.
+``luffing_apl.sv``: assertions on each lane's reset         No port shows a reset stage that releases late or has lost its bypass.
+release
+``model/apl_model.sv``: collect latency 11 to 12            The lane is one stage deeper.
+``model/apl_model.sv``: framing event one cycle later       The framing events are registered.
+``tb/apl_tb.sv``: ``SEARCH_LATENCY`` 11 to 12               The bench's own count of the search latency, for the same reason.
+``tests/lane_tb.sv``: ``PEAK_LATENCY`` 7 to 8, lane         The lane bench's own count of the peak latency, and the lane's new
+instantiated as ``apl_lane_100``                            name.
+``tb/apl_tb.sv``: ``OUTPUT_STAGES`` 2, ``FRAMING_LATENCY``  The bench's own counts of the result path's depth and of the framing
+1                                                           event's delay, used where it places a beat, a stall or a register
+                                                            access on a cycle.
+==========================================================  ======================================================================
+
+The plan's example for the score cut was two 8-row sums with a register between them. That cut gained only about 0.1 ns in the synthesis estimate, because its first half still held a full carry chain, so the carry-save cut was taken. The depth, and every cycle count that follows from it, is the plan's.
+
+Cycle counts
+------------
+
+========================================================  =================  ================
+Count                                                     Release 2.2        Speed grade
+========================================================  =================  ================
+Row at the lane's ports to its first peak                 7                  8
+Last row read to the last peak collected                  11                 12
+Search cycles of the workload frame                       387                388
+``anchor_cycles`` (at most 110)                           97                 97
+Row read to every lane's window                           4                  4
+Template word at its lane after the load read             one cycle earlier  one cycle later
+Lane reset release after ``rst_n`` rises                  2nd ``clk`` edge   3rd ``clk`` edge
+First record beat after the tile's last beat (workload)   1,511              1,513
+Beats held in the result path under backpressure          2                  4
+``STATUS[5]`` and ``DROPPED_TILES`` after a framing beat  next cycle         second cycle
+========================================================  =================  ================
+
+Assertion of every reset stays asynchronous. A reset must still be held low for at least 100 ns, which is 10 ``clk`` cycles at 10 ns and 5 ``host_clk`` cycles. The extra lane release cycle follows the end of the pulse, so it does not lengthen the minimum, which the host side's synchronizer sets. Later template loads end at least 28 cycles before the next batch's first row reaches the lanes (29 in release 2.2).
+
+Timing at 10 ns
+---------------
+
+A register-to-register stage at ss keeps about 8.4 ns of logic and wire after the 0.4 ns of setup uncertainty, the clock-to-output and setup of the flip-flops and the 5% derate. Every stage of the derivative was read at a trial placement at 10 ns (the speed grade's run record). Only the lane's score sum was over the budget. The fit, the sequencer and the result stage all met it after repair, so none of them was cut, and the fit's cycle count is release 2.2's.
+
+The row path keeps its four registers: row register at the SRAM read channels, per-lane repeater, lane input register and window. The placer puts each repeater between the read channels and its lane. At the trial placement the longest hops were lane 3's, 1,685 um into the repeater and 1,363 um from it to the lane's pins, with 6.5 and 3.9 ns of slack. No placement region was needed.
+
+Lane budgets
+~~~~~~~~~~~~
+
+The lane's port budgets follow release 1.0's rule at the new period. Of the 10 ns, 0.7 ns of skew is set aside and the rest is split evenly, so 5.35 ns lies outside the lane and 4.65 ns inside, counted from the mean clock arrival at the lane's registers. Hold is bounded by -0.5 ns on inputs and -0.75 ns on outputs, as before.
+
+Port registers at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The swath and result delays stay at 5.6 and 5.0 ns outside, which leaves 4.0 and 4.6 ns inside after the uncertainty. ``make check-ports`` holds the final layout to the plan's port registers: every register that a swath pin reaches must stand in the ingest strip west of the SRAM column, and every register of a result pin in the strip east of the lanes.
+
+The result side meets it. The edge stage ``u_result_edge`` is held in the east strip by a placement region 240 um high around the result pins (``flow/scripts/speed_regions.tcl``), so the result pins leave from its registers and ``result_ready`` goes only into it. Its inputs come from the result stage in the spine, register to register, through the channel between lanes 1 and 2.
+
+The swath side does not yet. ``swath_data`` goes straight into the ingest's input register in the west strip, and the framing events now leave the ingest from registers. But the ingest's ready, threshold, framing and input-control registers, which ``swath_valid`` and ``swath_first`` reach through a few gates, stand in the spine, up to 824 um east of the strip, because the placer draws them towards the register block and the sequencer that read them. Regions that held them west overflowed global routing across the SRAM column (the speed grade's run record). The swath budget is met at sign-off all the same, and the check stays a listed miss until the ingest's control logic is arranged so that only registers stand behind the pins.
+
+The first full pass had the result registers in the spine, 889 to 941 um west of the east strip, and ``swath_valid`` and ``swath_first`` reaching the framing counter ``DROPPED_TILES`` in the register block through logic. Its port budgets passed at sign-off. The edge stage and the framing registers were the last RTL changes before the freeze. They add one cycle to every record beat and to the framing counts, and two beats of buffering to the result path.
+
+Floorplan
+---------
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane outline follows from the first synthesis of ``apl_lane_100`` with the scan flip-flops in, at 50% starting utilization. Its aspect is held to 1.1 to 1.3, inside the requirements' 1.0 to 1.3, because four lanes are stacked and a square lane would take the die over the top's aspect of 1.5.
+
+======================================  ===================================
+Item                                    First synthesis (RTL freeze)
+======================================  ===================================
+Synthesized cells (3,647 flip-flops)    17,446 (release 2.2's lane: 16,652)
+Synthesized area                        206,043 um²
+Scan twins (6.26 um² more a flip-flop)  22,830 um²
+Cell area at the floorplan              228,873 um²
+Core at 50%                             457,746 um²
+Core, 1,677 sites x 219 rows            771.42 x 595.68 um (459,519 um²)
+Starting utilization                    49.8%
+Core margin, 10 sites and 2 rows        4.6 um, 5.44 um
+Die                                     780.62 x 606.56 um (473,493 um²)
+Aspect (width over height)              1.29
+======================================  ===================================
+
+The die is a whole number of sites wide and rows high (1,697 x 223). The plan's estimate was about 794 x 611 um.
+
+Top outline
+~~~~~~~~~~~
+
+The top follows the derivative's plan (``flow/scripts/compact_plan.tcl``) with the new lane: ingest strip, SRAM column, spine of 390 um and the lane column from west to east, and the core as tall as the lane stack or the SRAM column, whichever is taller. The lane stack of four lanes and three 30 um channels is 2,516.2 um, taller than the column's 2,402.7 um, so it sets the height.
+
+===========  ===================================================
+Item         Speed grade
+===========  ===================================================
+Core width   1,973.86 um (release 2.2's, and 20.24 um more lane)
+Core height  2,518.72 um (926 rows over the lane stack)
+Die          1,994.10 x 2,540.48 um (5,066,017 um²)
+Aspect       1.27
+===========  ===================================================
+
+The plan's estimate was about 2,010 x 2,555 um (5.1 mm², 1.27).
+
+Pins, macros, grid and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pins, macro places, the power grid and the clock tree are the derivative's scripts on the new outline. The scripts find the lane master by name (``TOP_LANE_MACRO``), so the grid joins ``apl_lane_100``'s met4 straps from met5 as it joined ``apl_lane``'s. Sign-off's IR drop takes each SRAM at 10 mW, since its reads and writes scale with the clock. The clock tree holds the lane clock pins out and hangs them back early by the speed lane's own insertion delay (2.248 ns at ss, 0.822 ns at ff).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare stage is release 2.2's, with two clusters more in each channel between the lanes, at a quarter and three quarters of the lanes' width, where the repeaters of the wires to the east edge stand (``TOP_SPARE_LANE_CHANNELS``). On the final layout that makes 59 clusters of 15 cells, 885 cells, all in the final DEF (``make check-spares CHECK_VARIANT=speed``). The farthest top cell from a cluster is 201.5 um away inside the spine, 334.2 um west of it and 490.1 um east of it, where release 2.2 left 992 um.
+
+RTL freeze
+----------
+
+The speed grade's RTL is frozen at commit acaad50: ``speed/rtl.patch``, ``speed/model.patch`` and ``speed/bench.patch`` as they stand there, on ECO 2's sources. Closure and the release work on the layout alone. The outlines proposed for the limits are:
+
+===================  ======================  =============  ======  =====================
+Level                Width x height          Area           Aspect  Utilization
+===================  ======================  =============  ======  =====================
+``apl_lane_100``     780.62 x 606.56 um      473,493 um²    1.29    49.8% at the start
+``luffing_apl_100``  1,994.10 x 2,540.48 um  5,066,017 um²  1.27    lanes and SRAMs fixed
+===================  ======================  =============  ======  =====================
