@@ -11,7 +11,7 @@ A release is run from a fresh clone of its commit, with ``build/`` a link to an 
 ==============================  ====================================================================================================================================================================
 Command                         Result
 ==============================  ====================================================================================================================================================================
-``make signoff``                both levels, the ECO, the compact derivative and its ECO 2 to GDS, the sign-off command on each, and the project's checks (``SIGNOFF_ARGS=--release`` for a release)
+``make signoff``                both levels, the ECO, the compact derivative, its ECO 2 and the speed grade to GDS, the sign-off command on each, and the project's checks (``SIGNOFF_ARGS=--release`` for a release)
 ``make handoff``                the hand-off views in ``build/handoff``, after ``make signoff`` (``doc/integration.rst``)
 ``make handoff-compact``        the compact derivative's hand-off views in ``build/handoff_compact``, from its ECO 2 layout
 ``make insertion-report``       the clock insertion delay per branch, flat, into ``build/handoff``
@@ -19,6 +19,11 @@ Command                         Result
 ``make lane-abstract``          the lane routed, its GDS and its abstract for the top
 ``make top-eco``                the top routed, assembled with the lane and SRAM GDS, and its antenna ECO
 ==============================  ====================================================================================================================================================================
+
+Release 3.0, in progress
+------------------------
+
+Release 3.0 is the speed grade at 100 MHz, the compact derivative with ECO 2's ``STATUS[6]`` built again from synthesis at 10 ns with its own lane (``apl_lane_100`` and ``luffing_apl_100``, document Speed grade at 100 MHz). Its first part ends at RTL freeze: the RTL is frozen at commit acaad50, and the first full pass of both levels gives ``SIGNOFF PASS`` (run record ``runs/speed.rst``). The lane and top outlines that it proposes for the limits are 780.62 x 606.56 um and 1,994.10 x 2,540.48 um. Closure and the release run follow once those outlines are in the limits. The port registers behind the swath pins stand open in ``signoff/pending``.
 
 Release 2.2
 -----------
