@@ -166,3 +166,27 @@ Check                              Result  Figures
 =================================  ======  ===============================================================
 
 Against the first pass, the edge stage and the framing registers cost 0.8 mW at full load (42.750 to 43.583 mW), 1.3 points of idle share (11.6 to 12.9%) and about 7,200 um² of cells, and the top's sign-off setup slack fell from +0.423 to +0.293 ns.
+
+Excerpts of the two sign-off reports (``build/signoff/apl_lane_100`` and ``build/signoff/luffing_apl_100``, some passed groups left out)::
+
+    signoff 1.6d: apl_lane_100 (block, sky130hd)
+    PASS  equiv        5 of 5 items passed, 44 s
+    PASS  slack        42 of 42 items passed, 45 s
+    PASS  bench        9 of 9 items passed, 66 s
+    PASS  mutants      2 of 2 items passed, 170 s
+    PASS  lvs          8 of 8 items passed, 181 s
+    PASS  drc          3 of 3 items passed, 296 s
+    SIGNOFF PASS apl_lane_100: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+    signoff 1.6d: luffing_apl_100 (block, sky130hd)
+    PASS  crossings    10 of 10 items passed, 39 s
+    PASS  equiv        6 of 6 items passed, 58 s
+    PASS  slack        45 of 45 items passed, 79 s
+    PASS  bench        16 of 16 items passed, 159 s
+    PASS  ir           2 of 2 items passed, 378 s
+    PASS  mutants      2 of 2 items passed, 511 s
+    PASS  drc          3 of 3 items passed, 824 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS luffing_apl_100: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The first sign-off run of the second pass failed ``design``, ``bench``, ``coverage``, ``gatesim``, ``power`` and ``ir`` because the sign-off simulator's parser rejected a sequence operator in the new lane reset assertions (``!lane_rst_n[lane] ##1 lane_rst_n[lane]``), which the project's simulator had taken. The assertions were rewritten as two implications (commit acaad50), and the run above followed on the same layout.
