@@ -35,6 +35,7 @@ step signoff_speed_bench signoff run signoff/luffing_apl_100.toml --only lock,de
 step signoff_speed_lane_design signoff run signoff/apl_lane_100.toml --only lock,design,coverage --out build/ci/signoff_speed_lane
 step speed_bench make test-speed
 step speed_lane_bench make test-speed-lane
+step speed_reset_gap make test-speed-reset-gap
 
 # The speed grade's lane through placement with the flow's own gates, its netlist against the RTL, and its
 # views for the top's synthesis

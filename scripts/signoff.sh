@@ -97,6 +97,8 @@ speed=(CHECK_VARIANT=speed)
 step speed_bench make test-speed
 step speed_lane_bench make test-speed-lane
 step speed_mutants make test-speed-mutants
+step speed_reset_gap make test-speed-reset-gap
+step speed_reset_gap_fault make test-speed-reset-gap-fault
 step speed_lane_equivalence make speed-lane-equivalence
 step speed_flat make check-flat "${speed[@]}"
 step speed_flat_fault make check-flat-fault "${speed[@]}"
