@@ -427,3 +427,32 @@ $(SPEED_MUTANT)/%.verdict: FORCE
 			echo "speed grade mutants: $$(cat $@)"; exit 0; fi; \
 	done; \
 	echo "$$name: survived every run" > $@; echo "speed grade mutants: $$(cat $@)"
+
+# The main reset asserted again 1 to 46 ns after its release, in steps of 3 ns, must fire no assertion of the
+# speed grade's RTL; the lane reset check without its reset term must fail
+SPEED_RESET_GAPS = $(shell seq 1000 3000 46000)
+SPEED_RESET_GAP_FILES = tests/models/sky130_fd_sc_hd__sdlclkp_2.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	$(call design_list,$(SPEED_DESIGN),d['files'])
+speed_reset_gap_run = $(SIM) $(1) tests/reset_gap_tb.sv --top apl_reset_gap_tb +gap_ps=$(2) > $(3) 2>&1; \
+	[ $$? -eq 0 ] && [ "$$(tail -n 1 $(3))" = "BENCH PASS" ] && ! grep -q 'ProcAssertFail\|Error' $(3)
+
+.PHONY: test-speed-reset-gap test-speed-reset-gap-fault
+test-speed-reset-gap: speed-src
+	@mkdir -p build/tests/speed_reset_gap
+	@for gap in $(SPEED_RESET_GAPS); do \
+		log=build/tests/speed_reset_gap/gap_$$gap.log; \
+		if $(call speed_reset_gap_run,$(SPEED_RESET_GAP_FILES),$$gap,$$log); then :; else \
+			echo "speed grade reset gap: FAIL at $$gap ps, see $$log"; exit 1; fi; \
+	done; \
+	echo "speed grade reset gap: $(words $(SPEED_RESET_GAPS)) gaps passed"
+
+test-speed-reset-gap-fault: speed-src
+	@mkdir -p build/tests/speed_reset_gap_fault
+	sed -f tests/cases/speed_reset_check_no_disable.sed $(SPEED_SRC)/rtl/luffing_apl.sv > build/tests/speed_reset_gap_fault/luffing_apl.sv
+	test "$$(diff $(SPEED_SRC)/rtl/luffing_apl.sv build/tests/speed_reset_gap_fault/luffing_apl.sv | grep -c '^>')" -eq 1
+	@failed=0; for gap in $(SPEED_RESET_GAPS); do \
+		log=build/tests/speed_reset_gap_fault/gap_$$gap.log; \
+		$(call speed_reset_gap_run,$(subst $(SPEED_SRC)/rtl/luffing_apl.sv,build/tests/speed_reset_gap_fault/luffing_apl.sv,$(SPEED_RESET_GAP_FILES)),$$gap,$$log) || failed=$$((failed + 1)); \
+	done; \
+	echo "speed grade reset gap: the check without its reset term failed at $$failed of $(words $(SPEED_RESET_GAPS)) gaps"; \
+	[ $$failed -gt 0 ]
