@@ -660,3 +660,41 @@ Release 3.0 is the speed grade at 100 MHz (document Speed grade at 100 MHz). One
      - medium, in part
      - The speed grade keeps 5.6 and 5.0 ns outside, with the port registers in strips by the west and east edges.
      - Sign-off's port budgets on ``luffing_apl_100``; ``make check-ports`` on the final layout.
+
+Rows K1 to K5 come from a second fresh reviewer, who read the requirements, the plan, rows J1 to J5, the speed grade's patches, document and run record, and the final layout, and checked the changes that went beyond the reviewed plan: the carry-save score cut, the result edge stage, the registered framing events, the lane reset assertions and the antenna ECO's buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - With the edge stage, ``STATUS[1]`` and the result bank go free one cycle before the port takes the last beat (workload seed 1: cycles 12,256 and 12,257), and the first beat reaches the port ``FIT_CYCLES`` + 1 cycles after the fit starts. The interface guide's hand-over rules, which the speed grade's document applied as they stand, say otherwise.
+     - medium
+     - The speed grade's cycle table gives the hand-over of the speed grade in place of the guide's.
+     - The bench's ``OUTPUT_STAGES`` cases on the hand-over cycle (``STATUS[1]``, ``STATUS[6]``, bank free) in every top run.
+   * - K2
+     - The framing event registers stand in the spine, 730 um from the ingest strip, so ``swath_valid`` and ``swath_first`` still cross the SRAM column to a register, while ``STATUS[5]`` and ``DROPPED_TILES`` now update a cycle later.
+     - medium
+     - Kept in the frozen RTL, since they remove the logic path from the pins to the register block. Their place by the west edge is closure work, with the ingest's other control registers.
+     - ``make check-ports CHECK_VARIANT=speed`` (a listed miss in ``signoff/pending``).
+   * - K3
+     - The lane reset assertion fails on a legal sequence: ``rst_n`` asserted again 24 to 32 ns after its release, before the cycle after ``main_rst_n`` rises.
+     - low
+     - The assertion is disabled while ``main_rst_n`` is low.
+     - ``make test-speed-reset-gap`` (16 gaps from 1 to 46 ns) and its fault target, where the old assertion fails.
+   * - K4
+     - The scan stitch in stripes crosses the lane column twelve times to reach the edge stage, and one of those links (783 um on met5) broke the antenna rule, which led to the antenna ECO's buffer on any faulty cell pin.
+     - low
+     - Closure: stitch the edge stage as one segment through the channel between lanes 1 and 2, then narrow the buffer rule to scan inputs or drop it.
+     - ``make check-scan`` and the open antenna check on the closed layout.
+   * - K5
+     - The edge stage's region takes only its flip-flops, so its 76 fan-in gates sit outside over about 350 um, and no spare can stand inside it; the result spare clusters still follow the result stage into the spine.
+     - low
+     - Closure: a region that takes the stage's fan-in too, and the result clusters moved to the east strip.
+     - ``make check-spares`` with the distance from the result pins' registers.
+

@@ -57,20 +57,25 @@ The plan's example for the score cut was two 8-row sums with a register between 
 Cycle counts
 ------------
 
-========================================================  =================  ================
-Count                                                     Release 2.2        Speed grade
-========================================================  =================  ================
-Row at the lane's ports to its first peak                 7                  8
-Last row read to the last peak collected                  11                 12
-Search cycles of the workload frame                       387                388
-``anchor_cycles`` (at most 110)                           97                 97
-Row read to every lane's window                           4                  4
-Template word at its lane after the load read             one cycle earlier  one cycle later
-Lane reset release after ``rst_n`` rises                  2nd ``clk`` edge   3rd ``clk`` edge
-First record beat after the tile's last beat (workload)   1,511              1,513
-Beats held in the result path under backpressure          2                  4
-``STATUS[5]`` and ``DROPPED_TILES`` after a framing beat  next cycle         second cycle
-========================================================  =================  ================
+==========================================================  =================  ==================
+Count                                                       Release 2.2        Speed grade
+==========================================================  =================  ==================
+Row at the lane's ports to its first peak                   7                  8
+Last row read to the last peak collected                    11                 12
+Search cycles of the workload frame                         387                388
+``anchor_cycles`` (at most 110)                             97                 97
+Row read to every lane's window                             4                  4
+Template word at its lane after the load read               one cycle earlier  one cycle later
+Lane reset release after ``rst_n`` rises                    2nd ``clk`` edge   3rd ``clk`` edge
+First record beat after the tile's last beat (workload)     1,511              1,513
+Beats held in the result path under backpressure            2                  4
+``STATUS[5]`` and ``DROPPED_TILES`` after a framing beat    next cycle         second cycle
+First beat at the port after the fit starts                 ``FIT_CYCLES``     ``FIT_CYCLES`` + 1
+``STATUS[1]`` and bank free against the port taking the     same cycle         one cycle earlier
+last beat (``result_ready`` high)
+==========================================================  =================  ==================
+
+The last two rows replace the interface guide's hand-over rule for the speed grade. With ``result_ready`` high the last beat leaves the fit two cycles before the port takes it, and ``STATUS[1]`` and the bank go free in the cycle between, so a read in that cycle sees ``STATUS[1]`` at 0 with the last beat still in the edge stage.
 
 Assertion of every reset stays asynchronous. A reset must still be held low for at least 100 ns, which is 10 ``clk`` cycles at 10 ns and 5 ``host_clk`` cycles. The extra lane release cycle follows the end of the pulse, so it does not lengthen the minimum, which the host side's synchronizer sets. Later template loads end at least 28 cycles before the next batch's first row reaches the lanes (29 in release 2.2).
 
