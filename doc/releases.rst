@@ -23,7 +23,7 @@ Command                         Result
 Release 3.0, in progress
 ------------------------
 
-Release 3.0 is the speed grade at 100 MHz, the compact derivative with ECO 2's ``STATUS[6]`` built again from synthesis at 10 ns with its own lane (``apl_lane_100`` and ``luffing_apl_100``, document Speed grade at 100 MHz). Its first part ends at RTL freeze: the RTL is frozen at commit acaad50, and the first full pass of both levels gives ``SIGNOFF PASS`` (run record ``runs/speed.rst``). The lane and top outlines that it proposes for the limits are 780.62 x 606.56 um and 1,994.10 x 2,540.48 um. Closure and the release run follow once those outlines are in the limits. The port registers behind the swath pins stand open in ``signoff/pending``.
+Release 3.0 is the speed grade at 100 MHz, the compact derivative with ECO 2's ``STATUS[6]`` built again from synthesis at 10 ns with its own lane (``apl_lane_100`` and ``luffing_apl_100``, document Speed grade at 100 MHz). Its first part ends at RTL freeze: the RTL is frozen at commit 8e044a8, and the first full pass of both levels gives ``SIGNOFF PASS`` (run record ``runs/speed.rst``). The lane and top outlines that it proposes for the limits are 780.62 x 606.56 um and 1,994.10 x 2,540.48 um. Closure and the release run follow once those outlines are in the limits. The port registers behind the swath pins stand open in ``signoff/pending``.
 
 Release 2.2
 -----------

@@ -156,7 +156,7 @@ The spare stage is release 2.2's, with two clusters more in each channel between
 RTL freeze
 ----------
 
-The speed grade's RTL is frozen at commit acaad50: ``speed/rtl.patch``, ``speed/model.patch`` and ``speed/bench.patch`` as they stand there, on ECO 2's sources. Closure and the release work on the layout alone. The outlines proposed for the limits are:
+The speed grade's RTL is frozen at commit 8e044a8: ``speed/rtl.patch``, ``speed/model.patch`` and ``speed/bench.patch`` as they stand there, on ECO 2's sources. Closure and the release work on the layout alone. The outlines proposed for the limits are:
 
 ===================  ======================  =============  ======  =====================
 Level                Width x height          Area           Aspect  Utilization

@@ -134,3 +134,4 @@ speed_top_2e,2026-12-25,luffing_apl_100,6_final,0.288,0.000,0.080,0,0,378338,8c2
 speed_top_2f,2026-12-25,luffing_apl_100,5_1_grt,,,,1272,,,8c2509b,"trial setting, not committed: every ingest cell held west of the SRAM column: global routing stopped with 1,272 congested edges across the column"
 speed_top_2g,2026-12-25,luffing_apl_100,5_1_grt,0.097,0.000,,32,,,8c2509b,"trial setting, not committed: the ingest's control registers alone held west: 32 tracks over, 4.05 m of wire; back to 2e"
 speed_signoff_top_2,2026-12-25,luffing_apl_100,signoff,0.293,0.000,0.088,0,0,378340,acaad50,"layout 2e rebuilt with the RTL frozen: SIGNOFF PASS, 30 checks, recorded; make check-ports passes on the result pins and fails on the swath control registers (pending)"
+speed_signoff_top_3,2026-12-25,luffing_apl_100,signoff,0.293,0.000,0.088,0,0,378340,15b35f6,"RTL frozen at 8e044a8 (lane reset assertion after review K3); top rebuilt from the committed files, same layout figures; SIGNOFF PASS, 30 checks, recorded"

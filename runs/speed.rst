@@ -190,3 +190,12 @@ Excerpts of the two sign-off reports (``build/signoff/apl_lane_100`` and ``build
     SIGNOFF PASS luffing_apl_100: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The first sign-off run of the second pass failed ``design``, ``bench``, ``coverage``, ``gatesim``, ``power`` and ``ir`` because the sign-off simulator's parser rejected a sequence operator in the new lane reset assertions (``!lane_rst_n[lane] ##1 lane_rst_n[lane]``), which the project's simulator had taken. The assertions were rewritten as two implications (commit acaad50), and the run above followed on the same layout.
+
+Final runs
+----------
+
+The lane reset assertion was changed once more after review row K3 (commit 8e044a8), so the top was rebuilt from the committed files and signed off again at commit 15b35f6: the same layout figures (global route 3,419,005 um of wire and no overflow, final +0.288 ns setup), ``SIGNOFF PASS luffing_apl_100`` with the same figures (setup +0.293 ns, hold +0.088 ns, 30 checks, recorded). The project's checks above were not run again, since the netlists and the layout they read did not change.
+
+The shared scripts that the speed grade changed (the lane views, the grid, the spare stage, the last global route, the antenna ECO, the checks) keep every released level as it was. A fresh clone at commit 0f7be22 rebuilt the lane, release 1.1's top, ECO 1, the derivative's base and ECO 2 in 13 minutes: release 1.1's top and the derivative's base matched their committed checksums, and the final DEFs of ECO 1 and ECO 2 equal those of release 2.2's build, comment lines aside.
+
+CI (``.ci/run``, fresh clone, empty ``HOME``) passed at commit ef8505a (37 steps, 15 minutes) and at commit 0f7be22 (37 steps, 14 minutes).
