@@ -102,6 +102,11 @@ The swath side does not yet. ``swath_data`` goes straight into the ingest's inpu
 
 The first full pass had the result registers in the spine, 889 to 941 um west of the east strip, and ``swath_valid`` and ``swath_first`` reaching the framing counter ``DROPPED_TILES`` in the register block through logic. Its port budgets passed at sign-off. The edge stage and the framing registers were the last RTL changes before the freeze. They add one cycle to every record beat and to the framing counts, and two beats of buffering to the result path.
 
+Size
+----
+
+The first synthesis at 10 ns gave 17,446 cells for ``apl_lane_100``, against the plan's estimate of 16,000 and release 2.2's lane of 16,652 at 12.5 ns, and 20,550 cells of the top's own logic (20,559 with the nine macros), against the plan's 13,000 and release 2.2's 19,972 (ECO 2's RTL at 12.5 ns). At RTL freeze the top has 20,750, with the result edge stage and the framing registers. Both stay under their ceilings of twice the plan (32,000 and 26,000). Across both levels, the four lanes included, sign-off counts 90,517 logic cells.
+
 Floorplan
 ---------
 
