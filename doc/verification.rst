@@ -323,7 +323,7 @@ The SRAM models in ``tb/models`` sample every input on the rising edge and perfo
 Speed grade
 -----------
 
-The speed grade at 100 MHz runs the same benches at a 10 ns clock (``make test-speed`` for the twelve top runs of ``designs/luffing_apl_100.json``, ``make test-speed-lane`` for the lane's six). Its bench patch changes only counts that the bench states itself: the search latency (12), the lane's peak latency (8), the result path's two output stages and the framing event's one cycle of delay, and the lane bench's instance name. Every check that the benches make of the derivative still runs. ``make test-speed-mutants`` runs eighteen one-line mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register, result edge stage and framing registers) against the top bench and fails on any survivor that is not listed with its reason. Seventeen are caught, by a mismatch with the model or by the RTL's assertions on the lane reset stages. The one survivor removes a reset stage's ``scan_mode`` bypass, which acts only in scan mode: the top bench holds ``scan_mode`` at 0, and the scan shift simulation of the netlists (``make check-scan CHECK_VARIANT=speed``) shifts every chain with the bypass in place.
+The speed grade at 100 MHz runs the same benches at a 10 ns clock (``make test-speed`` for the twelve top runs of ``designs/luffing_apl_100.json``, ``make test-speed-lane`` for the lane's six). Its bench patch changes only counts that the bench states itself: the search latency (12), the lane's peak latency (8), the result path's two output stages and the framing event's one cycle of delay, and the lane bench's instance name. Every check that the benches make of the derivative still runs. ``make test-speed-mutants`` runs eighteen one-line mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register, result edge stage and framing registers) against the top bench and fails on any survivor that is not listed with its reason. Seventeen are caught, by a mismatch with the model or by the RTL's assertions on the lane reset stages. The one survivor removes a reset stage's ``scan_mode`` bypass, which acts only in scan mode: the top bench holds ``scan_mode`` at 0, and the scan shift simulation of the netlists (``make check-scan CHECK_VARIANT=speed``) shifts every chain with the bypass in place. ``make test-speed-reset-gap`` asserts ``rst_n`` again at sixteen gaps from 1 to 46 ns after its release and must fire no assertion; its fault target shows that the lane reset assertion without its reset term fails there.
 
 Known weaknesses
 ----------------
