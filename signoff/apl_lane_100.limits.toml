@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.4]
+
+# Outline fixed at RTL freeze: 780.62 x 606.56 um, aspect 1.29, 49.8% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 473400
+max = 473600

@@ -79,3 +79,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_anchor_cycles"
 max = 110
+
+# Outline fixed at RTL freeze: 1,994.10 x 2,540.48 um (5,066,017 um2), aspect 1.27
+[[goal]]
+figure = "die_area_um2"
+max = 5080000
