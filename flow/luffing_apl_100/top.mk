@@ -33,7 +33,7 @@ SPEED_LANE_INSERTION_FAST ?= $(call speed_lane_insertion,fast)
 
 # The lane's abstract comes from its flow. The top's copy drops the met5 obstruction, where the top's grid
 # crosses the lane.
-$(SPEED_LANE_VIEWS)/$(SPEED_LANE).lef:
+$(SPEED_LANE_VIEWS)/$(SPEED_LANE).lef: | $(SPEED_SRC)/stamp
 	$(SPEED_LANE_MAKE) lane-abstract
 	test -f $@
 

@@ -1,2 +1,2 @@
-# Discard event register that never sets
-s/framing_discard_q <= swath_valid && swath_ready_q && !swath_first && !in_tile_q;/framing_discard_q <= 1'b0;/
+# Discard event that never fires
+s/assign framing_discard = in_valid_q && !in_first_q && !in_tile_q;/assign framing_discard = 1'b0;/
