@@ -408,7 +408,7 @@ $(SPEED_MUTANT)/%.verdict: FORCE
 	case $$name in \
 		speed_score_*) module=apl_lane_score;; \
 		speed_reset_lane_* | speed_result_*) module=luffing_apl;; \
-		speed_framing_*) module=apl_ingest;; \
+		speed_framing_* | speed_ingest_*) module=apl_ingest;; \
 		speed_reset_*) module=apl_reset_stage;; \
 		*) module=apl_sequencer_rows;; \
 	esac; \
