@@ -350,6 +350,7 @@ SPEED_LANE_DESIGN = designs/apl_lane_100.json
 SPEED_LANE_BENCH_FILES = tests/models/sky130_fd_sc_hd__sdlclkp_2.v \
 	$(call design_list,$(SPEED_LANE_DESIGN),d['bench']['files'][:2] + d['files'] + d['bench']['files'][2:])
 SPEED_LANE_RUNS = $(call design_list,$(SPEED_LANE_DESIGN),[run.replace(' ', ',') for run in d['bench']['plusargs']])
+SPEED_LANE_BENCH_INC = $(addprefix -I ,$(call design_list,$(SPEED_LANE_DESIGN),d['bench']['inc']))
 
 .PHONY: test-speed test-speed-lane
 test-speed: speed-src
@@ -372,21 +373,70 @@ test-speed-lane: speed-src
 		args=$$(echo $$run | tr , ' '); name=$$(echo $$args | sed 's/+test=//; s/+seed=//; s/ /_/g'); \
 		log=build/tests/speed_lane_$$name.log; \
 		echo "speed grade lane bench: $$args"; \
-		$(SIM) $(SPEED_LANE_BENCH_FILES) --top apl_lane_tb $$args +period_ns=10 > $$log 2>&1; status=$$?; \
+		$(SIM) $(SPEED_LANE_BENCH_INC) $(SPEED_LANE_BENCH_FILES) --top apl_lane_tb $$args +period_ns=10 > $$log 2>&1; status=$$?; \
 		grep '^FIGURE anchor_cycles' $$log; tail -n 1 $$log; \
 		if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
 			echo "speed grade lane bench: $$args FAIL, see $$log"; exit 1; fi; \
 	done
 
-# Mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register), one
-# changed line each from a sed script. Each runs the design file's runs in order until one fails, two mutants
-# at a time. A mutant in SPEED_MUTANTS_FREE may survive, and every other survivor fails the target.
+# Lane 0's replay in the speed grade's lane bench, generated from a trace of lane 0's ports in the top's workload
+# run. The check generates it again into build/ and compares it with the committed file. The trace check runs
+# the lane bench's workload run with the same trace and compares both traces edge by edge. Each fault target
+# must fail with a copy of the replay whose pattern words arrive with their mask words.
+SPEED_REPLAY = tests/cases/apl_lane_100_replay.svh
+SPEED_REPLAY_WORK = build/tests/speed_replay
+SPEED_REPLAY_FAULT = tests/cases/replay_pattern_with_mask.sed
+SPEED_REPLAY_COMMITTED ?= $(SPEED_REPLAY)
+SPEED_REPLAY_INC ?=
+SPEED_REPLAY_TOP = $(SIM) $(SPEED_BENCH_FILES) tests/cases/lane_trace.sv --top apl_lane_trace --threads 4
+SPEED_REPLAY_LANE = $(SIM) $(addprefix -I ,$(SPEED_REPLAY_INC)) $(SPEED_LANE_BENCH_INC) $(SPEED_LANE_BENCH_FILES) \
+	tests/cases/lane_trace.sv -DLANE_TRACE_BENCH --top apl_lane_trace --threads 4
+speed_replay = python3 scripts/lane_replay.py $(1) --top "$(SPEED_REPLAY_TOP)" --lane "$(SPEED_REPLAY_LANE)" \
+	--period-ns 10 --work $(2)
+
+# Copy the replay with its pattern lead set to 0, one line changed
+speed_replay_fault_copy = mkdir -p $(1) && sed -f $(SPEED_REPLAY_FAULT) $(SPEED_REPLAY) > $(1)/$(notdir $(SPEED_REPLAY)) && \
+	test "$$(diff $(SPEED_REPLAY) $(1)/$(notdir $(SPEED_REPLAY)) | grep -c '^> ')" -eq 1
+
+.PHONY: speed-lane-replay check-speed-lane-replay check-speed-lane-replay-fault check-speed-lane-trace \
+	check-speed-lane-trace-fault
+speed-lane-replay: speed-src
+	$(call speed_replay,generate,$(SPEED_REPLAY_WORK)/generate) --out $(SPEED_REPLAY)
+
+check-speed-lane-replay: speed-src
+	$(call speed_replay,generate,$(SPEED_REPLAY_WORK)/check) --out $(SPEED_REPLAY_WORK)/check/$(notdir $(SPEED_REPLAY))
+	@if diff $(SPEED_REPLAY_COMMITTED) $(SPEED_REPLAY_WORK)/check/$(notdir $(SPEED_REPLAY)); then \
+		echo "replay: $(SPEED_REPLAY_COMMITTED) matches the top"; \
+	else echo "replay: FAIL  $(SPEED_REPLAY_COMMITTED) differs from the top's, run make speed-lane-replay"; exit 1; fi
+
+check-speed-lane-replay-fault: speed-src
+	$(call speed_replay_fault_copy,$(SPEED_REPLAY_WORK)/fault)
+	! $(MAKE) --no-print-directory check-speed-lane-replay SPEED_REPLAY_COMMITTED=$(SPEED_REPLAY_WORK)/fault/$(notdir $(SPEED_REPLAY)) \
+		> $(SPEED_REPLAY_WORK)/fault/check.log 2>&1
+	grep "^replay: FAIL  .* differs from the top's" $(SPEED_REPLAY_WORK)/fault/check.log
+	@echo "replay: the check failed on a copy with its pattern lead changed, as it must"
+
+check-speed-lane-trace: speed-src
+	$(call speed_replay,compare,$(SPEED_REPLAY_WORK)/trace)
+
+check-speed-lane-trace-fault: speed-src
+	$(call speed_replay_fault_copy,$(SPEED_REPLAY_WORK)/trace_fault)
+	! $(MAKE) --no-print-directory check-speed-lane-trace SPEED_REPLAY_INC=$(SPEED_REPLAY_WORK)/trace_fault \
+		SPEED_REPLAY_WORK=$(SPEED_REPLAY_WORK)/trace_fault > $(SPEED_REPLAY_WORK)/trace_fault/check.log 2>&1
+	grep '^replay: edge [0-9]* differs in tmpl_pattern$$' $(SPEED_REPLAY_WORK)/trace_fault/check.log
+	grep "^replay: FAIL  the lane bench's replay differs" $(SPEED_REPLAY_WORK)/trace_fault/check.log
+	@echo "replay: the trace check failed with the pattern words moved onto their mask words, as it must"
+
+# Mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register, result
+# edge stage, framing events and ingest input stage), one changed line each from a sed script. Each runs the
+# design file's runs in order until one fails, two mutants at a time. A mutant in SPEED_MUTANTS_FREE may
+# survive, and every other survivor fails the target.
 SPEED_MUTANT = build/tests/speed_mutants
 SPEED_MUTANTS = $(patsubst tests/cases/%.sed,%,$(sort $(wildcard tests/cases/speed_*.sed)))
 
-# The scan_mode bypass acts in scan mode only, which the top bench never enters; the scan shift simulation of
-# the netlists covers it. The RTL's assertions on the lane reset stages catch the stages that no port shows.
-SPEED_MUTANTS_FREE = speed_reset_stage_no_bypass
+# Every mutant must be caught. The reset stage without its scan_mode bypass is caught by the scan phase of the
+# reset_main run.
+SPEED_MUTANTS_FREE =
 
 .PHONY: test-speed-mutants
 test-speed-mutants: speed-src
@@ -448,7 +498,7 @@ test-speed-reset-gap: speed-src
 
 test-speed-reset-gap-fault: speed-src
 	@mkdir -p build/tests/speed_reset_gap_fault
-	sed -f tests/cases/speed_reset_check_no_disable.sed $(SPEED_SRC)/rtl/luffing_apl.sv > build/tests/speed_reset_gap_fault/luffing_apl.sv
+	sed -f tests/cases/reset_gap_check_no_disable.sed $(SPEED_SRC)/rtl/luffing_apl.sv > build/tests/speed_reset_gap_fault/luffing_apl.sv
 	test "$$(diff $(SPEED_SRC)/rtl/luffing_apl.sv build/tests/speed_reset_gap_fault/luffing_apl.sv | grep -c '^>')" -eq 1
 	@failed=0; for gap in $(SPEED_RESET_GAPS); do \
 		log=build/tests/speed_reset_gap_fault/gap_$$gap.log; \
