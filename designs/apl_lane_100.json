@@ -29,7 +29,9 @@
    "build/speed/src/tb/apl_tb_pkg.sv",
    "build/speed/src/tests/lane_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tests/cases"
+  ],
   "defines": [
    "LANE_NETLIST"
   ],

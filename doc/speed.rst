@@ -50,6 +50,9 @@ instantiated as ``apl_lane_100``                            name.
 ``tb/apl_tb.sv``: ``OUTPUT_STAGES`` 2, ``FRAMING_LATENCY``  The bench's own counts of the result path's depth and of the framing
 1                                                           event's delay, used where it places a beat, a stall or a register
                                                             access on a cycle.
+``tests/lane_tb.sv``: the workload run replays              Lane 0 of the speed grade's top sees other edges and words than
+``tests/cases/apl_lane_100_replay.svh``                     release 1.2's. The replay is generated from the top's workload run
+                                                            (the verification plan, section Lane replay).
 ==========================================================  ======================================================================
 
 The plan's example for the score cut was two 8-row sums with a register between them. That cut gained only about 0.1 ns in the synthesis estimate, because its first half still held a full carry chain, so the carry-save cut was taken. The depth, and every cycle count that follows from it, is the plan's.

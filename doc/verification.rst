@@ -323,7 +323,31 @@ The SRAM models in ``tb/models`` sample every input on the rising edge and perfo
 Speed grade
 -----------
 
-The speed grade at 100 MHz runs the same benches at a 10 ns clock (``make test-speed`` for the twelve top runs of ``designs/luffing_apl_100.json``, ``make test-speed-lane`` for the lane's six). Its bench patch changes only counts that the bench states itself: the search latency (12), the lane's peak latency (8), the result path's two output stages and the framing event's one cycle of delay, and the lane bench's instance name. Every check that the benches make of the derivative still runs. ``make test-speed-mutants`` runs eighteen one-line mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register, result edge stage and framing registers) against the top bench and fails on any survivor that is not listed with its reason. Seventeen are caught, by a mismatch with the model or by the RTL's assertions on the lane reset stages. The one survivor removes a reset stage's ``scan_mode`` bypass, which acts only in scan mode: the top bench holds ``scan_mode`` at 0, and the scan shift simulation of the netlists (``make check-scan CHECK_VARIANT=speed``) shifts every chain with the bypass in place. ``make test-speed-reset-gap`` asserts ``rst_n`` again at sixteen gaps from 1 to 46 ns after its release and must fire no assertion; its fault target shows that the lane reset assertion without its reset term fails there.
+The speed grade at 100 MHz runs the same benches at a 10 ns clock (``make test-speed`` for the twelve top runs of ``designs/luffing_apl_100.json``, ``make test-speed-lane`` for the lane's six). Its bench patch changes counts that the bench states itself (the search latency (12), the lane's peak latency (8), the result path's two output stages and the framing event's one cycle of delay), the lane bench's instance name and the lane bench's workload run, which replays the speed grade's own top (below). Every check that the benches make of the derivative still runs. ``make test-speed-mutants`` runs eighteen one-line mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register, result edge stage and framing registers) against the top bench and fails on any survivor that is not listed with its reason. Seventeen are caught, by a mismatch with the model or by the RTL's assertions on the lane reset stages. The one survivor removes a reset stage's ``scan_mode`` bypass, which acts only in scan mode: the top bench holds ``scan_mode`` at 0, and the scan shift simulation of the netlists (``make check-scan CHECK_VARIANT=speed``) shifts every chain with the bypass in place. ``make test-speed-reset-gap`` asserts ``rst_n`` again at sixteen gaps from 1 to 46 ns after its release and must fire no assertion; its fault target shows that the lane reset assertion without its reset term fails there.
+
+Lane replay
+^^^^^^^^^^^
+
+The speed grade's lane bench replays lane 0 of the speed grade's top. The replay is generated, so it follows the top when the top changes. ``make speed-lane-replay`` runs the top bench's workload run at seed 1 and 10 ns with a trace of lane 0's ports (``tests/cases/lane_trace.sv``), and ``scripts/lane_replay.py`` writes ``tests/cases/apl_lane_100_replay.svh`` from it. The file holds the edges of the reset, of each tile's clock gate, first row and templates, and the windows of the top's figures, and the x0, template words and 47 band rows of each batch. The bench patch includes it in place of release 1.2's schedule, and ``designs/apl_lane_100.json`` lists its folder under the bench's ``inc``. The lane sees no y0, so each batch's band is placed at the tile's first row, where the model scores it. The script fails rather than write a schedule that the bench cannot replay: inputs that change while the gate is closed, rows that are not back to back, passes of a batch with different rows, or template pairs out of order or at uneven steps. Run the target again after every change of the top, its bench or the script, and commit the file that it writes.
+
+In the speed grade's top, lane 0 sees this schedule, in ``clk`` edges from the start of the run:
+
+============================================  ============================================================
+Event                                         Edge
+============================================  ============================================================
+Gate open through the reset                   1 to 12, ``rst_n`` high from edge 13 with the gate closed
+Last beat of tile k at the swath port         10720 + 2048 k
+Gate opens for tile k                         23 edges after that last beat
+Template of batch 0, pairs 0 to 7             pattern words 2, 4, ... 16 edges after the gate opens
+First row of batch 0                          68 edges after the gate opens
+Template of batch b + 1                       pattern word of pair 0 at the fourth row of pass 0 of batch b
+Gate closes                                   74 edges after the last row
+Idle window                                   from edge 20583 for 2.5 us, then the run ends
+============================================  ============================================================
+
+A pair's mask word, pair number and its one edge of ``tmpl_valid`` follow its pattern word by one edge, and the pairs of a template come every second edge. This differs from release 1.2's replay, whose pairs came on consecutive edges with both words at once. The lane reset stage releases the lane one edge after the main reset, when the gate has already closed, so the lane leaves reset without a clock edge.
+
+``make check-speed-lane-replay`` writes the file again into ``build/tests/speed_replay/check`` and fails if it differs from the committed one. ``make check-speed-lane-trace`` runs the lane bench's workload run with the same trace and compares it with the top's at every edge, together with the figures that both print. The lane's clock, reset, inputs and peak outputs matched at all 20,832 edges of the lane run, and the figures are the top's: ``anchor_cycles`` 97 (386 edges from the first row to the last peak beat), ``load_start_ns`` 107195, ``load_end_ns`` 189115, ``idle_start_ns`` 205825 and ``idle_end_ns`` 208325. The lane bench built in the compiled simulator gives the same trace. The top bench built there draws its random templates and tiles in another order, so in that build lane 0 sees the same edges with other data. Over the lane run its pattern and mask words then toggle 2,416 and 930 times against the replay's 2,671 and 1,070, its row data 120,050 times against 120,333, and every other input exactly as often. Both fault targets use a copy of the file made by ``tests/cases/replay_pattern_with_mask.sed``, which moves each pattern word onto its mask word. The first check then reports the changed line, and the trace check reports the pattern words that differ from edge 10745 on, although the lane bench itself still passes with that copy.
 
 Known weaknesses
 ----------------
@@ -338,4 +362,5 @@ Known weaknesses
 - Mutants that survive the benches and are not proved equivalent (sign-off's draw, each level with its own bench): in the lane, the seam entry 16 gate enable stuck at 1, the template load condition stuck at 1, and the lost resets of ``window_valid_q`` and ``row_first_q``, which only change registers that are reloaded or cleared before any output uses them. The lost reset of ``score_valid_q`` was proved equivalent in one run and left undecided in another, so the lane's control count is 16 or 17 of 20. At the top: the lost resets of the fit's ``mask_q`` and ``valid1_q``, the reset term of one clock gate, the host reset synchronizer's bypass input (scan mode only), a seam gate enable stuck at 1 in a lane, and one bit of the fit's cycle-count load. Release 1.1 adds one at the top: the search counter's increment condition stuck at 1 (``rtl/apl_sequencer.sv``, ``cycles_q``). The counter now sits behind a gate that opens only on its update conditions, so the stuck condition changes the count only in the rare cycles where the gate opens for another register of the group, and no run reaches one. The top's control count fell from 17 to 16 of 20. Release 1.2 looked for a test and found none: with ``scan_mode`` at 0 the gate opens after the last peak is collected only on a start, which clears the count, on a lane's collection, of which none follows the last one since that one ends the count, or on a row read, of which none comes 11 cycles after the last row. A copy of the bench that looked inside the design counted no such opening in any of the twelve runs. The mutant shows only with ``scan_mode`` at 1, which functional mode excludes.
 - An enable of the clock gates added in release 1.1 that is held at 1 changes no output wherever the process behind the gate still tests the same condition (search, count, pending, index, column, sort, skid, word, coefficient, sums and divisor gates). Such a mutant survives whenever sign-off draws one. ``make check-power-fault`` shows what open gates cost, and the power check's figures would show such a fault in a layout.
 - At 10 ns the top runs cover fewer cycles of host traffic than at 12.5 ns, so fewer ``STATUS`` reads are checked: 1,389 in the status run against 1,615, and 292 in each reset run against 340.
-- The lane bench's workload replay follows release 1.2's top (template words every cycle, the clock opened 5 edges after the last beat). It no longer matches lane 0 of the derivative or of the speed grade. No check depends on it, but the lane's power figure in sign-off comes from it.
+- The speed grade's lane replay takes its templates and rows from the four-state simulator's run of the top. Sign-off runs the top in the compiled simulator, which draws other random data, so the lane's power comes from the top's schedule with data of the same kind, not from the bits that lane 0 sees in that run. Its input toggles differ by 0.55% in all (124,891 against 124,213).
+- The released lane's workload run follows release 1.2's top (template words every cycle, the clock opened 5 edges after the last beat), and no longer matches lane 0 of the derivative. The speed grade's lane bench replays its own top, from a generated file.

@@ -29,12 +29,17 @@ step compact_eco2_mutants make test-compact-eco2-mutants
 # Lane bench at OFFSETS 8, 10, 11, 12 and 16
 step lane_bench make test-lane
 
-# The speed grade's sources, sign-off configuration, RTL rules, testbench, mutants and coverage, and its benches
+# The speed grade's sources, sign-off configuration, RTL rules, testbench, mutants and coverage, its benches, and
+# the lane bench's replay against the top
 step speed_src make speed-src
 step signoff_speed_bench signoff run signoff/luffing_apl_100.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_speed
 step signoff_speed_lane_design signoff run signoff/apl_lane_100.toml --only lock,design,coverage --out build/ci/signoff_speed_lane
 step speed_bench make test-speed
 step speed_lane_bench make test-speed-lane
+step speed_lane_replay make check-speed-lane-replay
+step speed_lane_replay_fault make check-speed-lane-replay-fault
+step speed_lane_trace make check-speed-lane-trace
+step speed_lane_trace_fault make check-speed-lane-trace-fault
 step speed_reset_gap make test-speed-reset-gap
 
 # The speed grade's lane through placement with the flow's own gates, its netlist against the RTL, and its

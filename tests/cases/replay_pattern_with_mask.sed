@@ -1,0 +1,1 @@
+s/^\(localparam int REPLAY_PATTERN_LEAD = \)[0-9]*;/\10;/
