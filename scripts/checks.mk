@@ -54,8 +54,11 @@ CHECK_LANE_CONFIG := flow/apl_lane_100/config.mk
 CHECK_LANE_DEF := build/apl_lane_100/results/sky130hd/apl_lane_100/base/3_place.def
 export CHECK_LANE_ASPECT_MIN := 1.1
 SPARE_LIST := $(SPEED_RESULTS)/spares.txt
-# The speed grade has no target on placed top cells, so the spare check records their count without a bar
+# The speed grade has no target on placed top cells, so the spare check records their count without a bar. Every
+# cell of its result edge stage east of the lanes needs a cluster within 200 um, about the spine's largest distance.
 SPARE_MAX_CELLS :=
+SPARE_UNIT := u_result_edge
+SPARE_UNIT_MAX := 200
 HOLD_LANE_DEF := build/apl_lane_100/results/sky130hd/apl_lane_100/base/6_final.def
 endif
 FLAT_FUNC_SDC ?= constraints/luffing_apl.func.sdc
@@ -234,6 +237,23 @@ check-scan-trace-fault:
 	test ! -e $(SCAN_CUT)/lengths.f
 	@echo "scan: the trace failed on the cut chain, as it must"
 
+# Scan links of the top's final layout against the lane column: no link of a chain may run over a lane
+SCAN_LINKS = python3 scripts/scan_links.py --lef $(CHECK_LANE_LEF) --lane-master $(CHECK_LANE_MODULE)
+.PHONY: check-scan-links check-scan-links-fault
+check-scan-links:
+	@mkdir -p $(CHECK_OUT)
+	$(SCAN_LINKS) --def $(CHECK_TOP_FINAL_DEF) | tee $(CHECK_OUT)/scan_links.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The same layout with one link into the edge stage routed over lane 2 on met5 must fail on that link alone
+SCAN_LINKS_FAULT = $(CHECK_OUT)/scan_links_fault
+check-scan-links-fault:
+	@mkdir -p $(SCAN_LINKS_FAULT)
+	awk -f tests/cases/scan_link_over_lane.awk $(CHECK_TOP_FINAL_DEF) > $(SCAN_LINKS_FAULT)/6_final.def
+	test "$$(diff $(CHECK_TOP_FINAL_DEF) $(SCAN_LINKS_FAULT)/6_final.def | grep -c '^> .*NEW met5')" -eq 1
+	! $(SCAN_LINKS) --def $(SCAN_LINKS_FAULT)/6_final.def > $(SCAN_LINKS_FAULT)/check.log
+	test "$$(grep -c 'scan links: FAIL  .* runs over u_lane2 on met5' $(SCAN_LINKS_FAULT)/check.log)" -eq 1
+	@echo "scan links: the check failed on a link routed over a lane, as it must"
+
 # Clock insertion delay per branch for the hand-off, from the same inputs as the flat check
 INSERTION_TOP ?= $(SIGNOFF_TOP_OUT)
 INSERTION_LANE ?= $(SIGNOFF_LANE_OUT)
@@ -267,6 +287,7 @@ insertion-report-fault:
 SPARE_LIST ?= $(COMPACT_RESULTS)/spares.txt
 SPARE_MAX_CELLS ?= 29000
 SPARE_CHECK = python3 scripts/spare_check.py --spares $(SPARE_LIST) $(addprefix --max-cells ,$(SPARE_MAX_CELLS)) \
+	$(addprefix --unit ,$(SPARE_UNIT)) $(addprefix --unit-max ,$(SPARE_UNIT_MAX)) \
 	$(addprefix --lef ,$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(COMPACT_SRAM_VIEWS)) $(CHECK_LANE_LEF))
 .PHONY: check-spares check-spares-fault
 check-spares:
@@ -281,6 +302,14 @@ check-spares-fault:
 	test "$$(diff $(CHECK_TOP_FINAL_DEF) $(SPARE_FAULT)/6_final.def | grep -c '^< ')" -eq 1
 	! $(SPARE_CHECK) --def $(SPARE_FAULT)/6_final.def > $(SPARE_FAULT)/check.log
 	grep 'spares: FAIL  spare_[a-z0-9]*_nand0 (sky130_fd_sc_hd__nand2_2) is not in the final layout' $(SPARE_FAULT)/check.log
+ifneq ($(SPARE_UNIT),)
+	grep -v '^edge' $(SPARE_LIST) > $(SPARE_FAULT)/spares_no_edge.txt
+	test "$$(diff $(SPARE_LIST) $(SPARE_FAULT)/spares_no_edge.txt | grep -c '^< edge')" -gt 0
+	! python3 scripts/spare_check.py --spares $(SPARE_FAULT)/spares_no_edge.txt --unit $(SPARE_UNIT) --unit-max $(SPARE_UNIT_MAX) \
+		$(addprefix --lef ,$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(COMPACT_SRAM_VIEWS)) $(CHECK_LANE_LEF)) \
+		--def $(CHECK_TOP_FINAL_DEF) > $(SPARE_FAULT)/check_edge.log
+	grep 'spares: FAIL  $(SPARE_UNIT) has a cell [0-9.]* um from the nearest cluster, over $(SPARE_UNIT_MAX)' $(SPARE_FAULT)/check_edge.log
+endif
 	@echo "spares: the check failed on a layout without one spare, as it must"
 
 # The speed grade's placed and final top, cells coloured by unit, and its final lane

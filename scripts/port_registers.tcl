@@ -68,7 +68,7 @@ set failures 0
 set ports 0
 foreach {pattern side limit} [list swath_* west $column_west result_* east $lanes_east] {
     set worst ""
-    set worst_distance -1.0
+    set worst_distance -1e9
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {![string match $pattern $name]} continue

@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF with the macros' sizes")
     parser.add_argument("--max-cells", type=int, help="most placed cells of the top, where a target gives one")
     parser.add_argument("--record", help="file for the figures")
+    parser.add_argument("--unit", help="instance name of a unit whose cells need a cluster within --unit-max")
+    parser.add_argument("--unit-max", type=float, help="largest distance in um from a cell of --unit to a cluster")
     options = parser.parse_args()
 
     try:
@@ -158,6 +160,27 @@ def main():
         where = "west of" if x < spine[0] else "inside" if x < spine[1] else "east of"
         if distance > farthest[where][0]:
             farthest[where] = (distance, name, cluster)
+    unit = (0.0, None, None)
+    unit_cells = 0
+    if options.unit:
+        for name, (cell, x, y) in components.items():
+            if not name.startswith(options.unit + ".") or PHYSICAL.search(cell):
+                continue
+            unit_cells += 1
+            cluster, distance = min(((cluster, abs(x - cx) + abs(y - cy)) for cluster, (cx, cy) in centres.items()),
+                                    key=lambda item: item[1])
+            if distance >= unit[0]:
+                unit = (distance, name, cluster)
+        if unit_cells == 0:
+            print(f"spares: FAIL  no cell of {options.unit} in the layout")
+            failures += 1
+        else:
+            print(f"spares: largest distance from a cell of {options.unit} ({unit_cells} cells): {unit[0]:.1f} um, "
+                  f"from {unit[1]} to cluster {unit[2]}")
+        if options.unit_max is not None and unit[0] > options.unit_max:
+            print(f"spares: FAIL  {options.unit} has a cell {unit[0]:.1f} um from the nearest cluster, "
+                  f"over {options.unit_max:.1f} um")
+            failures += 1
     lines = [f"spine x {spine[0]:.1f} to {spine[1]:.1f} um"]
     for where, (distance, name, cluster) in farthest.items():
         lines.append(f"largest distance {where} the spine: {distance:.1f} um, from {name} to cluster {cluster}")
@@ -175,6 +198,8 @@ def main():
             file.write(f"clusters {len(clusters)}\ncells {len(listed) - missing}\nused {len(used)}\nplaced {placed}\n")
             for where, (distance, name, cluster) in farthest.items():
                 file.write(f"distance_{where.split()[0]} {distance:.1f} {name} {cluster}\n")
+            if options.unit:
+                file.write(f"distance_unit {unit[0]:.1f} {unit[1]} {unit[2]}\n")
 
     if failures:
         print(f"spares: FAIL  {failures} faults")

@@ -1,0 +1,233 @@
+#!/usr/bin/env python3
+"""Scan links of the top against the lane column, from the routed DEF."""
+
+import argparse
+import re
+import sys
+
+SCAN_FLOP = re.compile(r"__(sdf|sedf)")
+REPEATER = re.compile(r"__(buf|clkbuf|inv|clkinv|bufbuf|bufinv|dlygate|dlymetal|clkdlybuf)")
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "HI", "LO"}
+TIE = re.compile(r"__conb")
+
+
+class Unparsed(Exception):
+    pass
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    text = open(path, errors="replace").read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise Unparsed("no UNITS DISTANCE MICRONS line")
+    dbu = float(units.group(1))
+
+    components = {}
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    if not section:
+        raise Unparsed("no COMPONENTS section")
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        components[words[1]] = (words[2], place and (int(place.group(1)), int(place.group(2)), place.group(3)))
+
+    pins = {}
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
+    if not section:
+        raise Unparsed("no PINS section")
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        pins[words[1]] = direction.group(1) if direction else "INOUT"
+
+    nets = {}
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if not section:
+        raise Unparsed("no NETS section")
+    for statement in section.group(1).split(";"):
+        statement = statement.strip()
+        if not statement.startswith("-"):
+            continue
+        name = statement.split()[1]
+        head = re.split(r"\n\s*\+", statement, maxsplit=1)[0]
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        nets[name] = {"connections": connections, "segments": wire_segments(statement)}
+    return dbu, components, pins, nets
+
+
+def wire_segments(statement):
+    segments = []
+    for part in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+        words = re.sub(r"\+ \w+.*", "", part, flags=re.S).replace("(", " ( ").replace(")", " ) ").split()
+        if not words:
+            continue
+        layer = words[0]
+        points = []
+        index = 1
+        while index < len(words):
+            if words[index] == "(":
+                close = words.index(")", index)
+                values = words[index + 1:close]
+                if words[index - 1] not in ("RECT", "VIRTUAL") and len(values) >= 2:
+                    x = points[-1][0] if values[0] == "*" else int(values[0])
+                    y = points[-1][1] if values[1] == "*" else int(values[1])
+                    points.append((x, y))
+                index = close + 1
+            else:
+                index += 1
+        for start, end in zip(points, points[1:]):
+            segments.append((layer, start, end))
+    return segments
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="LEFs that give the lane master's size")
+    parser.add_argument("--lane-master", required=True)
+    parser.add_argument("--margin", type=float, default=5.0, help="depth into a lane that counts, um")
+    parser.add_argument("--max-crossings", type=int, default=0)
+    args = parser.parse_args()
+
+    try:
+        dbu, components, pins, nets = read_def(args.def_path)
+    except (OSError, Unparsed) as error:
+        print(f"scan links: FAIL  cannot read {args.def_path}: {error}")
+        return 1
+    sizes = lef_sizes(args.lef)
+    if args.lane_master not in sizes:
+        print(f"scan links: FAIL  no SIZE of {args.lane_master} in the LEFs")
+        return 1
+
+    # Lane outlines, shrunk by the margin so that a wire ending on a lane pin does not count
+    width, height = (value * dbu for value in sizes[args.lane_master])
+    margin = args.margin * dbu
+    lanes = {}
+    for name, (master, place) in components.items():
+        if master != args.lane_master:
+            continue
+        if place is None:
+            print(f"scan links: FAIL  lane {name} is not placed")
+            return 1
+        x, y, orient = place
+        w, h = (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
+        lanes[name] = (x + margin, y + margin, x + w - margin, y + h - margin)
+    if len(lanes) == 0:
+        print(f"scan links: FAIL  no {args.lane_master} in the layout")
+        return 1
+    print(f"scan links: {len(lanes)} lanes, {len(components)} components, {len(nets)} nets read")
+
+    # Net of each instance pin, and the driver of each net
+    net_of = {}
+    driver = {}
+    for name, net in nets.items():
+        for inst, pin in net["connections"]:
+            net_of[(inst, pin)] = name
+            if inst == "PIN":
+                if pins.get(pin) == "INPUT":
+                    driver[name] = (inst, pin)
+            elif inst in lanes:
+                if pin.startswith("scan_out"):
+                    driver[name] = (inst, pin)
+            elif pin in OUTPUT_PINS:
+                driver[name] = (inst, pin)
+
+    # Scan inputs: scan flip-flops' SCD, the lanes' scan_in pins and the scan_out ports
+    sinks = []
+    for (inst, pin), name in net_of.items():
+        if inst == "PIN":
+            if pin.startswith("scan_out"):
+                sinks.append((f"port {pin}", name))
+        elif inst in lanes:
+            if pin.startswith("scan_in"):
+                sinks.append((f"{inst}/{pin}", name))
+        elif pin == "SCD" and SCAN_FLOP.search(components[inst][0]):
+            sinks.append((f"{inst}/SCD", name))
+    if not sinks:
+        print("scan links: FAIL  no scan input found")
+        return 1
+
+    # Walk each link back through repeaters to the flip-flop, lane or port that drives it
+    def crosses(segment):
+        layer, (x0, y0), (x1, y1) = segment
+        low_x, high_x = min(x0, x1), max(x0, x1)
+        low_y, high_y = min(y0, y1), max(y0, y1)
+        for lane, (a, b, c, d) in lanes.items():
+            if high_x > a and low_x < c and high_y > b and low_y < d:
+                return lane, layer
+        return None
+
+    crossing = []
+    tied = 0
+    longest = (0.0, "")
+    unrouted = 0
+    for sink, name in sorted(sinks):
+        length = 0.0
+        over = None
+        hops = 0
+        source = None
+        while True:
+            hops += 1
+            if hops > 64 or name not in nets:
+                print(f"scan links: FAIL  {sink} has no driver within 64 nets")
+                return 1
+            if not nets[name]["segments"]:
+                unrouted += 1
+            for segment in nets[name]["segments"]:
+                layer, (x0, y0), (x1, y1) = segment
+                length += (abs(x1 - x0) + abs(y1 - y0)) / dbu
+                over = over or crosses(segment)
+            if name not in driver:
+                print(f"scan links: FAIL  net {name} of {sink} has no driver")
+                return 1
+            inst, pin = driver[name]
+            if inst != "PIN" and inst not in lanes and REPEATER.search(components[inst][0]):
+                upstream = net_of.get((inst, "A"))
+                if upstream is None:
+                    print(f"scan links: FAIL  repeater {inst} on {sink} has no input net")
+                    return 1
+                name = upstream
+                continue
+            source = f"port {pin}" if inst == "PIN" else f"{inst}/{pin}"
+            if inst != "PIN" and inst not in lanes and TIE.search(components[inst][0]):
+                source = None
+            break
+        if source is None:
+            tied += 1
+            continue
+        if length > longest[0]:
+            longest = (length, f"{source} to {sink}")
+        if over:
+            crossing.append((sink, source, over, length))
+            print(f"scan links: FAIL  {source} to {sink} runs over {over[0]} on {over[1]}, {length:.1f} um")
+    if unrouted:
+        print(f"scan links: FAIL  {unrouted} nets of scan links have no routed wire")
+        return 1
+
+    print(f"scan links: {len(sinks) - tied} links ({tied} tied scan inputs of cells on no chain), the longest {longest[0]:.1f} um ({longest[1]})")
+    if len(crossing) > args.max_crossings:
+        print(f"scan links: FAIL  {len(crossing)} links run over a lane")
+        return 1
+    print(f"scan links: pass  {len(crossing)} links run over a lane")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
