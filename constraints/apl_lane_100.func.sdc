@@ -30,7 +30,7 @@ if {![info exists lane_port_drivers] || $lane_port_drivers} {
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Boundary budgets (doc/speed.rst, Lane budgets)
+# Boundary budgets (speed grade document, section Lane budgets)
 set skew 0.7
 set outside_max [expr {$skew + ($period - $skew) / 2.0}]
 set input_min -0.5
@@ -60,12 +60,14 @@ set_output_delay {*}$outside -max $outside_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]
 
 # Reset
-# rst_n is released by the top's reset synchronizer on clk, so recovery and
-# removal at the lane's registers are timed like data.
-set_input_delay {*}$outside -max $outside_max [get_ports rst_n]
+# rst_n comes from the lane's own reset stage on clk, one flip-flop and the
+# scan bypass beside the lane's west edge, so it keeps only 2.0 ns outside and
+# recovery and removal at the lane's registers get the rest of the period.
+set reset_outside_max [expr {$skew + 2.0}]
+set_input_delay {*}$outside -max $reset_outside_max [get_ports rst_n]
 set_input_delay {*}$outside -min $input_min [get_ports rst_n]
 
 # Output slew
 # Drive every output with a sharp edge, because the top holds the lane's pins
-# to its own 0.5 ns limit after its wires are added.
+# to its own limit of 1.5 ns after its wires are added.
 set_max_transition 0.3 [all_outputs]

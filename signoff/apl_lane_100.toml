@@ -17,9 +17,37 @@ name = "shift"
 sdc = ["constraints/apl_lane.shift.sdc"]
 
 # Lane boundary budgets at 10 ns (the speed grade's document, section Lane budgets), counted from the mean
-# clock arrival at the lane's registers
+# clock arrival at the lane's registers. rst_n comes from the lane's reset stage beside it and has 2.7 ns
+# outside, and the row, template and scan inputs 5.35 ns.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [-0.5, 2.7]
+output_ns = [-0.75, 5.35]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+against = "mean"
+
+[[timing.port]]
+name = "row_*"
+modes = ["func"]
+input_ns = [-0.5, 5.35]
+output_ns = [-0.75, 5.35]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+against = "mean"
+
+[[timing.port]]
+name = "tmpl_*"
+modes = ["func"]
+input_ns = [-0.5, 5.35]
+output_ns = [-0.75, 5.35]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+against = "mean"
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_ns = [-0.5, 5.35]
 output_ns = [-0.75, 5.35]

@@ -21,7 +21,7 @@ export SDC_FILE = $(LANE_ROOT)/constraints/apl_lane_100.flow.sdc
 export LANE_FLOW_SDC = $(SDC_FILE)
 export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_2_yosys.v
 
-# Floorplan (doc/speed.rst, Lane outline)
+# Floorplan (speed grade document, section Lane outline)
 export DIE_AREA ?= 0 0 780.62 606.56
 export CORE_AREA ?= 4.6 5.44 776.02 601.12
 export FOOTPRINT_TCL = $(LANE_SCRIPTS)/lane_pins.tcl
@@ -34,7 +34,7 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY = uniform
 export PRE_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/lane_gpl.tcl
 # Full adder padding in sites, and the score area (x1 y1 x2 y2 in um) with its
-# density cap in percent, which global placement alone sees (doc/speed.rst)
+# density cap in percent, which global placement alone sees
 export LANE_ADDER_PAD ?= 2
 export LANE_SCORE_AREA ?= 308 185 483 339 80
 export GLOBAL_PLACEMENT_ARGS ?= -routability_target_rc_metric 0.9
