@@ -81,7 +81,7 @@ set_false_path -to [get_ports scan_out*]
 # Resets
 # Each reset is asserted asynchronously and released through a synchronizer in its own domain, so the port
 # paths need no hold check. Assertion runs through the synchronizer's clear arc to every register, including
-# each lane's rst_n pin, and is bounded by one main clock period. The reset is held for 8 periods.
+# each lane's rst_n pin, and is bounded by one main clock period. The reset is held for at least 10 periods.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}]
 set_false_path -hold -from [get_ports {rst_n host_rst_n}]
 

@@ -24,15 +24,20 @@ TOP_OUTLINE := $(shell ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" TOP_TILE_MACRO=$(TOP
     tclsh $(TOP_ROOT)/flow/scripts/compact_outline.tcl)
 
 # Placement
-# Spare clusters also stand in the channels between the lanes, beside the repeaters there.
+# Spare clusters also stand in the channels between the lanes, beside the repeaters there, and in the result
+# edge stage's region, 60 um below and above its middle
 export TOP_SPARE_LANE_CHANNELS = 1
+export TOP_SPARE_EDGE_STAGE = u_result_edge
+export TOP_SPARE_EDGE_GROUP = result_edge
+export TOP_SPARE_EDGE_OFFSET = 60
+# Flip-flops east of the lanes join the chain as one segment through the channel between lanes 1 and 2
+export SCAN_EAST_OF = $(TOP_LANE_MACRO)
 # The result port's edge stage stands in the strip east of the lanes, over this height around the result pins
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/scripts/speed_regions.tcl
 export TOP_RESULT_EDGE_HEIGHT = 240
 
-# Global route
-# With the result edge stage and the framing registers in, the full global route after repair left one
-# vertical gcell edge one track over at read channel B's mouth after its 30 rounds. More rounds of rip-up
-# let it finish the same placement. A lower placement density (0.42) had spread the fit into that mouth and
-# left 65 tracks over, and density caps at both read channels' mouths moved the crowding north (1,335).
-export TOP_GRT_CONGESTION_ITERATIONS = 60
+# Clock tree
+# The SRAM clock pins' last hops go without the tree's wide rule. With it, the full global route after repair
+# kept five gcell edges a track short at the five SRAMs' clk0 pins through every round of rip-up, and the first
+# full pass needed 60 rounds (speed grade document, section Global route).
+export TOP_SRAM_PIN_RULE = 0

@@ -77,7 +77,7 @@ SPEED_IN_synth := $(SPEED_SYNTH)/stamp
 SPEED_IN_floorplan := $(SPEED_STAMP)/synth $(SPEED_CONFIG) $(COMPACT_CONFIG) $(TOP_CONFIG) $(addprefix flow/scripts/,top_plan.tcl \
 	compact_plan.tcl compact_outline.tcl compact_macros.tcl top_pdn.tcl top_power_sources.tcl scan_swap.tcl)
 SPEED_IN_gpl := $(SPEED_STAMP)/floorplan $(addprefix flow/scripts/,top_pins.tcl scan_stitch.tcl compact_spares.tcl top_report.tcl \
-	speed_regions.tcl)
+	speed_regions.tcl speed_restitch.tcl)
 SPEED_IN_place := $(SPEED_STAMP)/gpl flow/scripts/top_padding.tcl
 SPEED_IN_cts := $(SPEED_STAMP)/place $(addprefix flow/scripts/,top_cts.tcl top_cts_detach.tcl top_clock.tcl) $(SPEED_SDC)
 SPEED_IN_grt := $(SPEED_STAMP)/cts $(addprefix flow/scripts/,top_grt_post.tcl top_grt_check.tcl)
@@ -104,9 +104,11 @@ $(SPEED_STAMP)/floorplan: $(SPEED_STAMP)/synth $(call speed_stale,floorplan)
 	$(SPEED_ORFS) do-floorplan
 	$(call speed_stamp,floorplan)
 
-# Global placement, then pins, and the spare cells placed by the units' cells
+# Global placement, then pins, the chains stitched again on the placement with pins, and the spare cells placed by
+# the units' cells
 $(SPEED_STAMP)/gpl: $(SPEED_STAMP)/floorplan $(call speed_stale,gpl)
 	$(SPEED_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(SPEED_RUN)/speed_restitch.tcl
 	$(SPEED_RUN)/compact_spares.tcl
 	$(SPEED_RUN)/top_report.tcl TOP_STAGE=3_3_place_gp TOP_STAGE_SDC=2_floorplan.sdc TOP_STAGE_LEGAL=0
 	$(call speed_stamp,gpl)

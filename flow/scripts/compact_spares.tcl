@@ -138,6 +138,21 @@ lappend clusters host0 [expr {$x - 30}] $y host1 [expr {$x + 30}] $y
 lassign [centre $logic "u_result.result_data*"] x y count
 lappend clusters result0 [expr {$x - 30}] $y result1 [expr {$x + 30}] $y
 
+# Edge stage east of the lanes, two clusters above and below its centre inside its placement region, joined
+# to the region's group so that detailed placement keeps them there. Only the speed grade has an edge stage.
+set edge_group NULL
+if {[info exists ::env(TOP_SPARE_EDGE_STAGE)] && $::env(TOP_SPARE_EDGE_STAGE) ne ""} {
+    lassign [centre $logic "$::env(TOP_SPARE_EDGE_STAGE).*"] x y count
+    set edge_group [$block findGroup $::env(TOP_SPARE_EDGE_GROUP)]
+    if {$edge_group eq "NULL"} {
+        error "spares: no placement group $::env(TOP_SPARE_EDGE_GROUP) for the edge stage's clusters"
+    }
+    set box [lindex [[$edge_group getRegion] getBoundaries] 0]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set offset $::env(TOP_SPARE_EDGE_OFFSET)
+    lappend clusters edge0 $x [expr {$middle - $offset}] edge1 $x [expr {$middle + $offset}]
+}
+
 # Channels between the lanes, at a quarter and three quarters of the lanes' width, where the repeaters of
 # the wires to the east edge stand. Only the speed grade asks for them.
 if {[info exists ::env(TOP_SPARE_LANE_CHANNELS)] && $::env(TOP_SPARE_LANE_CHANNELS)} {
@@ -185,6 +200,9 @@ foreach {cluster x y} $clusters {
         if {$offset_x + $width > 24.0} {
             set offset_x 0.0
             incr offset_row
+        }
+        if {$edge_group ne "NULL" && [string match edge* $cluster]} {
+            $edge_group addInst $inst
         }
         set cell_x [expr {min(max($x - 12.0 + $offset_x, $core_x0), $core_x1 - $width)}]
         set cell_y [expr {min(max($y + ($offset_row - 1) * $row_height, $core_y0), $core_y1 - $row_height)}]

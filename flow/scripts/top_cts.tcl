@@ -419,6 +419,24 @@ foreach entry $lanes {
     [$clk getNet] setNonDefaultRule NULL
 }
 
+# Take the tree's wide rule off the last hop into each SRAM clock pin where TOP_SRAM_PIN_RULE is 0. In the
+# speed grade, the five SRAM clk0 leaves kept one gcell edge a track over at their pins through 30 rounds of
+# rip-up, until the router dropped their rules itself.
+if {[info exists ::env(TOP_SRAM_PIN_RULE)] && !$::env(TOP_SRAM_PIN_RULE)} {
+    set plain 0
+    foreach inst [$block getInsts] {
+        if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+        foreach pin_name {clk0 clk1} {
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+                $net setNonDefaultRule NULL
+                incr plain
+            }
+        }
+    }
+    puts "top_cts: $plain SRAM clock nets without the tree's wide rule"
+}
+
 # Report insertion delay and skew over the top's flops, the SRAM clock pins and the lanes' flops
 set arrivals {}
 foreach pin $flop_pins { lappend arrivals [get_property $pin arrival_max_rise] }

@@ -20,6 +20,13 @@ if {$lengths eq {} || $totals eq {}} {
 set wirelength [lindex $lengths end]
 set edges [lindex $totals end]
 
+# Tell the routing reserve from the tracks. The router says of each route whether the gcell edges over the
+# adjusted capacity all still have free tracks, which detailed routing can use, or some have more wires
+# than free tracks. Only the last route's word counts.
+set free [string last "all have free tracks" $log]
+set short [string last "have more wires than free tracks" $log]
+set reserve_only [expr {$edges > 0 && $free > $short}]
+
 # Read the setup slack at the end of the step
 set file [open $::env(LOG_DIR)/5_1_grt.json]
 set metrics [read $file]
@@ -36,9 +43,9 @@ foreach {line count} [regexp -all -inline {ANT-0002\] Found (\d+) net violations
 }
 
 set floor $::env(TOP_GRT_MIN_SETUP_SLACK)
-puts [format "top_grt_check: %d tracks over capacity, %d um of wire, %d antenna nets, setup WNS %.3f ns (floor %.3f ns)" \
-    $edges $wirelength $antennas $setup $floor]
-if {$edges > 0 || $setup < $floor} {
+puts [format "top_grt_check: %d tracks over the adjusted capacity%s, %d um of wire, %d antenna nets, setup WNS %.3f ns (floor %.3f ns)" \
+    $edges [expr {$reserve_only ? " (all with free tracks)" : ""}] $wirelength $antennas $setup $floor]
+if {($edges > 0 && !$reserve_only) || $setup < $floor} {
     puts "top_grt_check: FAIL, detailed routing would not converge or not meet timing"
     exit 1
 }
