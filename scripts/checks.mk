@@ -238,13 +238,14 @@ check-scan-trace-fault:
 	@echo "scan: the trace failed on the cut chain, as it must"
 
 # Scan links of the top's final layout against the lane column: no link of a chain may run over a lane
-SCAN_LINKS = python3 scripts/scan_links.py --lef $(CHECK_LANE_LEF) --lane-master $(CHECK_LANE_MODULE)
+SCAN_LINKS = python3 scripts/scan_links.py --lef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef $(CHECK_LANE_LEF) \
+	--lane-master $(CHECK_LANE_MODULE)
 .PHONY: check-scan-links check-scan-links-fault
 check-scan-links:
 	@mkdir -p $(CHECK_OUT)
 	$(SCAN_LINKS) --def $(CHECK_TOP_FINAL_DEF) | tee $(CHECK_OUT)/scan_links.txt; test $${PIPESTATUS[0]} -eq 0
 
-# The same layout with one link into the edge stage routed over lane 2 on met5 must fail on that link alone
+# The same layout with one scan-only link routed over lane 2 on met5 must fail on that link alone
 SCAN_LINKS_FAULT = $(CHECK_OUT)/scan_links_fault
 check-scan-links-fault:
 	@mkdir -p $(SCAN_LINKS_FAULT)

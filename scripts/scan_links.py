@@ -2,6 +2,7 @@
 """Scan links of the top against the lane column, from the routed DEF."""
 
 import argparse
+import collections
 import re
 import sys
 
@@ -100,7 +101,7 @@ def wire_segments(statement):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", nargs="+", required=True, help="LEFs that give the lane master's size")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEFs that give the sizes of the lane and the cells")
     parser.add_argument("--lane-master", required=True)
     parser.add_argument("--margin", type=float, default=5.0, help="depth into a lane that counts, um")
     parser.add_argument("--max-crossings", type=int, default=0)
@@ -154,12 +155,12 @@ def main():
     for (inst, pin), name in net_of.items():
         if inst == "PIN":
             if pin.startswith("scan_out"):
-                sinks.append((f"port {pin}", name))
+                sinks.append((f"port {pin}", name, (inst, pin)))
         elif inst in lanes:
             if pin.startswith("scan_in"):
-                sinks.append((f"{inst}/{pin}", name))
+                sinks.append((f"{inst}/{pin}", name, (inst, pin)))
         elif pin == "SCD" and SCAN_FLOP.search(components[inst][0]):
-            sinks.append((f"{inst}/SCD", name))
+            sinks.append((f"{inst}/SCD", name, (inst, pin)))
     if not sinks:
         print("scan links: FAIL  no scan input found")
         return 1
@@ -174,11 +175,74 @@ def main():
                 return lane, layer
         return None
 
+    # Place of an instance pin or port, as the centre of its instance or the port's first point
+    port_places = {}
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", open(args.def_path, errors="replace").read(), re.S)
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        if len(words) >= 2 and words[0] == "-" and place:
+            port_places[words[1]] = (int(place.group(1)), int(place.group(2)))
+
+    def box_of(inst, pin):
+        if inst == "PIN":
+            point = port_places.get(pin)
+            return point and (point[0], point[1], point[0], point[1])
+        master, place = components[inst]
+        if place is None or master not in sizes:
+            return None
+        w, h = (value * dbu for value in sizes[master])
+        if place[2] in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        return place[0], place[1], place[0] + w, place[1] + h
+
+    def hop_segments(segments, start_box, end_box):
+        # Segments of the routed tree between two pins: points joined by wires or stacked vias, from the point
+        # nearest to one pin's cell to the point nearest to the other's
+        graph = collections.defaultdict(list)
+        for segment in segments:
+            layer, a, b = segment
+            graph[a].append((b, segment))
+            graph[b].append((a, segment))
+        if not graph:
+            return None
+
+        def nearest(box):
+            def gap(point):
+                dx = max(box[0] - point[0], 0, point[0] - box[2])
+                dy = max(box[1] - point[1], 0, point[1] - box[3])
+                return dx + dy
+            return min(graph, key=gap)
+
+        start, end = nearest(start_box), nearest(end_box)
+        previous = {start: None}
+        queue = collections.deque([start])
+        while queue:
+            point = queue.popleft()
+            if point == end:
+                break
+            for other, segment in graph[point]:
+                if other not in previous:
+                    previous[other] = (point, segment)
+                    queue.append(other)
+        if end not in previous:
+            return None
+        path = []
+        point = end
+        while previous[point] is not None:
+            point, segment = previous[point]
+            path.append(segment)
+        return path
+
+    column_west = min(box[0] for box in lanes.values()) - margin
+    column_east = max(box[2] for box in lanes.values()) + margin
+    across = 0
     crossing = []
     tied = 0
     longest = (0.0, "")
     unrouted = 0
-    for sink, name in sorted(sinks):
+    for sink, name, hop in sorted(sinks):
+        sink_pin = hop
         length = 0.0
         over = None
         hops = 0
@@ -190,22 +254,39 @@ def main():
                 return 1
             if not nets[name]["segments"]:
                 unrouted += 1
-            for segment in nets[name]["segments"]:
-                layer, (x0, y0), (x1, y1) = segment
-                length += (abs(x1 - x0) + abs(y1 - y0)) / dbu
-                over = over or crosses(segment)
             if name not in driver:
                 print(f"scan links: FAIL  net {name} of {sink} has no driver")
                 return 1
             inst, pin = driver[name]
+
+            # A net that carries the scan data alone counts with its routed wires. A net that also feeds the
+            # function counts with the box between its driver and this hop's sink, since its other wires do
+            # not carry the chain.
+            if len(nets[name]["connections"]) == 2:
+                path = nets[name]["segments"]
+            else:
+                start, end = box_of(inst, pin), box_of(*hop)
+                if start is None or end is None:
+                    print(f"scan links: FAIL  no place for the ends of net {name} of {sink}")
+                    return 1
+                path = hop_segments(nets[name]["segments"], start, end)
+                if path is None:
+                    print(f"scan links: FAIL  net {name} of {sink} has no routed path between its two pins")
+                    return 1
+            for segment in path:
+                layer, (x0, y0), (x1, y1) = segment
+                length += (abs(x1 - x0) + abs(y1 - y0)) / dbu
+                over = over or crosses(segment)
             if inst != "PIN" and inst not in lanes and REPEATER.search(components[inst][0]):
                 upstream = net_of.get((inst, "A"))
                 if upstream is None:
                     print(f"scan links: FAIL  repeater {inst} on {sink} has no input net")
                     return 1
                 name = upstream
+                hop = (inst, "A")
                 continue
             source = f"port {pin}" if inst == "PIN" else f"{inst}/{pin}"
+            source_pin = (inst, pin)
             if inst != "PIN" and inst not in lanes and TIE.search(components[inst][0]):
                 source = None
             break
@@ -214,6 +295,12 @@ def main():
             continue
         if length > longest[0]:
             longest = (length, f"{source} to {sink}")
+        ends = [box_of(*source_pin), box_of(*sink_pin)]
+        if None not in ends:
+            sides = {"west" if (box[0] + box[2]) / 2 < column_west else "east" if (box[0] + box[2]) / 2 > column_east
+                     else "inside" for box in ends}
+            if sides == {"west", "east"}:
+                across += 1
         if over:
             crossing.append((sink, source, over, length))
             print(f"scan links: FAIL  {source} to {sink} runs over {over[0]} on {over[1]}, {length:.1f} um")
@@ -221,6 +308,7 @@ def main():
         print(f"scan links: FAIL  {unrouted} nets of scan links have no routed wire")
         return 1
 
+    print(f"scan links: {across} links join the two sides of the lane column, through a channel or over a lane")
     print(f"scan links: {len(sinks) - tied} links ({tied} tied scan inputs of cells on no chain), the longest {longest[0]:.1f} um ({longest[1]})")
     if len(crossing) > args.max_crossings:
         print(f"scan links: FAIL  {len(crossing)} links run over a lane")

@@ -113,6 +113,12 @@ step speed_spares make check-spares "${speed[@]}"
 step speed_spares_fault make check-spares-fault "${speed[@]}"
 step speed_ports make check-ports "${speed[@]}"
 step speed_ports_fault make check-ports-fault "${speed[@]}"
+step speed_scan_links make check-scan-links "${speed[@]}"
+step speed_scan_links_fault make check-scan-links-fault "${speed[@]}"
+step speed_lane_replay make check-speed-lane-replay
+step speed_lane_replay_fault make check-speed-lane-replay-fault
+step speed_lane_trace make check-speed-lane-trace
+step speed_lane_trace_fault make check-speed-lane-trace-fault
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,4 +1,4 @@
-# Route the first scan link into the result edge stage straight over lane 2 on met5
+# Route the first scan link that carries the scan data alone straight over lane 2 on met5
 $1 == "-" && $2 == "u_lane2" { lane_x = $7; lane_y = $8 }
 inside && /^ *\+ ROUTED/ {
     print
@@ -7,5 +7,5 @@ inside && /^ *\+ ROUTED/ {
     done = 1
     next
 }
-!done && $1 == "-" && /u_result_edge\.[^ ]* SCD \)/ { inside = 1 }
+!done && /^    - [^ ]+ \( [^ ]+ [^ ]+ \) \( [^ ]+ SCD \) \+ USE/ { inside = 1 }
 { print }
