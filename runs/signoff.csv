@@ -17,22 +17,22 @@ apl_lane,synth_cells,16652
 apl_lane,timed_endpoints,20712
 apl_lane,wire_length_um,1.0202e+06
 apl_lane_100,bench_anchor_cycles,97
-apl_lane_100,bench_idle_end_ns,195385
-apl_lane_100,bench_idle_start_ns,192885
-apl_lane_100,bench_load_end_ns,176635
-apl_lane_100,bench_load_start_ns,94715
-apl_lane_100,cell_area_um2,253533
+apl_lane_100,bench_idle_end_ns,208325
+apl_lane_100,bench_idle_start_ns,205825
+apl_lane_100,bench_load_end_ns,189115
+apl_lane_100,bench_load_start_ns,107195
+apl_lane_100,cell_area_um2,253637
 apl_lane_100,core_area_um2,459519
 apl_lane_100,die_area_um2,473493
 apl_lane_100,excepted_endpoints,0
 apl_lane_100,exceptions,4
-apl_lane_100,hold_slack_ns,0.096179
+apl_lane_100,hold_slack_ns,0.100723
 apl_lane_100,period_ns,10
-apl_lane_100,power_mw,3.45624
-apl_lane_100,setup_slack_ns,0.112424
-apl_lane_100,synth_cells,17446
+apl_lane_100,power_mw,3.28477
+apl_lane_100,setup_slack_ns,0.103819
+apl_lane_100,synth_cells,17454
 apl_lane_100,timed_endpoints,21986
-apl_lane_100,wire_length_um,1.05178e+06
+apl_lane_100,wire_length_um,1.08899e+06
 luffing_apl,bench_anchor_cycles,97
 luffing_apl,bench_idle_end_ns,243606
 luffing_apl,bench_idle_start_ns,241106
