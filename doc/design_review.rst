@@ -698,3 +698,50 @@ Rows K1 to K5 come from a second fresh reviewer, who read the requirements, the 
      - Closure: a region that takes the stage's fan-in too, and the result clusters moved to the east strip.
      - ``make check-spares`` with the distance from the result pins' registers.
 
+
+Rows L1 to L7 come from a third fresh reviewer, who read the requirements, the plan and the ingest's change after the RTL freeze (the input stage by the swath pins, with the framing state behind it), ran the speed grade's benches and mutants, proved the new ingest against the old one at its ports, and ran the port register check on a global route of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The change alone did not bring every register behind the swath pins to the west strip: on a global route of its first version, ``swath_ready_q``, ``in_valid_q``, ``stage_buffer_q`` and ``threshold_q`` stood 692 to 747 um east of it.
+     - serious
+     - No region was needed in the end: the layouts after the framing state became a copy of the stage (L5) keep every such register in the strip. A region over the strip was tried and dropped, because it crowded the strip and moved the spine's units (the speed grade's run record).
+     - ``make check-ports CHECK_VARIANT=speed`` on the final layout, both sides.
+   * - L2
+     - Two new ingest mutants survived every run: ready decided from the framing state's buffer, a cycle late, and the threshold latched when the first beat leaves the stage. The bench never offered a beat in the cycle after a tile's last beat with the other buffer full, and no anchor read a tile's first beat with a changed threshold.
+     - serious
+     - A ``swath_ready`` check against the model's waiting tiles in every run, back-to-back tiles under back-pressure, and threshold cases in the collide run whose first beat tells the old threshold from the new one.
+     - ``make test-speed-mutants`` (22 of 22 caught, each of the two by its new check).
+   * - L3
+     - The reset gap's fault case was named like a mutant, so ``make test-speed-mutants`` stopped on it (0 lines changed in ``apl_reset_stage.sv``) before its summary, already at the freeze.
+     - moderate
+     - The fault case is renamed out of the mutant set.
+     - ``make test-speed-mutants`` and ``make test-speed-reset-gap-fault``.
+   * - L4
+     - The RTL changed after the freeze, while the documents still described the registered framing events and the frozen RTL.
+     - moderate
+     - The speed grade's document gives the new hunk and its reason, and the release records the new RTL's commit.
+     - The release run of both levels on the new RTL.
+   * - L5
+     - The first version counted the tile position again behind the stage. A single cycle of ``scan_mode`` without a reset after it left that count a beat behind the stage, so ``swath_ready`` could check one buffer while the writes went to the other.
+     - minor
+     - The framing state copies the stage's tile position while a beat is staged, and the copy follows the stage in every cycle in scan mode. The reviewer proved the copy equal to the old ingest at its ports in functional mode by k-induction, and bounded in any ``scan_mode`` sequence.
+     - The RTL assertion on every staged beat, which fails on the mutant whose copy runs a beat ahead.
+   * - L6
+     - The assertion on the copy was disabled in scan mode and could fire on a reset pulse that starts and ends between two clock edges.
+     - minor
+     - It now checks only staged beats, with the reset and scan mode disabling it. The reset synchronizer keeps the main domain's reset at least a cycle long.
+     - ``make test-speed-reset-gap`` (16 gaps, no assertion fires).
+   * - L7
+     - The specification says that no clock gate takes its enable from a port, but the swath input register's gate takes ``swath_valid`` through one AND gate, in every release since 1.0.
+     - minor
+     - The gate stays, since the stage is clocked only on accepted beats, and the specification now says so. Its enable is timed from the port within the swath budget at sign-off.
+     - Sign-off's ``slack`` and ``clocks`` on ``luffing_apl_100``.

@@ -176,7 +176,7 @@ The fit's arithmetic, word widths and cycle count are derived in the document Fi
 Clocks and resets
 -----------------
 
-``clk`` drives the main domain. Root clock gates on ``sky130_fd_sc_hd__sdlclkp`` idle each lane, the tile SRAM read clocks, the template SRAMs and the fit unit when they have no work, and the ingest write register and the anchor table are clocked only when they are written. The register file's control, threshold, limit and template select registers are clocked only when one of them is written, and its frame and cycle counters only as a search starts or ends. The result stage clocks its output beat and its skid register only while a beat is offered or waits, and the sequencer's search counters, band columns, sort and collector index registers only while they can change. While the fit solver runs, its words, coefficients, plain sums and divisor are clocked only as they are written. Registers that take their data straight from a port (the swath input register and each lane's input register) are plain flip-flops with enables, so that no clock gate takes its enable from a port. The sequencer's control and the synchronizers are never gated. ``host_clk`` drives the host end of the register port. The only crossings are the register handshake, the two reset synchronizers and each domain's reset state synchronized into the other. The register handshake is a four-phase level handshake through two-flop synchronizers, with address, data and read data held stable while the request is up, so a reset of either end alone returns both ends to idle without replaying or losing a transfer that the host still holds.
+``clk`` drives the main domain. Root clock gates on ``sky130_fd_sc_hd__sdlclkp`` idle each lane, the tile SRAM read clocks, the template SRAMs and the fit unit when they have no work, and the ingest write register and the anchor table are clocked only when they are written. The register file's control, threshold, limit and template select registers are clocked only when one of them is written, and its frame and cycle counters only as a search starts or ends. The result stage clocks its output beat and its skid register only while a beat is offered or waits, and the sequencer's search counters, band columns, sort and collector index registers only while they can change. While the fit solver runs, its words, coefficients, plain sums and divisor are clocked only as they are written. Each lane's input register, which takes its data straight from the lane's ports, is made of plain flip-flops with enables, so that no clock gate in the lane takes its enable from a port. The swath input register is clocked only on accepted beats, through a gate whose enable is ``swath_valid`` with the registered ``swath_ready``, and that enable is timed from the port within the swath budget. The sequencer's control and the synchronizers are never gated. ``host_clk`` drives the host end of the register port. The only crossings are the register handshake, the two reset synchronizers and each domain's reset state synchronized into the other. The register handshake is a four-phase level handshake through two-flop synchronizers, with address, data and read data held stable while the request is up, so a reset of either end alone returns both ends to idle without replaying or losing a transfer that the host still holds.
 
 In ``shift`` mode both clocks run at 25 MHz, ``scan_en`` and ``scan_mode`` are 1, every clock gate is open and each reset synchronizer is bypassed.
 

@@ -32,10 +32,14 @@ module ``apl_lane_100``
 ``apl_sequencer_rows.sv``: ``tmpl_pipe_*_q``                The template bus from the loader at the template SRAM to the lanes'
                                                             repeaters runs 2.4 to 2.9 mm. One register set in the spine splits it
                                                             for all four lanes.
-``apl_ingest.sv``: ``framing_discard_q``,                   The framing events left the ingest through logic from ``swath_valid``
-``framing_restart_q``                                       and ``swath_first`` to the register block, about 1,000 um away. They
-                                                            now leave from flip-flops on the never-gated ``clk``, so every swath
-                                                            pin meets a register by the west edge.
+``apl_ingest.sv``: input stage by the swath pins            The ingest's ready, threshold, framing and input-control registers
+(``swath_ready_q``, ``stage_tile_q``, ``stage_count_q``,    were read by the register block and the sequencer, so the placer drew
+``stage_buffer_q``, ``in_first_q``, ``in_valid_q``,         them up to 824 um into the spine (review rows K2 and L1). Only the
+``in_data_q``, ``threshold_q``); the framing state          stage's registers now stand behind the swath pins, and one of them
+(``in_tile_q``, ``beat_count_q``, ``fill_buffer_q``)        drives ``swath_ready`` from the stage's own copy of the tile
+copies the stage's tile position while a beat is staged     position. The framing state that the spine reads copies the stage
+                                                            one cycle later, so every write and framing event comes in the
+                                                            same cycle as at the RTL freeze.
 ``luffing_apl.sv``: ``u_result_edge``, a second             The result stage sits with the fit in the spine, about 1,100 um from
 ``apl_result`` between ``u_result`` and the result pins     the result pins, with the lane column between. The edge stage stands
                                                             in the strip east of the lanes, so the result pins leave from its
@@ -43,7 +47,7 @@ module ``apl_lane_100``
 ``luffing_apl.sv``: assertions on each lane's reset         No port shows a reset stage that releases late or has lost its bypass.
 release
 ``model/apl_model.sv``: collect latency 11 to 12            The lane is one stage deeper.
-``model/apl_model.sv``: framing event one cycle later       The framing events are registered.
+``model/apl_model.sv``: framing event one cycle later       The framing events come from the input stage's registers.
 ``tb/apl_tb.sv``: ``SEARCH_LATENCY`` 11 to 12               The bench's own count of the search latency, for the same reason.
 ``tests/lane_tb.sv``: ``PEAK_LATENCY`` 7 to 8, lane         The lane bench's own count of the peak latency, and the lane's new
 instantiated as ``apl_lane_100``                            name.
@@ -92,7 +96,7 @@ The row path keeps its four registers: row register at the SRAM read channels, p
 Lane budgets
 ~~~~~~~~~~~~
 
-The lane's port budgets follow release 1.0's rule at the new period. Of the 10 ns, 0.7 ns of skew is set aside and the rest is split evenly, so 5.35 ns lies outside the lane and 4.65 ns inside, counted from the mean clock arrival at the lane's registers. Hold is bounded by -0.5 ns on inputs and -0.75 ns on outputs, as before.
+The lane's port budgets follow release 1.0's rule at the new period. Of the 10 ns, 0.7 ns of skew is set aside and the rest is split evenly, so 5.35 ns lies outside the lane and 4.65 ns inside, counted from the mean clock arrival at the lane's registers. Hold is bounded by -0.5 ns on inputs and -0.75 ns on outputs, as before. ``rst_n`` is the exception. It comes from the lane's own reset stage beside its west edge, one flip-flop and the scan bypass, so it keeps 2.0 ns outside after the skew (2.7 ns) and the recovery and removal paths inside the lane get the rest of the period. At the first full pass these paths were the lane's worst endpoints at its final stage (+0.08 ns), and the top's path from the stage to the lane pin took 1.63 ns at ss.
 
 Port registers at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,7 +105,7 @@ The swath and result delays stay at 5.6 and 5.0 ns outside, which leaves 4.0 and
 
 The result side meets it. The edge stage ``u_result_edge`` is held in the east strip by a placement region 240 um high around the result pins (``flow/scripts/speed_regions.tcl``), so the result pins leave from its registers and ``result_ready`` goes only into it. Its inputs come from the result stage in the spine, register to register, through the channel between lanes 1 and 2.
 
-The swath side does not yet. ``swath_data`` goes straight into the ingest's input register in the west strip, and the framing events now leave the ingest from registers. But the ingest's ready, threshold, framing and input-control registers, which ``swath_valid`` and ``swath_first`` reach through a few gates, stand in the spine, up to 824 um east of the strip, because the placer draws them towards the register block and the sequencer that read them. Regions that held them west overflowed global routing across the SRAM column (the speed grade's run record). The swath budget is met at sign-off all the same, and the check stays a listed miss until the ingest's control logic is arranged so that only registers stand behind the pins.
+The swath side meets it too. ``swath_data``, ``swath_valid`` and ``swath_first`` reach only the ingest's input stage: its data, first and valid registers, the copy of the tile position that decides ``swath_ready``, the threshold latched with a tile's first beat and the input clock gate. These registers connect to the spine only through the staged beat, the two buffer-full flags and the threshold value, so the placer keeps them by the pins without a region. The spine's framing state copies the stage's tile position while a beat is staged, and the writes, ``tile_done`` and the framing events follow from it in the cycles of the part-one RTL. An RTL assertion checks the copy on every staged beat.
 
 The first full pass had the result registers in the spine, 889 to 941 um west of the east strip, and ``swath_valid`` and ``swath_first`` reaching the framing counter ``DROPPED_TILES`` in the register block through logic. Its port budgets passed at sign-off. The edge stage and the framing registers were the last RTL changes before the freeze. They add one cycle to every record beat and to the framing counts, and two beats of buffering to the result path.
 
@@ -159,7 +163,22 @@ Pins, macro places, the power grid and the clock tree are the derivative's scrip
 Spare cells
 ~~~~~~~~~~~
 
-The spare stage is release 2.2's, with two clusters more in each channel between the lanes, at a quarter and three quarters of the lanes' width, where the repeaters of the wires to the east edge stand (``TOP_SPARE_LANE_CHANNELS``). On the final layout that makes 59 clusters of 15 cells, 885 cells, all in the final DEF (``make check-spares CHECK_VARIANT=speed``). The farthest top cell from a cluster is 201.5 um away inside the spine, 334.2 um west of it and 490.1 um east of it, where release 2.2 left 992 um.
+The spare stage is release 2.2's, with two clusters more in each channel between the lanes, at a quarter and three quarters of the lanes' width, where the repeaters of the wires to the east edge stand (``TOP_SPARE_LANE_CHANNELS``), and two in the result edge stage's region, 60 um below and above its middle (``TOP_SPARE_EDGE_STAGE``). They join the region's placement group, so detailed placement keeps them there, and a metal-only fix of the result path finds cells beside the edge stage. ``make check-spares CHECK_VARIANT=speed`` requires every spare in the final DEF and every cell of ``u_result_edge`` within 200 um of a cluster. At the first full pass the edge stage's farthest cell was 339.6 um from the nearest cluster, in the channel between lanes 1 and 2. Clusters in the east strip outside the region, or at the channel's east mouth, crowded the strip, whose routing is its own 45 um of width (the speed grade's run record).
+
+Scan chains
+~~~~~~~~~~~
+
+The top's chains are stitched by location, as in release 2.2, in horizontal stripes across the whole core. With flip-flops on both sides of the lane column, the first full pass had nine links joining the two sides, five of them routed over a lane on met5, among them the 783 um link that broke the antenna rule. The speed grade stitches the flip-flops east of the lane column as one segment of a ``clk`` chain (``SCAN_EAST_OF``). The segment runs north from the channel between lanes 1 and 2 through the flip-flops above it, then from the southernmost back to the channel, and is put where it lengthens the chain least, so both of its links to the rest of the chain pass through that channel. The first stitch follows the placement without pins, and the placement with pins moves flip-flops across the column, so the chains are stitched again on the placement with pins (``flow/scripts/speed_restitch.tcl``). ``make check-scan-links CHECK_VARIANT=speed`` follows each link's routed path between its two pins in the final DEF and fails if any runs over a lane.
+
+Global route
+~~~~~~~~~~~~
+
+The full global route after repair of the first full pass needed 60 rounds of rip-up. Five gcell edges stayed a track short at the five SRAMs' ``clk0`` pins, where the last hops of the clock tree kept its wide rule, until the router dropped the rule of those nets itself. The tree's rule is taken off those last hops after the tree is built (``TOP_SRAM_PIN_RULE``), as it is off the lane clock pins' last hops, and the stock 30 rounds serve. Without a short edge, the router ends while some edges still use the 10 to 15% reserve of their tracks. It reports them as over the adjusted capacity with free tracks on each, and the flow's gate records that figure and fails only on an edge without a free track. Detailed routing ended without violations on every such layout.
+
+Clock slew at the typical corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds every register clock pin to 150 ps at the typical corner, which the flow does not time. The closure layout's first sign-off run had 8 pins of one fit bank leaf at 152.2 ps, all behind a ``buf_12`` whose own output slew was 146.6 ps. The antenna ECO stage therefore times the routed layout at tt with parasitics of the nominal extraction rules (``flow/scripts/speed_clock_slew.tcl``), and each clock driver with a register clock pin over 140 ps hands the far half of its pins to a copy of itself, placed among them and fed from the driver's own input net (``flow/scripts/speed_clock_eco.tcl``). A driver with too few pins to split must stay under 150 ps, or the stage fails. A stronger cell in the driver's place was tried first and made the leaf worse (161.6 ps), since the slew came from the leaf's wire and the wider cell had to move 20 um.
 
 RTL freeze
 ----------
