@@ -323,7 +323,7 @@ The SRAM models in ``tb/models`` sample every input on the rising edge and perfo
 Speed grade
 -----------
 
-The speed grade at 100 MHz runs the same benches at a 10 ns clock (``make test-speed`` for the twelve top runs of ``designs/luffing_apl_100.json``, ``make test-speed-lane`` for the lane's six). Its bench patch changes counts that the bench states itself (the search latency (12), the lane's peak latency (8), the result path's two output stages and the framing event's one cycle of delay), the lane bench's instance name and the lane bench's workload run, which replays the speed grade's own top (below). Every check that the benches make of the derivative still runs. ``make test-speed-mutants`` runs eighteen one-line mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register, result edge stage and framing registers) against the top bench and fails on any survivor that is not listed with its reason. Seventeen are caught, by a mismatch with the model or by the RTL's assertions on the lane reset stages. The one survivor removes a reset stage's ``scan_mode`` bypass, which acts only in scan mode: the top bench holds ``scan_mode`` at 0, and the scan shift simulation of the netlists (``make check-scan CHECK_VARIANT=speed``) shifts every chain with the bypass in place. ``make test-speed-reset-gap`` asserts ``rst_n`` again at sixteen gaps from 1 to 46 ns after its release and must fire no assertion; its fault target shows that the lane reset assertion without its reset term fails there.
+The speed grade at 100 MHz runs the same benches at a 10 ns clock (``make test-speed`` for the twelve top runs of ``designs/luffing_apl_100.json``, ``make test-speed-lane`` for the lane's six). Its bench patch changes counts that the bench states itself (the search latency (12), the lane's peak latency (8), the result path's two output stages and the framing event's one cycle of delay), the lane bench's instance name and the lane bench's workload run, which replays the speed grade's own top (below), and adds three checks of its own. The ``reset_main`` run starts with a scan phase: with ``scan_mode`` and ``scan_en`` at 1 and both clocks running it shifts 4,000 patterns through every chain with ``rst_n`` high, holds ``rst_n`` low for 10 cycles, shifts again, and then leaves scan mode and resets both domains before its own checks. At the RTL, the lane reset assertions (a lane's reset follows ``rst_n`` in scan mode) judge the phase, and on the netlists the run must still pass after it. Every run checks that ``swath_ready`` is low while both tile buffers hold tiles whose searches have not started (the model's waiting queue), the ``backpressure`` run offers a tile from the cycle after the previous tile's last beat while both buffers are full, and the ``collide`` run binarizes three tiles against ``BIN_THRESHOLD`` writes that land between tiles, in a first beat's cycle and one cycle before it, with an anchor whose result tells the two thresholds apart by the first beat's pixels. Every check that the benches make of the derivative still runs. ``make test-speed-mutants`` runs 22 one-line mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register, result edge stage, framing events and the ingest's input stage) against the top bench and fails on any survivor. All 22 are caught: the reset stage without its bypass by the scan phase, the ready decided a cycle late by the ready check, the threshold latched as the first beat leaves the stage by the threshold cases, and the framing copy a beat ahead by the RTL assertion on the copy. ``make test-speed-reset-gap`` asserts ``rst_n`` again at sixteen gaps from 1 to 46 ns after its release and must fire no assertion; its fault target shows that the lane reset assertion without its reset term fails there.
 
 Lane replay
 ^^^^^^^^^^^
@@ -357,7 +357,7 @@ Known weaknesses
 - The exact-once rule for a held access is checked through the acknowledge count and the register value. Every register is idempotent, so a second perform that leaves no acknowledge is not seen.
 - ``STATUS[1]`` is checked only with ``result_ready`` high through the record, and ``STATUS[0]`` is not checked cycle by cycle. A read samples one cycle in about 18, so each fit is checked at its start or its end in the cycles placed on purpose, and elsewhere wherever the reads fall.
 - The framing checks cannot place a read in the cycle right after a clear, since the register port serves one access at a time, and the exact-cycle cases of a clear against an event one cycle apart use discards only.
-- Scan paths are not exercised by this bench. The scan shift check on the final netlists (``tests/scan_tb.sv``) covers every chain.
+- Scan paths are not exercised by the released levels' benches. The speed grade's ``reset_main`` run shifts in scan mode, which moves data along the chains only in the netlists, where nothing is compared but the run's later checks. The scan shift check on the final netlists (``tests/scan_tb.sv``) covers every chain.
 - Release 1.2's top is built at ``OFFSETS`` = 12 only, because its sequencer is fixed at two passes with a 12-column step. Its three-pass schedules (``OFFSETS`` 8, 10 and 11) are run on the lane alone by ``make test-lane``. The compact derivative is run at every size by ``make test-compact-sizes``.
 - Mutants that survive the benches and are not proved equivalent (sign-off's draw, each level with its own bench): in the lane, the seam entry 16 gate enable stuck at 1, the template load condition stuck at 1, and the lost resets of ``window_valid_q`` and ``row_first_q``, which only change registers that are reloaded or cleared before any output uses them. The lost reset of ``score_valid_q`` was proved equivalent in one run and left undecided in another, so the lane's control count is 16 or 17 of 20. At the top: the lost resets of the fit's ``mask_q`` and ``valid1_q``, the reset term of one clock gate, the host reset synchronizer's bypass input (scan mode only), a seam gate enable stuck at 1 in a lane, and one bit of the fit's cycle-count load. Release 1.1 adds one at the top: the search counter's increment condition stuck at 1 (``rtl/apl_sequencer.sv``, ``cycles_q``). The counter now sits behind a gate that opens only on its update conditions, so the stuck condition changes the count only in the rare cycles where the gate opens for another register of the group, and no run reaches one. The top's control count fell from 17 to 16 of 20. Release 1.2 looked for a test and found none: with ``scan_mode`` at 0 the gate opens after the last peak is collected only on a start, which clears the count, on a lane's collection, of which none follows the last one since that one ends the count, or on a row read, of which none comes 11 cycles after the last row. A copy of the bench that looked inside the design counted no such opening in any of the twelve runs. The mutant shows only with ``scan_mode`` at 1, which functional mode excludes.
 - An enable of the clock gates added in release 1.1 that is held at 1 changes no output wherever the process behind the gate still tests the same condition (search, count, pending, index, column, sort, skid, word, coefficient, sums and divisor gates). Such a mutant survives whenever sign-off draws one. ``make check-power-fault`` shows what open gates cost, and the power check's figures would show such a fault in a layout.

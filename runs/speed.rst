@@ -199,3 +199,48 @@ The lane reset assertion was changed once more after review row K3 (commit 8e044
 The shared scripts that the speed grade changed (the lane views, the grid, the spare stage, the last global route, the antenna ECO, the checks) keep every released level as it was. A fresh clone at commit 0f7be22 rebuilt the lane, release 1.1's top, ECO 1, the derivative's base and ECO 2 in 13 minutes: release 1.1's top and the derivative's base matched their committed checksums, and the final DEFs of ECO 1 and ECO 2 equal those of release 2.2's build, comment lines aside.
 
 CI (``.ci/run``, fresh clone, empty ``HOME``) passed at commit ef8505a (37 steps, 15 minutes) and at commit 0f7be22 (37 steps, 14 minutes).
+
+Closure for release 3.0
+-----------------------
+
+The closure started from the frozen RTL's layout, rebuilt from the committed files at commit a9b6383 (run ``base``): global route again needed 41 of its 60 rounds of rip-up, and the final layout had the faults that the release's classes name. The runs below were judged at global route and, once clean there, taken to the final layout.
+
+Swath port registers
+~~~~~~~~~~~~~~~~~~~~
+
+The ingest's input stage (commit 80f9da9, then d2efb67 after review row L5) keeps every register behind a swath pin in the strip west of the SRAM column with no region: ``make check-ports`` passed on both sides at placement of run ``E1`` (RTL alone) and on every final layout since. A region over the whole strip's height spread the stage's 128 data registers over 1.8 mm and left 924 tracks over at global route (run ``r4``), and one of 320 um around the tile SRAMs' middle crowded the strip (174 and 171 tracks, runs ``r5`` and ``E2``), so the region was dropped.
+
+The RTL change moved the spine's units at global placement. With the part-one RTL the register block stood in the middle of the spine and the fit north of it. With the new ingest, in every run, the register block went north to the template SRAM and the fit split around it. Tries to hold the arrangement were read at global route and dropped: a region for the register block and the host port south of lane 2 reserved the south spine for 1,109 registers and pushed the fit into the west strip, a band of 240 um for the register block's registers cut the spine in two (364% at lane 1's west edge, 2,251 nets across the band), and placing the pins before the first global placement left the register block north as before (134 tracks).
+
+Global route
+~~~~~~~~~~~~
+
+The five SRAM clock nets kept their tree's wide rule up to the ``clk0`` pins, and the full global route after repair kept one gcell edge a track short at each until the router gave up their rules (``GRT-9039 5 nets give up their rules``). That is why the first full pass needed 60 rounds. Without those rules no edge was short, and the router stopped as soon as every edge over its adjusted capacity still had free tracks, at 26 rounds in run ``r10``. The flow's gate had failed every such route, since it counted the edges over the adjusted capacity. Detailed routing of runs ``r10`` (299 such tracks), ``E2`` (856) and ``r11`` (582) ended without a violation, so the gate now fails on a short edge and records the reserve use.
+
+::
+
+    top_grt_check: 582 tracks over the adjusted capacity (all with free tracks), 3384056 um of wire, 6 antenna nets, setup WNS 0.245 ns (floor 0.000 ns)
+    top_grt_check: PASS
+    speed-route: no router violations, 0 antenna nets left to the antenna ECO
+
+Spares and the scan stitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare clusters for the edge stage were tried in the strip just outside its region (61 tracks over beside them, run ``r3``), at the east mouth of the channel between lanes 1 and 2 (1,467, run ``E1`` of the 06:28 set) and inside the region, joined to its group (run ``r11``), which routed clean. The farthest edge-stage cell is then 69.1 um from a cluster, against 339.6 um at the first full pass.
+
+The first stitch follows the placement without pins, and the placement with pins moved flip-flops across the lane column, so links that joined the spine to the strip ran over lanes. The chains are now stitched again on the placement with pins. ``make check-scan-links`` follows each link's routed path between its two pins:
+
+=====================================  ===============  ======================
+Figure                                 First full pass  Run r11
+=====================================  ===============  ======================
+Links joining the column's two sides   9                2, through the channel
+Links routed over a lane               5                0
+Longest link                           2,994.0 um       3,216.8 um
+=====================================  ===============  ======================
+
+The longest link is in both cases a lane's chain end and its port on the south edge (lane 3, 2.5 mm north). The antenna ECO still has work: the open tool's antenna check on run ``r11``'s routed layout found 4 nets into lane pins, which got two diodes each, and no cell pin needed the ECO's buffer.
+
+Clock slew at the typical corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off run of run ``r11`` failed ``clocks``: 8 of 7,188 register clock pins at 152.2 ps at tt, against 150 ps, all behind one ``buf_12`` leaf of a fit bank entry (``clkbuf_leaf_2__00525_``), whose own output was at 146.6 ps. The flow times ss and ff alone. The ECO stage now times the routed layout at tt and mends the 8 clock drivers over 140 ps. A stronger cell in place of each (trial) made that leaf worse, 161.6 ps, because the slew came from its wire and the ``buf_16`` moved 20 um; splitting each driver's pins between it and a copy among the far half brought the worst register clock pin to 146.6 ps with two 2-pin inverter leaves left, and with those two on the next stronger inverter the worst is 139.1 ps (run ``r12``, the ECO stage's own timing at tt).
