@@ -85,7 +85,7 @@ SPEED_IN_route := $(SPEED_STAMP)/grt
 SPEED_IN_final := $(SPEED_STAMP)/route flow/scripts/top_extract.tcl
 SPEED_IN_gds := $(SPEED_STAMP)/final flow/scripts/top_gds.py flow/scripts/top_image.tcl
 SPEED_IN_eco := $(SPEED_STAMP)/gds flow/scripts/top_eco.tcl flow/scripts/top_antenna_nets.tcl flow/scripts/speed_clock_slew.tcl \
-	flow/scripts/speed_clock_eco.tcl
+	flow/scripts/speed_clock_eco.tcl flow/scripts/speed_extract.tcl flow/scripts/speed_timing_eco.tcl
 
 SPEED_TOP_STAGES := floorplan gpl place cts grt route final gds eco
 .PHONY: $(addprefix speed-,$(SPEED_TOP_STAGES)) top-speed
@@ -174,7 +174,8 @@ $(SPEED_STAMP)/gds: $(SPEED_STAMP)/final $(call speed_stale,gds)
 # Then each clock driver with a register clock pin over 140 ps at the typical corner, where sign-off holds
 # them to 150 ps and the flow does not time, hands the far half of its pins to a copy of itself, and one
 # with too few pins to split must stay under 150 ps (the closure pass had 8 pins on one fit bank leaf at
-# 152.2 ps).
+# 152.2 ps). Last, setup is repaired with the routed layout's own parasitics at ss and ff, which the flow's
+# estimates had missed on one path by 0.121 ns.
 $(SPEED_STAMP)/eco: $(SPEED_STAMP)/gds $(call speed_stale,eco)
 	@mkdir -p $(SPEED_ECO_RESULTS) $(SPEED_ECO_REPORTS)
 	$(SPEED_OPEN_VIEWS) TOP_DEF=$(SPEED_RESULTS)/6_final.def TOP_ANTENNA_REPORT=$(SPEED_REPORTS)/antenna_open.rpt \
@@ -191,6 +192,13 @@ $(SPEED_STAMP)/eco: $(SPEED_STAMP)/gds $(call speed_stale,eco)
 		TOP_CLOCK_SLEW_LIST=$(SPEED_ECO_RESULTS)/clock_slew.txt
 	$(SPEED_RUN)/speed_clock_eco.tcl FLOW_VARIANT=eco TOP_CLOCK_SLEW_LIST=$(SPEED_ECO_RESULTS)/clock_slew.txt TOP_CLOCK_SLEW_LIMIT=0.150
 	@test ! -s $(SPEED_ECO_REPORTS)/clock_eco_route_drc.rpt || { echo "speed-eco: FAIL, router violations after the clock ECO"; exit 1; }
+	for corner in slow fast; do \
+		$(SPEED_RUN)/speed_extract.tcl FLOW_VARIANT=eco TOP_EXTRACT_DB=$(SPEED_ECO_RESULTS)/5_route.odb \
+			TOP_EXTRACT_CORNER=$$corner TOP_EXTRACT_SPEF=$(SPEED_ECO_RESULTS)/5_route_$$corner.spef || exit 1; \
+	done
+	$(SPEED_RUN)/speed_timing_eco.tcl FLOW_VARIANT=eco TOP_TIMING_ECO_MARGIN=0.05 \
+		TOP_TIMING_ECO_SPEF_SLOW=$(SPEED_ECO_RESULTS)/5_route_slow.spef TOP_TIMING_ECO_SPEF_FAST=$(SPEED_ECO_RESULTS)/5_route_fast.spef
+	@test ! -s $(SPEED_ECO_REPORTS)/timing_eco_route_drc.rpt || { echo "speed-eco: FAIL, router violations after the timing ECO"; exit 1; }
 	$(call top_final_stages,$(SPEED_ORFS) FLOW_VARIANT=eco)
 	$(call top_gds_stage,$(SPEED_ORFS) FLOW_VARIANT=eco,$(SPEED_ECO_RESULTS),$(SPEED_TOP_BUILD)/final.png,$(TOP_TILE_MACRO),$(SPEED_LANE),$(SPEED_OPEN_VIEWS))
 	$(SPEED_OPEN_VIEWS) TOP_DEF=$(SPEED_ECO_RESULTS)/6_final.def TOP_ANTENNA_REPORT=$(SPEED_ECO_REPORTS)/antenna_open.rpt \
