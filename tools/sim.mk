@@ -360,7 +360,7 @@ test-speed: speed-src
 		args=$$(echo $$run | tr , ' '); name=$$(echo $$args | sed 's/+test=//; s/ +seed=/_/'); \
 		log=build/tests/speed_$$name.log; \
 		echo "speed grade bench: $$args"; \
-		$(SIM) $(SPEED_BENCH_FILES) --top apl_tb --threads 4 $$args +period_ns=10 > $$log 2>&1; status=$$?; \
+		$(SIM) $(SPEED_BENCH_FILES) --top apl_tb --threads 4 $$args +period_ns=10 +scan_release > $$log 2>&1; status=$$?; \
 		grep "^FIGURE" $$log; tail -n 1 $$log; \
 		if [ $$status -ne 0 ] || $(call compact_eco2_failed,$$log); then \
 			grep -m 3 '^MISMATCH\|^ERROR\|FAIL' $$log; echo "speed grade bench: $$args FAIL, see $$log"; exit 1; fi; \
@@ -435,7 +435,8 @@ SPEED_MUTANT = build/tests/speed_mutants
 SPEED_MUTANTS = $(patsubst tests/cases/%.sed,%,$(sort $(wildcard tests/cases/speed_*.sed)))
 
 # Every mutant must be caught. The reset stage without its scan_mode bypass is caught by the scan phase of the
-# reset_main run.
+# reset_main run, whose release of rst_n in scan mode these runs switch on (+scan_release); the sign-off
+# command's runs leave it out.
 SPEED_MUTANTS_FREE =
 
 .PHONY: test-speed-mutants
@@ -469,7 +470,7 @@ $(SPEED_MUTANT)/%.verdict: FORCE
 	files=$$(echo "$(SPEED_BENCH_FILES)" | sed "s#$$original#$$dir/$$module.sv#"); \
 	for run in $(SPEED_RUNS); do \
 		args=$$(echo $$run | tr , ' '); test=$$(echo $$run | sed 's/+test=//; s/,.*//'); log=$$dir/$$test.log; \
-		$(SIM) $$files --top apl_tb --threads 2 $$args +period_ns=10 > $$log 2>&1; \
+		$(SIM) $$files --top apl_tb --threads 2 $$args +period_ns=10 +scan_release > $$log 2>&1; \
 		grep -q '^run .*: seed' $$log || { echo "speed grade mutants: $$name did not build, see $$log"; exit 1; }; \
 		if $(call compact_eco2_failed,$$log); then \
 			first=$$(grep -m 1 '^MISMATCH' $$log || grep -m 1 'ProcAssertFail' $$log); \
