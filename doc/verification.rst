@@ -323,7 +323,7 @@ The SRAM models in ``tb/models`` sample every input on the rising edge and perfo
 Speed grade
 -----------
 
-The speed grade at 100 MHz runs the same benches at a 10 ns clock (``make test-speed`` for the twelve top runs of ``designs/luffing_apl_100.json``, ``make test-speed-lane`` for the lane's six). Its bench patch changes counts that the bench states itself (the search latency (12), the lane's peak latency (8), the result path's two output stages and the framing event's one cycle of delay), the lane bench's instance name and the lane bench's workload run, which replays the speed grade's own top (below), and adds three checks of its own. The ``reset_main`` run starts with a scan phase: with ``scan_mode`` and ``scan_en`` at 1 and both clocks running it shifts 4,000 patterns through every chain with ``rst_n`` high, holds ``rst_n`` low for 10 cycles, shifts again, and then leaves scan mode and resets both domains before its own checks. At the RTL, the lane reset assertions (a lane's reset follows ``rst_n`` in scan mode) judge the phase, and on the netlists the run must still pass after it. Every run checks that ``swath_ready`` is low while both tile buffers hold tiles whose searches have not started (the model's waiting queue), the ``backpressure`` run offers a tile from the cycle after the previous tile's last beat while both buffers are full, and the ``collide`` run binarizes three tiles against ``BIN_THRESHOLD`` writes that land between tiles, in a first beat's cycle and one cycle before it, with an anchor whose result tells the two thresholds apart by the first beat's pixels. Every check that the benches make of the derivative still runs. ``make test-speed-mutants`` runs 22 one-line mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register, result edge stage, framing events and the ingest's input stage) against the top bench and fails on any survivor. All 22 are caught: the reset stage without its bypass by the scan phase, the ready decided a cycle late by the ready check, the threshold latched as the first beat leaves the stage by the threshold cases, and the framing copy a beat ahead by the RTL assertion on the copy. ``make test-speed-reset-gap`` asserts ``rst_n`` again at sixteen gaps from 1 to 46 ns after its release and must fire no assertion; its fault target shows that the lane reset assertion without its reset term fails there.
+The speed grade at 100 MHz runs the same benches at a 10 ns clock (``make test-speed`` for the twelve top runs of ``designs/luffing_apl_100.json``, ``make test-speed-lane`` for the lane's six). Its bench patch changes counts that the bench states itself (the search latency (12), the lane's peak latency (8), the result path's two output stages and the framing event's one cycle of delay), the lane bench's instance name and the lane bench's workload run, which replays the speed grade's own top (below), and adds three checks of its own. The ``reset_main`` run starts with a scan phase: with ``scan_mode`` and ``scan_en`` at 1 and both clocks running it shifts 4,000 patterns through every chain with ``rst_n`` high and holds ``rst_n`` low for 10 cycles. With ``+scan_release``, which the project's own runs give (``make test-speed``, ``make test-speed-mutants``), it then releases ``rst_n`` and shifts again. It then leaves scan mode and resets both domains before its own checks. At the RTL, the lane reset assertions (a lane's reset follows ``rst_n`` in scan mode) judge the phase, and on the netlists the run must still pass after it. The sign-off command's simulator fails the correct design at the first edge after a release of ``rst_n`` in scan mode, so its runs leave scan mode with ``rst_n`` low (``signoff/pending``). Every run checks that ``swath_ready`` is low while both tile buffers hold tiles whose searches have not started (the model's waiting queue), the ``backpressure`` run offers a tile from the cycle after the previous tile's last beat while both buffers are full, and the ``collide`` run binarizes three tiles against ``BIN_THRESHOLD`` writes that land between tiles, in a first beat's cycle and one cycle before it, with an anchor whose result tells the two thresholds apart by the first beat's pixels. Every check that the benches make of the derivative still runs. ``make test-speed-mutants`` runs 22 one-line mutants of the speed grade's new logic (score stage, lane reset stages, template pipeline register, result edge stage, framing events and the ingest's input stage) against the top bench and fails on any survivor. All 22 are caught: the reset stage without its bypass by the scan phase's release of ``rst_n``, the ready decided a cycle late by the ready check, the threshold latched as the first beat leaves the stage by the threshold cases, and the framing copy a beat ahead by the RTL assertion on the copy. ``make test-speed-reset-gap`` asserts ``rst_n`` again at sixteen gaps from 1 to 46 ns after its release and must fire no assertion; its fault target shows that the lane reset assertion without its reset term fails there.
 
 Lane replay
 ^^^^^^^^^^^

@@ -135,3 +135,12 @@ speed_top_2f,2026-12-25,luffing_apl_100,5_1_grt,,,,1272,,,8c2509b,"trial setting
 speed_top_2g,2026-12-25,luffing_apl_100,5_1_grt,0.097,0.000,,32,,,8c2509b,"trial setting, not committed: the ingest's control registers alone held west: 32 tracks over, 4.05 m of wire; back to 2e"
 speed_signoff_top_2,2026-12-25,luffing_apl_100,signoff,0.293,0.000,0.088,0,0,378340,acaad50,"layout 2e rebuilt with the RTL frozen: SIGNOFF PASS, 30 checks, recorded; make check-ports passes on the result pins and fails on the swath control registers (pending)"
 speed_signoff_top_3,2026-12-25,luffing_apl_100,signoff,0.293,0.000,0.088,0,0,378340,15b35f6,"RTL frozen at 8e044a8 (lane reset assertion after review K3); top rebuilt from the committed files, same layout figures; SIGNOFF PASS, 30 checks, recorded"
+speed_top_base,2026-12-26,luffing_apl_100,6_final,,,,0,0,,a9b6383,"frozen RTL rebuilt from committed files: 41 of 60 rounds of rip-up at global route; 9 scan links join the lane column's two sides, 5 routed over lanes; check-ports fails on the swath side"
+speed_top_r1,2026-12-26,luffing_apl_100,5_1_grt,0.217,,,33,,,80f9da9,"ingest input stage, east scan segment, edge spares inside the region, SRAM clock pins without the wide rule: 33 tracks over the adjusted capacity beside the edge spares"
+speed_top_r4,2026-12-26,luffing_apl_100,5_1_grt,-0.939,,,924,,,d2efb67,"trial setting, not committed: ingest stage region over the whole west strip: 924 tracks, 4.05 m of wire"
+speed_top_r5,2026-12-26,luffing_apl_100,5_1_grt,-1.148,,,174,,,d2efb67,"trial setting, not committed: ingest stage region of 320 um: 174 tracks, 3.63 m"
+speed_top_x0,2026-12-26,luffing_apl_100,5_1_grt,0.478,,,160,,,d2efb67,"trial: part one's flow with the new ingest only: register block placed north by the template SRAM, 160 tracks"
+speed_top_r8,2026-12-26,luffing_apl_100,5_1_grt,,,,,,,d2efb67,"trial setting, not committed: register block band of 240 um: global route stopped, 364% at lane 1's west edge"
+speed_top_r10,2026-12-26,luffing_apl_100,5_route,0.353,,,299,0,,d2efb67,"no region, no edge spares: 299 tracks over the adjusted capacity, all with free tracks; detailed routing clean"
+speed_top_r11,2026-12-26,luffing_apl_100,6_final,0.245,,,582,0,,3e9f922,"chains stitched again on the placement with pins, edge spares inside the region: scan links 0 over lanes, edge-stage cells within 69.1 um of a cluster; sign-off failed clocks (152.2 ps at tt on 8 pins) and slack (-0.058 ns)"
+speed_top_r13,2026-12-26,luffing_apl_100,6_final,0.053,0.000,0.049,582,0,378135,0e509a9,"ECO stage adds the clock slew fix (worst 139.1 ps at tt) and setup repair with the routed layout's parasitics (5 cells resized): flow final +0.053 ns at ss"
