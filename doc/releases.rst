@@ -20,10 +20,29 @@ Command                         Result
 ``make top-eco``                the top routed, assembled with the lane and SRAM GDS, and its antenna ECO
 ==============================  ====================================================================================================================================================================
 
-Release 3.0, in progress
-------------------------
+Release 3.0
+-----------
 
-Release 3.0 is the speed grade at 100 MHz, the compact derivative with ECO 2's ``STATUS[6]`` built again from synthesis at 10 ns with its own lane (``apl_lane_100`` and ``luffing_apl_100``, document Speed grade at 100 MHz). Its first part ends at RTL freeze: the RTL is frozen at commit 8e044a8, and the first full pass of both levels gives ``SIGNOFF PASS`` (run record ``runs/speed.rst``). The lane and top outlines that it proposes for the limits are 780.62 x 606.56 um and 1,994.10 x 2,540.48 um. Closure and the release run follow once those outlines are in the limits. The port registers behind the swath pins stand open in ``signoff/pending``.
+Release 3.0 is the speed grade at 100 MHz, the compact derivative with ECO 2's ``STATUS[6]`` built again from synthesis at 10 ns with its own lane (``apl_lane_100`` and ``luffing_apl_100``, document Speed grade at 100 MHz). Its RTL was frozen at commit 8e044a8 and changed once in closure, in the ingest, so that only an input stage's registers stand behind the swath pins. Closure also restitched the top's scan chains on the placement with pins, put spare clusters beside the result edge stage, took the tree's wide rule off the SRAM clock pins' last hops, gave the lane's ``rst_n`` the budget of the reset stage beside it, and added two steps to the ECO stage: the clock slew at the typical corner and setup with the routed layout's own parasitics. The outlines of the freeze are goals in the locked limits. The runs are in ``runs/speed.rst`` and the release run in ``runs/release_3_0.rst``.
+
+=============================================================  ========================  ========================  ====================
+Target of release 3.0                                          First full pass           Closure                   Limit
+=============================================================  ========================  ========================  ====================
+Setup and hold, lane                                           +0.112, +0.096 ns         +0.104, +0.101 ns         >= 0
+Setup and hold, top                                            +0.293, +0.088 ns         +0.079, +0.044 ns         >= 0
+Setup and hold, flat, both modes, ss and ff                    +0.185, +0.088 ns         +0.107, +0.044 ns         >= 0
+Port registers, swath and result sides                         result side only          both sides                both sides
+Insertion delay and skew, flat, ss                             5.051, 0.537 ns           5.472, 0.548 ns           6.0, 0.7 ns
+Slew at every SRAM input, flat; clock pins at tt               0.353 ns; 152.2 ps        0.309 ns; 133.3 ps        0.5 ns; 150 ps
+Hold buffers; IR drop lane, top                                2.44%; 0.001%, 0.189%     2.05%; 0.001%, 0.193%     8%; 1%, 2%
+Full-load, idle standard-cell power                            43.583 mW, 12.9%          43.974 mW, 12.7%          44.0 mW, 13.5%
+``anchor_cycles``, row read to lane window                     97, 4                     97, 4                     110, 4
+Spare cells; farthest edge-stage cell from a cluster           885 in 59; 339.6 um       870 in 58; 69.1 um        every one; 200 um
+Scan links over a lane; joining the lane column's sides        5; 9                      0; 2                      0
+Coverage, top; mutants all and control                         99.70/99.17%; 26/30,      99.70/99.59%; 26/30,      90%; 26/30, 14/20
+                                                               15/20                     15/20
+Speed grade's own mutants                                      17 of 18                  22 of 22                  every one
+=============================================================  ========================  ========================  ====================
 
 Release 2.2
 -----------

@@ -112,7 +112,7 @@ The first full pass had the result registers in the spine, 889 to 941 um west of
 Size
 ----
 
-The first synthesis at 10 ns gave 17,446 cells for ``apl_lane_100``, against the plan's estimate of 16,000 and release 2.2's lane of 16,652 at 12.5 ns, and 20,550 cells of the top's own logic (20,559 with the nine macros), against the plan's 13,000 and release 2.2's 19,972 (ECO 2's RTL at 12.5 ns). At RTL freeze the top has 20,750, with the result edge stage and the framing registers. Both stay under their ceilings of twice the plan (32,000 and 26,000). Across both levels, the four lanes included, sign-off counts 90,517 logic cells.
+The first synthesis at 10 ns gave 17,446 cells for ``apl_lane_100``, against the plan's estimate of 16,000 and release 2.2's lane of 16,652 at 12.5 ns, and 20,550 cells of the top's own logic (20,559 with the nine macros), against the plan's 13,000 and release 2.2's 19,972 (ECO 2's RTL at 12.5 ns). At RTL freeze the top had 20,750, with the result edge stage and the framing registers, and with the ingest's input stage of closure it has 20,623. Both stay under their ceilings of twice the plan (32,000 and 26,000). Across both levels, the four lanes included, sign-off counts 90,422 logic cells on the closure layouts.
 
 Floorplan
 ---------
@@ -163,7 +163,7 @@ Pins, macro places, the power grid and the clock tree are the derivative's scrip
 Spare cells
 ~~~~~~~~~~~
 
-The spare stage is release 2.2's, with two clusters more in each channel between the lanes, at a quarter and three quarters of the lanes' width, where the repeaters of the wires to the east edge stand (``TOP_SPARE_LANE_CHANNELS``), and two in the result edge stage's region, 60 um below and above its middle (``TOP_SPARE_EDGE_STAGE``). They join the region's placement group, so detailed placement keeps them there, and a metal-only fix of the result path finds cells beside the edge stage. ``make check-spares CHECK_VARIANT=speed`` requires every spare in the final DEF and every cell of ``u_result_edge`` within 200 um of a cluster. At the first full pass the edge stage's farthest cell was 339.6 um from the nearest cluster, in the channel between lanes 1 and 2. Clusters in the east strip outside the region, or at the channel's east mouth, crowded the strip, whose routing is its own 45 um of width (the speed grade's run record).
+The spare stage is release 2.2's, with two clusters more in each channel between the lanes, at a quarter and three quarters of the lanes' width, where the repeaters of the wires to the east edge stand (``TOP_SPARE_LANE_CHANNELS``), and two in the result edge stage's region, 60 um below and above its middle (``TOP_SPARE_EDGE_STAGE``). They join the region's placement group, so detailed placement keeps them there, and a metal-only fix of the result path finds cells beside the edge stage. ``make check-spares CHECK_VARIANT=speed`` requires every spare in the final DEF and every cell of ``u_result_edge`` within 200 um of a cluster. The closure layout has 870 spares in 58 clusters, the edge stage's farthest cell 69.1 um from a cluster, and the farthest top cell 203.8 um away inside the spine, 389.7 um west of it and 198.3 um east of it. At the first full pass the edge stage's farthest cell was 339.6 um from the nearest cluster, in the channel between lanes 1 and 2. Clusters in the east strip outside the region, or at the channel's east mouth, crowded the strip, whose routing is its own 45 um of width (the speed grade's run record).
 
 Scan chains
 ~~~~~~~~~~~
@@ -183,7 +183,7 @@ Sign-off holds every register clock pin to 150 ps at the typical corner, which t
 RTL freeze
 ----------
 
-The speed grade's RTL is frozen at commit 8e044a8: ``speed/rtl.patch``, ``speed/model.patch`` and ``speed/bench.patch`` as they stand there, on ECO 2's sources. Closure and the release work on the layout alone. The outlines proposed for the limits are:
+The speed grade's RTL was frozen at commit 8e044a8, with the outlines that the limits now hold as goals:
 
 ===================  ======================  =============  ======  =====================
 Level                Width x height          Area           Aspect  Utilization
@@ -191,3 +191,5 @@ Level                Width x height          Area           Aspect  Utilization
 ``apl_lane_100``     780.62 x 606.56 um      473,493 um²    1.29    49.8% at the start
 ``luffing_apl_100``  1,994.10 x 2,540.48 um  5,066,017 um²  1.27    lanes and SRAMs fixed
 ===================  ======================  =============  ======  =====================
+
+Closure changed the RTL once, in the ingest alone (commits 80f9da9 and d2efb67), because ``make check-ports`` failed on the swath side and the cause lay in the RTL: the ingest's control registers behind the swath pins were read by the register block and the sequencer. The change keeps every cycle count of the freeze, and all twelve top bench runs give the same logs as at the freeze. It was reviewed on its own (design review rows L1 to L7), and both levels were signed off again on it.

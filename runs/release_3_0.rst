@@ -1,0 +1,50 @@
+Release 3.0 run
+===============
+
+Release 3.0 adds the speed grade at 100 MHz (``runs/speed.rst``). Its closure layouts were signed off in the working checkout before the release run, each with its record written:
+
+- ``apl_lane_100`` at commit 615fa23, recorded at cc2f588: ``SIGNOFF PASS``, 28 checks.
+- ``luffing_apl_100`` at commit bd0ab34, recorded at ad64861: ``SIGNOFF PASS``, 30 checks.
+
+Closure sign-off runs
+---------------------
+
+The lane (``signoff run signoff/apl_lane_100.toml --record``)::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  structure    6 of 6 items passed, 29 s
+    PASS  grid         7 of 7 items passed, 32 s
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  crossings    2 of 2 items passed, 68 s
+    PASS  parasitics   3 of 3 items passed, 92 s
+    PASS  electrical   13 of 13 items passed, 92 s
+    PASS  corners      12 of 12 items passed, 96 s
+    PASS  slack        42 of 42 items passed, 99 s
+    PASS  antenna      1 of 1 items passed, 102 s
+    PASS  equiv        5 of 5 items passed, 116 s
+    PASS  bench        9 of 9 items passed, 163 s
+    ...
+    SIGNOFF PASS apl_lane_100: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The top (``signoff run signoff/luffing_apl_100.toml --record``)::
+
+    PASS  slack        45 of 45 items passed, 200 s
+    PASS  clocks       16 of 16 items passed, 363 s
+    PASS  bench        16 of 16 items passed, 576 s
+    PASS  gatesim      24 of 24 items passed, 672 s
+    PASS  power        4 of 4 items passed, 874 s
+    PASS  coverage     3 of 3 items passed, 892 s
+    PASS  ir           2 of 2 items passed, 1040 s
+    PASS  mutants      2 of 2 items passed, 1194 s
+    PASS  lvs          11 of 11 items passed, 1523 s
+    PASS  drc          3 of 3 items passed, 2136 s
+    SIGNOFF PASS luffing_apl_100: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's checks on the same layouts (``CHECK_VARIANT=speed``) passed: flat timing (setup +0.107 ns at ss, hold +0.044 ns at ff, insertion 5.472 ns and skew 0.548 ns at ss, SRAM input slew 0.309 ns), hold buffers 2.05%, full-load power 43.974 mW and idle 12.7% of it, scan (chains of 1,823 to 3,587 flip-flops, each as traced), the floorplan checks, the four-state check (48 registers known after reset), ``make check-ports`` on both sides, ``make check-scan-links`` (no link over a lane, two through the channel between lanes 1 and 2, longest 3,216.8 um) and ``make check-spares`` (870 spares in 58 clusters, the edge stage's farthest cell 69.1 um from one).
+
+Release run
+-----------
+
+The release run was started at 10:13 on 2026-12-26 in a fresh clone of commit ad64861, whose build folder held the layouts that ``make lane-abstract top-eco top-eco1 top-compact top-compact-eco2 speed-lane-abstract top-speed`` had built from empty in that clone at commit 0683a67 (45 minutes, beside other runs). The clone was pulled to 0e509a9, where the speed top's ECO stage alone ran again with the setup repair, and then to ad64861, which changed no layout input: every layout stage of ``SIGNOFF_ARGS=--release make signoff`` was up to date (2 to 4 s each). The speed grade's lane and top final DEFs in the clone are byte for byte those of the working checkout. A first try with ``make -j2`` ran the speed lane's flow twice in one folder, from ``speed-lane-abstract`` and from the top's prerequisite, and was restarted without ``-j`` from an empty folder.
+
+The run's outcome follows below when it ends.
