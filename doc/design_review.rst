@@ -745,3 +745,5 @@ Rows L1 to L7 come from a third fresh reviewer, who read the requirements, the p
      - minor
      - The gate stays, since the stage is clocked only on accepted beats, and the specification now says so. Its enable is timed from the port within the swath budget at sign-off.
      - Sign-off's ``slack`` and ``clocks`` on ``luffing_apl_100``.
+
+Closure answered rows K2, K4 and K5 on the final layout. K2: only the ingest's input stage stands behind the swath pins, and ``make check-ports`` passes on both sides. K4: the chains are stitched again on the placement with pins, with the flip-flops east of the lanes as one segment through the channel between lanes 1 and 2, and ``make check-scan-links`` finds no link over a lane. The antenna ECO still protects four lane pin nets with diodes, and its buffer rule found no cell pin to serve. K5: two spare clusters stand in the edge stage's region, and its farthest cell is 69.1 um from one (``make check-spares``).
