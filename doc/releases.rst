@@ -20,10 +20,10 @@ Command                         Result
 ``make top-eco``                the top routed, assembled with the lane and SRAM GDS, and its antenna ECO
 ==============================  ====================================================================================================================================================================
 
-Release 3.0
------------
+Release 3.0, not yet released
+-----------------------------
 
-Release 3.0 is the speed grade at 100 MHz, the compact derivative with ECO 2's ``STATUS[6]`` built again from synthesis at 10 ns with its own lane (``apl_lane_100`` and ``luffing_apl_100``, document Speed grade at 100 MHz). Its RTL was frozen at commit 8e044a8 and changed once in closure, in the ingest, so that only an input stage's registers stand behind the swath pins. Closure also restitched the top's scan chains on the placement with pins, put spare clusters beside the result edge stage, took the tree's wide rule off the SRAM clock pins' last hops, gave the lane's ``rst_n`` the budget of the reset stage beside it, and added two steps to the ECO stage: the clock slew at the typical corner and setup with the routed layout's own parasitics. The outlines of the freeze are goals in the locked limits. The runs are in ``runs/speed.rst`` and the release run in ``runs/release_3_0.rst``.
+Release 3.0 is the speed grade at 100 MHz, the compact derivative with ECO 2's ``STATUS[6]`` built again from synthesis at 10 ns with its own lane (``apl_lane_100`` and ``luffing_apl_100``, document Speed grade at 100 MHz). Its RTL was frozen at commit 8e044a8 and changed once in closure, in the ingest, so that only an input stage's registers stand behind the swath pins. Closure also restitched the top's scan chains on the placement with pins, put spare clusters beside the result edge stage, took the tree's wide rule off the SRAM clock pins' last hops, gave the lane's ``rst_n`` the budget of the reset stage beside it, and added two steps to the ECO stage: the clock slew at the typical corner and setup with the routed layout's own parasitics. The outlines of the freeze are goals in the locked limits. The runs are in ``runs/speed.rst``. The figures below come from the sign-off runs of the closure layouts and the project's checks on them; the release run of all seven levels had not ended when this was written (``runs/release_3_0.rst``).
 
 =============================================================  ========================  ========================  ====================
 Target of release 3.0                                          First full pass           Closure                   Limit
