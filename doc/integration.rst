@@ -3,6 +3,38 @@ Integration
 
 luffing_apl is delivered as a hard block for sky130hd. You place it as one macro, feed its power grid from your rings, balance your clock tree against its insertion delay and time it from its Liberty views. This guide gives what you need for each of these steps. The functional behaviour at the ports is described in the interface document (``doc/interface.rst``), and the floorplan inside the block in the floorplan document (``doc/floorplan.rst``).
 
+Release 3.0: speed grade at 100 MHz
+-----------------------------------
+
+Release 3.0 adds a third product, the speed grade ``luffing_apl_100`` (document Speed grade at 100 MHz). It is release 2.2's compact derivative with ``STATUS[6]`` built in, synthesized and laid out again for a 10 ns main clock with a lane master of its own. Releases 1.2 and 2.2 stay as released. The block is still the module ``luffing_apl``, and its ports, registers, result record, function and five SRAMs (four tile SRAMs and one 2 KB template SRAM) are release 2.2's, so the interface guide applies with the cycle counts below in place of its own. What changes for you:
+
+- ``clk`` runs at 100 MHz (10.0 ns) in place of 80 MHz. ``host_clk`` stays at 20.0 ns and scan still shifts at 40 ns on both clocks, so the shift constraints and the scan port budgets are release 1.1's. The swath, result and register ports keep the external delays of Port budgets, which now leave the block 4.4 ns of the cycle behind a swath input and 5.0 ns behind ``result_ready``. The resets are timed with a 10.0 ns maximum delay to their synchronizers.
+- The four lanes are instances of ``apl_lane_100`` in place of ``apl_lane``. The lane has one pipeline stage more in its score sum, and the netlist, the GDS and the lane's views name the new master.
+- The block is 1,994.10 x 2,540.48 um (5,066,017 um², speed grade document, section Top outline) in place of 1,973.86 x 2,475.20 um. The pins keep their edges and their order, but their positions follow the new outline, so take them from the speed grade's LEF abstract.
+- The grid has 46 straps of each supply at the pitch given in Power (k = 0 to 45), so you feed 184 points at x = 1.0 and x = 1,993.10 um (the speed grade's sign-off configuration). Sign-off takes each SRAM at 10 mW in place of 8 mW, since its accesses scale with the clock.
+- ``rst_n`` reaches each lane through a release stage of its own on the never-gated ``clk``, so the lanes leave reset one edge later (table below). Assertion stays asynchronous. The minimum pulse stays 100 ns, which is now 10 ``clk`` cycles and still 5 ``host_clk`` cycles, because the extra edge follows the end of the pulse. In scan mode the stage is bypassed, so a shifting chain never resets a lane.
+- The result pins leave from a second result stage, ``u_result_edge``, in the strip east of the lanes, and ``result_ready`` goes only into it. Records reach the port later and the result path buffers more beats under backpressure (table below), and the hand-over rule of the interface guide changes with them. With ``result_ready`` high the last beat leaves the fit two cycles before the port takes it, and ``STATUS[1]`` falls and the bank goes free in the cycle between. A read in that cycle sees ``STATUS[1]`` at 0 while the last beat still waits in the edge stage, so do not take ``STATUS[1]`` at 0 to mean that the record has been taken.
+- ``swath_ready`` comes from a register of an input stage beside the west edge, which keeps its own count of the tile's beats, and only that stage's registers stand behind the swath pins. ``BIN_THRESHOLD`` is still latched in the cycle in which the tile's first beat is accepted, and none of the swath port's cycle counts changes.
+- Both levels were synthesized again and their chains stitched on the new layout, so every chain has a new length: 1,823 and 1,824 flip-flops in the lanes' chains 0 to 7, and 3,587, 3,520 and 81 in chains 8 to 10 (``make check-scan CHECK_VARIANT=speed``).
+- The clock trees are new. In the hand-off built from the closure layout (``insertion_delay.rpt``), ``clk`` reaches its sinks at 4.924 to 5.472 ns at ss (mean 5.156 ns, skew 0.548 ns) and at 1.758 to 2.011 ns at ff (mean 1.855 ns, skew 0.253 ns). ``host_clk`` reaches its flip-flops at a mean of 1.424 ns at ss and 0.530 ns at ff. Aim the chip registers that talk to the block at those means. The report gives each lane, the top's flip-flops and each SRAM clock pin a row of its own.
+
+The cycle counts are those of the speed grade document (section Cycle counts), which also gives the counts inside the block.
+
+=========================================================================================  ================  ==================
+Count                                                                                      Release 2.2       Release 3.0
+=========================================================================================  ================  ==================
+Search cycles of the workload frame                                                        387               388
+``anchor_cycles`` (at most 110)                                                            97                97
+Lane reset release after ``rst_n`` rises                                                   2nd ``clk`` edge  3rd ``clk`` edge
+First record beat after the tile's last beat (workload)                                    1,511             1,513
+Beats held in the result path under backpressure                                           2                 4
+``STATUS[5]`` and ``DROPPED_TILES`` after a framing beat                                   next cycle        second cycle
+First beat at the port after the fit starts                                                ``FIT_CYCLES``    ``FIT_CYCLES`` + 1
+``STATUS[1]`` and bank free against the port taking the last beat (``result_ready`` high)  same cycle        one cycle earlier
+=========================================================================================  ================  ==================
+
+``make handoff-speed`` builds the speed grade's views into ``build/handoff_speed`` by the rules of ``make handoff`` (Views, below), from the layout of ``make top-speed`` after its antenna ECO, from ``make speed-lane-abstract`` and from the sign-off of both levels. The files carry the level names. The block's are ``luffing_apl_100/luffing_apl_100.*``, whose LEF macro and Liberty cell are still named ``luffing_apl``, and the lane's are ``apl_lane_100/apl_lane_100.*``. The constraint files are named by level, mode and corner (``luffing_apl_100.func.ss_100C_1v60.sdc``), also where a level takes its shift constraints from release 1.1. The speed grade document takes the place of the lane's budget derivation (``constraints/speed.rst``). The hand-off checks its timing models against flat timing at ss and ff (964 figures a corner) and its 21 constraint files against the signed-off constraints, as for release 1.2. On the closure layout the constraint files time every port as the signed-off constraints do, but the Liberty check fails on one figure: the block's model gives the setup of ``reg_write`` (rise) 22.8 ps more than flat timing at ss, where 12.4 ps are allowed (6.5 against 5.0 ps at ff). The model is the pessimistic side there, on a path through two ``inv_2`` buffers with slews of 0.33 and 0.65 ns, and the check stays a listed miss until that path is mended. ``make handoff-speed-check-fault`` and ``make handoff-speed-sdc-check-fault`` run the two checks on their bad inputs, where they must fail.
+
 Release 2.2: spare cells and the result stall flag
 --------------------------------------------------
 

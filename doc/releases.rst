@@ -14,6 +14,7 @@ Command                         Result
 ``make signoff``                both levels, the ECO, the compact derivative, its ECO 2 and the speed grade to GDS, the sign-off command on each, and the project's checks (``SIGNOFF_ARGS=--release`` for a release)
 ``make handoff``                the hand-off views in ``build/handoff``, after ``make signoff`` (``doc/integration.rst``)
 ``make handoff-compact``        the compact derivative's hand-off views in ``build/handoff_compact``, from its ECO 2 layout
+``make handoff-speed``          the speed grade's hand-off views in ``build/handoff_speed``, from its layout after the antenna ECO
 ``make insertion-report``       the clock insertion delay per branch, flat, into ``build/handoff``
 ``make handoff-sdc-check``      the hand-off constraints timed against the sign-off constraints at every port
 ``make lane-abstract``          the lane routed, its GDS and its abstract for the top

@@ -258,7 +258,7 @@ check-scan-links-fault:
 # Clock insertion delay per branch for the hand-off, from the same inputs as the flat check
 INSERTION_TOP ?= $(SIGNOFF_TOP_OUT)
 INSERTION_LANE ?= $(SIGNOFF_LANE_OUT)
-INSERTION_SDCS ?= func=constraints/luffing_apl.func.sdc shift=constraints/luffing_apl.shift.sdc
+INSERTION_SDCS ?= func=$(FLAT_FUNC_SDC) shift=$(FLAT_SHIFT_SDC)
 INSERTION_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 INSERTION_REPORT ?= build/handoff/insertion_delay.rpt
 INSERTION_WORK ?= $(basename $(INSERTION_REPORT))
