@@ -47,4 +47,11 @@ Release run
 
 The release run was started at 10:13 on 2026-12-26 in a fresh clone of commit ad64861, whose build folder held the layouts that ``make lane-abstract top-eco top-eco1 top-compact top-compact-eco2 speed-lane-abstract top-speed`` had built from empty in that clone at commit 0683a67 (45 minutes, beside other runs). The clone was pulled to 0e509a9, where the speed top's ECO stage alone ran again with the setup repair, and then to ad64861, which changed no layout input: every layout stage of ``SIGNOFF_ARGS=--release make signoff`` was up to date (2 to 4 s each). The speed grade's lane and top final DEFs in the clone are byte for byte those of the working checkout. A first try with ``make -j2`` ran the speed lane's flow twice in one folder, from ``speed-lane-abstract`` and from the top's prerequisite, and was restarted without ``-j`` from an empty folder.
 
-At 11:06 the run had given ``SIGNOFF PASS apl_lane`` at the release bars (28 checks, 624 s) and was in the sign-off of release 1.1's top, 40 minutes in, slowed by a hand-off build beside it. The remaining levels, ``luffing_apl_eco1``, ``luffing_apl_compact``, ``luffing_apl_compact_eco2``, ``apl_lane_100`` and ``luffing_apl_100``, and the project's steps had not run. Release 3.0 is therefore not released: its release run of all seven levels is not recorded, and the hand-off views of the speed grade were not built in it. ``make handoff-speed`` came later, in a worktree on copies of the closure layout and its sign-off: it built 51 files, both constraint checks passed (every port within 0.00 ps of the signed-off constraints, every reference pin as sign-off's) and both fault targets failed as they must, but the Liberty check failed on one figure of 964 at ss (``reg_write`` rise, 22.8 ps apart against 12.4 ps allowed) and at ff (6.5 against 5.0 ps), so no manifest was written. The released hand-off recipes expand to the same 1,054 lines before and after the change (``make -n`` with stub inputs); they were not rebuilt.
+By 12:29 the run had signed off four levels at the release bars, each with its record compared::
+
+    SIGNOFF PASS apl_lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS luffing_apl: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS luffing_apl_eco1: 31 passed; not applicable: lock, rebuilt, faults
+    SIGNOFF PASS luffing_apl_compact: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+They took 624, 2,680, 2,478 and 1,871 s, beside a hand-off build and a CI run. ``lock`` is not applicable in a clone without the locked limits beside it. ``luffing_apl_compact_eco2`` was in its sign-off, and ``apl_lane_100``, ``luffing_apl_100`` and the project's steps had not run; at that pace the run ends after this session's stop. Release 3.0 is therefore not released: its release run of all seven levels is not complete, and the hand-off views of the speed grade were not built in it. ``make handoff-speed`` came later, in a worktree on copies of the closure layout and its sign-off: it built 51 files, both constraint checks passed (every port within 0.00 ps of the signed-off constraints, every reference pin as sign-off's) and both fault targets failed as they must, but the Liberty check failed on one figure of 964 at ss (``reg_write`` rise, 22.8 ps apart against 12.4 ps allowed) and at ff (6.5 against 5.0 ps), so no manifest was written. The released hand-off recipes expand to the same 1,054 lines before and after the change (``make -n`` with stub inputs); they were not rebuilt.

@@ -144,3 +144,4 @@ speed_top_r8,2026-12-26,luffing_apl_100,5_1_grt,,,,,,,d2efb67,"trial setting, no
 speed_top_r10,2026-12-26,luffing_apl_100,5_route,0.353,,,299,0,,d2efb67,"no region, no edge spares: 299 tracks over the adjusted capacity, all with free tracks; detailed routing clean"
 speed_top_r11,2026-12-26,luffing_apl_100,6_final,0.245,,,582,0,,3e9f922,"chains stitched again on the placement with pins, edge spares inside the region: scan links 0 over lanes, edge-stage cells within 69.1 um of a cluster; sign-off failed clocks (152.2 ps at tt on 8 pins) and slack (-0.058 ns)"
 speed_top_r13,2026-12-26,luffing_apl_100,6_final,0.053,0.000,0.049,582,0,378135,0e509a9,"ECO stage adds the clock slew fix (worst 139.1 ps at tt) and setup repair with the routed layout's parasitics (5 cells resized): flow final +0.053 ns at ss"
+release_3_0_run,2026-12-26,all,signoff,,,,,,,ad64861,"release run in a fresh clone: apl_lane, luffing_apl, luffing_apl_eco1 and luffing_apl_compact SIGNOFF PASS at the release bars with records compared; compact_eco2 in sign-off and the speed grade's levels not run at the session's end"
