@@ -38,11 +38,11 @@ In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 Swath ingest
 ------------
 
-A tile is 128 x 256 pixels, sent as 2,048 beats in raster order, eight beats per tile row. Beat ``b`` of row ``r`` (``b`` from 0 to 7) carries tile columns 16b to 16b+15 of that row, column 16b+p in bits 8p+7 to 8p. The first beat of a tile has ``swath_first`` high and every other beat has it low. You may offer a beat in any cycle, and ``swath_valid`` may drop between beats.
+A tile is 128 x 256 pixels, sent as 2,048 beats in raster order, eight beats per tile row. Beat ``b`` of row ``r`` (``b`` from 0 to 7) carries tile columns 16b to 16b+15 of that row, column 16b+p in bits 8p+7 to 8p. The first beat of a tile has ``swath_first`` high and every other beat has it low. You may offer a beat in any cycle, and ``swath_valid`` may drop between beats. Until a beat is accepted, ``swath_valid``, ``swath_first`` and ``swath_data`` may change in any cycle, and a withdrawn beat is not taken.
 
 Each pixel is binarized as it is accepted. A pixel at or above the binarize threshold reads 1, any other pixel reads 0. The threshold is the value of ``BIN_THRESHOLD`` in the cycle in which the tile's first beat is accepted, and that value is used for the whole tile, even if the register is written while the tile arrives.
 
-The block holds two tile buffers. Ingest fills one while the search reads the other. When a tile's last beat is accepted its buffer is full, and ingest moves on to the other buffer as soon as that one is free. ``swath_ready`` is low while neither buffer can take a beat, that is while both hold tiles that have not yet been searched, and while the main domain is in reset.
+The block holds two tile buffers. Ingest fills one while the search reads the other. When a tile's last beat is accepted its buffer is full, and ingest moves on to the other buffer as soon as that one is free. A buffer is released at the end of the cycle in which its search reads the tile's last row (the cycle after the start for n = 0). ``swath_ready`` is low while neither buffer can take a beat, that is while both hold tiles that have not yet been searched, and while the main domain is in reset. When ``swath_ready`` was low for want of a buffer, it is high from the second cycle after the one in which that buffer is released.
 
 Framing rules:
 
@@ -94,7 +94,7 @@ Register port
 
 The host makes one access at a time with a four-phase level handshake on ``host_clk``. It drives ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``. The block performs the access once, then raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must stay unchanged while ``reg_req`` is high, and a new request may start only after ``reg_ack`` has gone low. ``reg_rdata`` keeps its value until the next read is acknowledged. Because every register access is idempotent (no register changes on a read, and writing the same value twice has the effect of writing it once), an access that a reset makes the block perform a second time does no harm. The one exception is new in release 1.2: a write of 1 to ``STATUS[5]`` that is performed a second time also clears a framing event that came between the two, so read ``DROPPED_TILES``, which no write clears, where a restart must not go unnoticed.
 
-An access takes about 4 ``host_clk`` cycles and 6 ``clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising. The block samples ``reg_req`` on the rising edge of ``host_clk`` and performs the access in the ``clk`` cycle that ends at the fourth rising edge of ``clk`` after the first edge of ``host_clk`` that finds ``reg_req`` high. A read returns the value of that cycle, and a write takes effect from the next cycle. This count holds for the RTL with its two-flop synchronizer. In silicon a synchronizer can take one cycle more when the two edges fall close together, so do not rely on it to place an access in a given cycle.
+An access takes about 4 ``host_clk`` cycles plus 6 ``clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising, which is about 155 ns with ``clk`` at 80 MHz. The block samples ``reg_req`` on the rising edge of ``host_clk`` and performs the access in the ``clk`` cycle that ends at the fourth rising edge of ``clk`` after the first edge of ``host_clk`` that finds ``reg_req`` high. A read returns the value of that cycle, and a write takes effect from the next cycle. This count holds for the RTL with its two-flop synchronizer. In silicon a synchronizer can take one cycle more when the two edges fall close together, so do not rely on it to place an access in a given cycle.
 
 Registers
 ---------
@@ -121,12 +121,14 @@ Address      Name                  Access  Fields
 0x21 + 2i    ``ANCHOR_DESIGN``     RW      anchor i: [15:0] X, [31:16] Y, design coordinates, signed
 ===========  ====================  ======  ===========================================================================
 
-Every field resets to 0. Template column j of a row is bit j of its half word. Template rows and masks are held in SRAM and keep their contents through a reset. An origin is legal for x0 from 0 to 89 and y0 from 0 to 209. A larger x0 or y0 written to ``ANCHOR_ORIGIN`` is stored as 89 or 209, so the search window always lies inside the tile.
+Every field resets to 0, and bits outside the listed fields read 0 and ignore writes. Template column j of a row is bit j of its half word. Template rows and masks are held in SRAM and keep their contents through a reset. An origin is legal for x0 from 0 to 89 and y0 from 0 to 209. A larger x0 or y0 written to ``ANCHOR_ORIGIN`` is stored as 89 or 209, so the search window always lies inside the tile.
+
+``STATUS[4:3]`` counts a tile from the third cycle after its last beat is accepted to the cycle in which its search reads the tile's last row (the cycle after the start for n = 0), both included. ``FRAME_COUNT`` counts a search from the cycle after its start. ``SEARCH_CYCLES`` takes its new value in the first cycle after the search in which ``STATUS[0]`` reads 0, and ``FIT_CYCLES`` in the cycle after the record's first beat is offered to the output stage.
 
 Searches
 --------
 
-A search starts when a full tile buffer is waiting, ``CONTROL.hold`` is clear and one of the two result banks is free. When all three already hold, the search starts 3 ``clk`` cycles after the tile's last beat is accepted (specification, section Latencies). At the start the block latches ``ANCHOR_COUNT``, ``SCORE_THRESHOLD`` and ``RESIDUAL_LIMIT`` into the bank that the tile will use. ``STATUS[0]`` is high from the cycle after the start of the search until the fit unit has taken its last peak, and writes are refused from the start cycle itself. The bank is freed in the cycle in which the last beat of the tile's record leaves the fit unit for the result output stage. With ``result_ready`` high that is the cycle in which the beat is taken at the result port. While ``result_ready`` is low the output stage can still hold the record's last two beats, so a third search can start before they are taken.
+A search starts when a full tile buffer is waiting, ``CONTROL.hold`` is clear and one of the two result banks is free. When all three already hold, the search starts 3 ``clk`` cycles after the tile's last beat is accepted (specification, section Latencies). At the start the block latches ``ANCHOR_COUNT``, ``SCORE_THRESHOLD`` and ``RESIDUAL_LIMIT`` into the bank that the tile will use. ``STATUS[0]`` is high from the cycle after the start of the search through the second cycle after the one in which the fit unit takes the last peak, and 0 from the third (for a search of no anchor, in the cycle after the start only). Writes are refused from the start cycle itself. The bank is freed in the cycle in which the last beat of the tile's record leaves the fit unit for the result output stage. With ``result_ready`` high that is the cycle in which the beat is taken at the result port. While ``result_ready`` is low the output stage can still hold the record's last two beats, so a third search can start before they are taken.
 
 ``STATUS[1]`` is high from the first cycle of a fit until the record's last beat has left the fit unit for the output stage. With ``result_ready`` high that is the cycle before the last beat appears at the result port, and while ``result_ready`` is low and the record waits, ``STATUS[1]`` stays high.
 
@@ -141,6 +143,8 @@ write to ``TEMPLATE_PATTERN``, ``TEMPLATE_MASK``,    not performed, acknowledged
 runs (``STATUS[0]`` high)
 the same write with no search running                performed. A write made under hold, also in the cycle in which a waiting tile would have started
                                                      its search, is used whole by the first search that starts after hold clears
+the same write after ``STATUS[0]`` has fallen,       performed. A record uses the anchor table as it stood during its search, so the write
+while the fit of that search still runs              applies from the next search on
 search start and such a write in one cycle           the search start is decided first, so the write is refused and flagged. A write performed one
                                                      cycle before the start is used by that search
 search start and a write to ``SCORE_THRESHOLD`` or   performed. The starting search latches the previous value, and the new value applies from the
@@ -164,7 +168,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer in its own domain. Each domain's reset state is also synchronized into the other domain. A reset must be held low for at least 100 ns, which is 8 ``clk`` cycles and 5 ``host_clk`` cycles, so that both synchronizers of the other domain have seen it. The two resets may be asserted in any order and overlap in any way.
 
-``rst_n`` clears every register of the main domain: both tile buffers become empty, any search, fit and record in progress is dropped, both result banks become free, every register field returns to 0, the frame number restarts at 0, and ingest expects a first beat. ``swath_ready`` and ``result_valid`` are low while the main domain is in reset and until 2 ``clk`` cycles after ``rst_n`` rises. Template SRAM contents are kept.
+``rst_n`` clears every register of the main domain: both tile buffers become empty, any search, fit and record in progress is dropped, both result banks become free, every register field returns to 0, the frame number restarts at 0, and ingest expects a first beat. ``swath_ready`` and ``result_valid`` are low while the main domain is in reset. ``swath_ready`` rises at the third rising edge of ``clk`` after ``rst_n`` rises, so the cycle that this edge starts is the first in which a beat can be accepted, and ``result_valid`` stays low at least as long. Template SRAM contents are kept.
 
 ``host_rst_n`` clears the host domain (``reg_ack`` and ``reg_rdata`` go to 0) and returns the handshake to idle at both ends. Nothing else in the main domain changes. In particular ``STATUS[5]`` and ``DROPPED_TILES`` keep their values through ``host_rst_n`` alone, and ``rst_n`` clears them.
 

@@ -94,7 +94,7 @@ last peak taken by the fit unit to the first cycle of the fit     11
 
 The search start is the cycle in which the sequencer claims a result bank. The sort takes n cycles and the templates of batch 0 take 8 reads per lane, followed by 4 cycles so that the last shadow template word is in place before the swap. With L = 11 a search of four anchors on one row band takes 2 x 47 + 11 = 105 cycles, and one of 16 anchors in four such batches 4 x 94 + 11 = 387 cycles, which gives ``anchor_cycles`` = 97.
 
-A tile whose last beat is accepted in cycle t starts its search in cycle t + 3 when the sequencer is idle, ``CONTROL.hold`` is clear and a result bank is free, and otherwise in the first later cycle in which all three hold. The three are registered, so a register write performed in the start cycle has no effect on that start. Each lane's peak is collected L cycles after the last row of its band is read in the last pass, and the fit unit takes one peak at a time, no sooner than 9 cycles after the one before (document Fit unit, section Peak reduction). The fit starts once the last peak is reduced and the solver is free, and the record's first beat reaches the result port ``FIT_CYCLES`` cycles after the first cycle of the fit. For a workload tile of 16 anchors, whose last four peaks are collected together, the record follows the last beat by 3 cycles to the start, 55 to the first row read, 386 to the collection of the last peaks, 2 + 3 x 9 + 11 = 40 to the first cycle of the fit and 995 for the fit, 1,479 cycles in all.
+A tile whose last beat is accepted in cycle t starts its search in cycle t + 3 when the sequencer is idle, ``CONTROL.hold`` is clear and a result bank is free, and otherwise in the first later cycle in which all three hold. The three are registered, so a register write performed in the start cycle has no effect on that start. Each lane's peak is collected L cycles after the last row of its band is read in the last pass, and the fit unit takes one peak at a time, no sooner than 9 cycles after the one before (document Fit unit, section Peak reduction). The fit starts once the last peak is reduced and the solver is free. A fit that waits for the solver starts no sooner than the second cycle after the previous record's last beat leaves the fit unit, so ``STATUS[1]`` reads 0 for at least one cycle between two fits. A search of no anchor has no peak, and its fit starts 3 cycles after the search start, or later if the solver is busy. The record's first beat reaches the result port ``FIT_CYCLES`` cycles after the first cycle of the fit. For a workload tile of 16 anchors, whose last four peaks are collected together, the record follows the last beat by 3 cycles to the start, 55 to the first row read, 386 to the collection of the last peaks, 2 + 3 x 9 + 11 = 40 to the first cycle of the fit and 995 for the fit, 1,479 cycles in all.
 
 The throughput figure of the workload is ``anchor_cycles = ceil(search cycles x 4 / n)`` over tiles of 16 anchors on a 4 x 4 grid of die features, and must be at most 110.
 
@@ -116,7 +116,7 @@ high                              inside a tile                 restart: the par
 
 For an event in cycle t, both fields change at the rising edge of ``clk`` that ends cycle t. A register read performed in cycle t returns the value before the event, and a read performed in cycle t + 1 or later returns the new value (document Interface, section Register port, gives the cycle in which an access is performed). A write to ``STATUS`` with bit 5 set, performed in cycle t, clears ``STATUS[5]`` from cycle t + 1, unless an event falls in cycle t too: the set wins, and the field reads 1 from cycle t + 1. An event in cycle t + 1 sets it again from cycle t + 2. A write to ``STATUS`` with bit 5 clear leaves it. ``DROPPED_TILES`` changes only on a restart and at 255 it stays at 255; a write to it is performed, acknowledged and changes nothing, and does not set ``STATUS[2]``. No read changes either field.
 
-Both fields are registers of the main domain. ``rst_n`` clears them as it clears every other field, and no beat is accepted until 2 cycles after ``rst_n`` rises, so a read returns 0 in both unless a beat with a framing event was accepted between the end of the reset and the read. Such a beat can come before the first access, because ``swath_ready`` rises long before a request passes the synchronizers. ``host_rst_n`` alone leaves both as they are, and the first read after it returns the values that they held before it, updated by any event since.
+Both fields are registers of the main domain. ``rst_n`` clears them as it clears every other field, and the first beat can be accepted in the cycle that starts at the third rising edge of ``clk`` after ``rst_n`` rises (document Interface, section Resets), so a read returns 0 in both unless a beat with a framing event was accepted between the end of the reset and the read. Such a beat can come before the first access, because ``swath_ready`` rises long before a request passes the synchronizers. ``host_rst_n`` alone leaves both as they are, and the first read after it returns the values that they held before it, updated by any event since.
 
 Fit
 ---

@@ -84,6 +84,8 @@ last beat (``result_ready`` high)
 
 The last two rows replace the interface guide's hand-over rule for the speed grade. With ``result_ready`` high the last beat leaves the fit two cycles before the port takes it, and ``STATUS[1]`` and the bank go free in the cycle between, so a read in that cycle sees ``STATUS[1]`` at 0 with the last beat still in the edge stage.
 
+In the speed grade, the cycle t of a framing event in the specification, section Framing error status, is the cycle after the beat is accepted, and every rule there counts from it. A read performed in cycle t returns the old value, and a write of 1 to ``STATUS[5]`` performed in cycle t meets the set, which wins.
+
 Assertion of every reset stays asynchronous. A reset must still be held low for at least 100 ns, which is 10 ``clk`` cycles at 10 ns and 5 ``host_clk`` cycles. The extra lane release cycle follows the end of the pulse, so it does not lengthen the minimum, which the host side's synchronizer sets. Later template loads end at least 28 cycles before the next batch's first row reaches the lanes (29 in release 2.2).
 
 Timing at 10 ns
