@@ -207,7 +207,7 @@ An input max of 5.6 ns leaves the block 6.9 ns of the 12.5 ns cycle, and an outp
 Resets
 ------
 
-``rst_n`` resets the main domain and ``host_rst_n`` the host domain. Both are active low, are asserted asynchronously and are released through a two-flop synchronizer in their own domain. Each must be held low for at least 100 ns (8 ``clk`` and 5 ``host_clk`` cycles) with both clocks running, so that the synchronizers of the other domain see it. They may be asserted and released in either order. ``swath_ready`` rises at the third rising edge of ``clk`` after ``rst_n`` rises, so the cycle that this edge starts is the first in which a beat can be accepted, and ``result_valid`` stays low at least as long. No register access is acknowledged while either domain is in reset. The template SRAMs keep their contents through a reset, so you must load the templates after power-up.
+``rst_n`` resets the main domain and ``host_rst_n`` the host domain. Both are active low, are asserted asynchronously and are released through a two-flop synchronizer in their own domain. Each must be held low for at least 100 ns (8 ``clk`` and 5 ``host_clk`` cycles) with both clocks running, so that the synchronizers of the other domain see it. They may be asserted and released in either order. ``swath_ready`` rises at the third rising edge of ``clk`` after ``rst_n`` rises, so the cycle that this edge starts is the first in which a beat can be accepted, and ``result_valid`` stays low at least as long. No register access is acknowledged while either domain is in reset. The template SRAMs keep their contents through a reset, so you must load the templates after power-up. A template write that a reset meets is either completed as sent or not performed.
 
 Scan
 ----

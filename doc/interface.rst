@@ -92,7 +92,7 @@ The map is ``u = a X + b Y + c`` and ``v = d X + e Y + f`` with the anchors' des
 Register port
 -------------
 
-The host makes one access at a time with a four-phase level handshake on ``host_clk``. It drives ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``. The block performs the access once, then raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must stay unchanged while ``reg_req`` is high, and a new request may start only after ``reg_ack`` has gone low. ``reg_rdata`` keeps its value until the next read is acknowledged. Because every register access is idempotent (no register changes on a read, and writing the same value twice has the effect of writing it once), an access that a reset makes the block perform a second time does no harm. The one exception is new in release 1.2: a write of 1 to ``STATUS[5]`` that is performed a second time also clears a framing event that came between the two, so read ``DROPPED_TILES``, which no write clears, where a restart must not go unnoticed.
+The host makes one access at a time with a four-phase level handshake on ``host_clk``. It drives ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``. The block performs the access once, then raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must stay unchanged while ``reg_req`` is high, and a new request may start only after ``reg_ack`` has gone low. ``reg_rdata`` keeps its value until the next read is acknowledged, except that a read already performed when ``rst_n`` alone comes can leave its value there with ``reg_ack`` low (section Resets). Because every register access is idempotent (no register changes on a read, and writing the same value twice has the effect of writing it once), an access that a reset makes the block perform a second time does no harm. The one exception is new in release 1.2: a write of 1 to ``STATUS[5]`` that is performed a second time also clears a framing event that came between the two, so read ``DROPPED_TILES``, which no write clears, where a restart must not go unnoticed.
 
 An access takes about 4 ``host_clk`` cycles plus 6 ``clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising, which is about 155 ns with ``clk`` at 80 MHz. The block samples ``reg_req`` on the rising edge of ``host_clk`` and performs the access in the ``clk`` cycle that ends at the fourth rising edge of ``clk`` after the first edge of ``host_clk`` that finds ``reg_req`` high. A read returns the value of that cycle, and a write takes effect from the next cycle. This count holds for the RTL with its two-flop synchronizer. In silicon a synchronizer can take one cycle more when the two edges fall close together, so do not rely on it to place an access in a given cycle.
 
@@ -121,7 +121,7 @@ Address      Name                  Access  Fields
 0x21 + 2i    ``ANCHOR_DESIGN``     RW      anchor i: [15:0] X, [31:16] Y, design coordinates, signed
 ===========  ====================  ======  ===========================================================================
 
-Every field resets to 0, and bits outside the listed fields read 0 and ignore writes. Template column j of a row is bit j of its half word. Template rows and masks are held in SRAM and keep their contents through a reset. An origin is legal for x0 from 0 to 89 and y0 from 0 to 209. A larger x0 or y0 written to ``ANCHOR_ORIGIN`` is stored as 89 or 209, so the search window always lies inside the tile.
+Every field resets to 0, and bits outside the listed fields read 0 and ignore writes. Template column j of a row is bit j of its half word. Template rows and masks are held in SRAM and keep their contents through a reset. A template write that a reset meets is either completed as sent or not performed. An origin is legal for x0 from 0 to 89 and y0 from 0 to 209. A larger x0 or y0 written to ``ANCHOR_ORIGIN`` is stored as 89 or 209, so the search window always lies inside the tile.
 
 ``STATUS[4:3]`` counts a tile from the third cycle after its last beat is accepted to the cycle in which its search reads the tile's last row (the cycle after the start for n = 0), both included. ``FRAME_COUNT`` counts a search from the cycle after its start. ``SEARCH_CYCLES`` takes its new value in the first cycle after the search in which ``STATUS[0]`` reads 0, and ``FIT_CYCLES`` in the cycle after the record's first beat is offered to the output stage.
 
@@ -170,16 +170,18 @@ Each reset is asserted asynchronously and released through a synchronizer in its
 
 ``rst_n`` clears every register of the main domain: both tile buffers become empty, any search, fit and record in progress is dropped, both result banks become free, every register field returns to 0, the frame number restarts at 0, and ingest expects a first beat. ``swath_ready`` and ``result_valid`` are low while the main domain is in reset. ``swath_ready`` rises at the third rising edge of ``clk`` after ``rst_n`` rises, so the cycle that this edge starts is the first in which a beat can be accepted, and ``result_valid`` stays low at least as long. Template SRAM contents are kept.
 
-``host_rst_n`` clears the host domain (``reg_ack`` and ``reg_rdata`` go to 0) and returns the handshake to idle at both ends. Nothing else in the main domain changes. In particular ``STATUS[5]`` and ``DROPPED_TILES`` keep their values through ``host_rst_n`` alone, and ``rst_n`` clears them.
+``host_rst_n`` clears the host domain (``reg_ack`` and ``reg_rdata`` go to 0) and returns the handshake to idle at both ends. Nothing else in the main domain changes, except that the access the host holds can still be performed as the reset comes (table below). In particular ``STATUS[5]`` and ``DROPPED_TILES`` keep their values through ``host_rst_n`` alone, and ``rst_n`` clears them.
 
 No request is acknowledged while either domain is in reset. A request still held at the port when both domains are out of reset is served exactly once more, whatever phase it was in when the reset came.
 
 ========================================  ===============================================  ===============================================
 Phase of the access when a reset comes    ``host_rst_n`` alone                             ``rst_n`` alone
 ========================================  ===============================================  ===============================================
-request up, not yet performed             performed once after the reset if still held     performed once after the reset if still held
-performed, ``reg_ack`` not yet high       ``reg_ack`` stays low. Performed again after     ``reg_ack`` stays low. Performed again after
-                                          the reset if still held                          the reset if still held, on the reset registers
+request up, not yet performed             performed as held or not at all as the reset     performed once after the reset if still held
+                                          comes, and once after the reset if still held
+performed, ``reg_ack`` not yet high       ``reg_ack`` stays low. Performed again after     ``reg_ack`` stays low, and a read can leave its
+                                          the reset if still held                          value in ``reg_rdata``. Performed again after
+                                                                                           the reset if still held, on the reset registers
 ``reg_ack`` high, request still up        ``reg_ack`` falls. Performed again and           ``reg_ack`` falls. Performed again and
                                           acknowledged after the reset if still held       acknowledged after the reset if still held
 request down, ``reg_ack`` still high      ``reg_ack`` falls, idle                          ``reg_ack`` falls, idle

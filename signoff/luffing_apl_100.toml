@@ -74,13 +74,13 @@ reason = "the main reset clears the host side's view of the main domain at once,
 scheme = "qualified"
 from = ["u_host_port.host_address_q", "u_host_port.host_write_data_q", "u_host_port.host_write_q"]
 to = ["u_host_port.command_address_q", "u_host_port.command_write_data_q", "u_host_port.command_write_q"]
-reason = "address, data and write flag are held while the request is up and sampled once the synchronized request is seen"
+reason = "address, data and write flag have no reset and load only while the host presents a request that is not yet up, so they hold the command from before the request rises until the main side has seen it fall, through a reset of either domain, and are sampled once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_port.read_data_q"]
 to = ["u_host_port.reg_rdata_q"]
-reason = "read data settles a cycle before the acknowledge rises and is taken on the synchronized acknowledge"
+reason = "read data has no reset and its gate stays shut in reset, so it holds the value read a cycle before the acknowledge rises until the next read, through a main reset, and is taken on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"

@@ -73,13 +73,13 @@ reason = "the main reset clears the host side's view of the main domain at once,
 scheme = "qualified"
 from = ["u_host_port.host_address_q", "u_host_port.host_write_data_q", "u_host_port.host_write_q"]
 to = ["u_host_port.command_address_q", "u_host_port.command_write_data_q", "u_host_port.command_write_q"]
-reason = "address, data and write flag are held while the request is up and sampled once the synchronized request is seen"
+reason = "address, data and write flag are held while the request is up and sampled once the synchronized request is seen. A host reset clears them at once while the main side can still sample them for two clk edges, a fault of this frozen level that release 2.3 mends"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_port.read_data_q"]
 to = ["u_host_port.reg_rdata_q"]
-reason = "read data settles a cycle before the acknowledge rises and is taken on the synchronized acknowledge"
+reason = "read data settles a cycle before the acknowledge rises and is taken on the synchronized acknowledge. A main reset clears it at once while the acknowledge can still rise, a fault of this frozen level that release 2.3 mends"
 
 [[crossing]]
 scheme = "reset"
