@@ -507,3 +507,38 @@ test-speed-reset-gap-fault: speed-src
 	done; \
 	echo "speed grade reset gap: the check without its reset term failed at $$failed of $(words $(SPEED_RESET_GAPS)) gaps"; \
 	[ $$failed -gt 0 ]
+
+# Register port with host_rst_n asserted at 1 ns steps across the command capture, at clk 12.5 and 10 ns.
+# The fault target runs the port as frozen, which must fail with an access performed that the host never
+# held.
+HOST_PORT_RESET_RTL ?= $(SPEED_SRC)/rtl/apl_host_port.sv
+HOST_PORT_RESET_PERIODS = 12.5 10
+host_port_reset_files = tests/models/sky130_fd_sc_hd__sdlclkp_2.v $(dir $(1))apl_sync.sv $(dir $(1))apl_clock_gate.sv \
+	$(1) tests/host_port_reset_tb.sv
+host_port_reset_run = $(SIM) $(call host_port_reset_files,$(1)) --top apl_host_port_reset_tb --threads 1 \
+	+period_ns=$(2) > $(3) 2>&1
+
+.PHONY: test-host-port-reset test-host-port-reset-fault
+test-host-port-reset: $(if $(filter $(SPEED_SRC)/%,$(HOST_PORT_RESET_RTL)),speed-src)
+	@mkdir -p build/tests/host_port_reset
+	@for period in $(HOST_PORT_RESET_PERIODS); do \
+		log=build/tests/host_port_reset/clk_$$period.log; \
+		echo "host port reset: $(HOST_PORT_RESET_RTL), clk $$period ns"; \
+		$(call host_port_reset_run,$(HOST_PORT_RESET_RTL),$$period,$$log); status=$$?; \
+		grep '^host port reset: [0-9]* steps' $$log; tail -n 1 $$log; \
+		if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+			grep -m 3 'host port reset: .* after the request: ' $$log; \
+			echo "host port reset: clk $$period ns FAIL, see $$log"; exit 1; fi; \
+	done
+
+test-host-port-reset-fault:
+	@mkdir -p build/tests/host_port_reset_fault
+	@for period in $(HOST_PORT_RESET_PERIODS); do \
+		log=build/tests/host_port_reset_fault/clk_$$period.log; \
+		echo "host port reset: rtl/apl_host_port.sv, clk $$period ns"; \
+		$(call host_port_reset_run,rtl/apl_host_port.sv,$$period,$$log); \
+		grep -m 1 -o 'host port reset: .* wrong access, .*' $$log; tail -n 1 $$log; \
+		if [ "$$(tail -n 1 $$log)" != "BENCH FAIL" ] || ! grep -q 'host port reset: .* wrong access, performed ' $$log; then \
+			echo "host port reset: clk $$period ns did not fail on a wrong access, see $$log"; exit 1; fi; \
+	done
+	@echo "host port reset: the frozen port performed accesses that the host never held, as it must"
