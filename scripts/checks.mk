@@ -340,3 +340,30 @@ check-ports-fault:
 	python3 scripts/port_fault.py $(CHECK_TOP_FINAL_DEF) $(PORT_FAULT)/6_final.def
 	! $(PORT_SETUP) PORT_DEF=$(PORT_FAULT)/6_final.def $(PORT_CHECK) > $(PORT_FAULT)/ports.log 2>&1
 	grep '^ports: FAIL  result_valid: register' $(PORT_FAULT)/ports.log
+
+# Reset-domain crossings of the final netlist, each one listed with its reason
+RESET_LIBS = $(SKY130_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TYPICAL_LIBS) $(CHECK_LANE_LIB)
+RESET_CHECK = timeout 60 python3 scripts/reset_crossings.py --reasons constraints/reset_crossings.txt \
+	--lane $(CHECK_LANE_MODULE) $(addprefix --lib ,$(RESET_LIBS))
+.PHONY: check-resets check-resets-fault
+check-resets:
+	@mkdir -p $(CHECK_OUT)
+	$(RESET_CHECK) --netlist $(CHECK_TOP_RESULTS)/6_final.v | tee $(CHECK_OUT)/resets.log; test $${PIPESTATUS[0]} -eq 0
+
+# Release 1.2 from before the reset mend must fail on its three faults and on main_alive_host at reg_ack_q
+RESET_FAULT = $(CHECK_OUT)/resets_fault.log
+check-resets-fault:
+	@mkdir -p $(CHECK_OUT)
+	! $(RESET_CHECK) --netlist $(ECO1_RESULTS)/6_final.v > $(RESET_FAULT)
+	grep '^resets: FAIL  [1-9][0-9]* crossings with no reason' $(RESET_FAULT)
+	for register in address_q write_data_q write_q; do \
+		grep -q "^resets: no reason  u_host_port.host_$$register {host} -> u_host_port.command_$$register {main} " $(RESET_FAULT) || exit 1; \
+	done
+	grep -q '^resets: no reason  u_host_port.read_data_q {main} -> u_host_port.reg_rdata_q {host} ' $(RESET_FAULT)
+	grep -q '^resets: no reason  u_host_port.main_alive_host {main} -> u_host_port.reg_ack_q {host} ' $(RESET_FAULT)
+	for sram in u_tmpl_sram0 u_tmpl_sram1; do \
+		for pin in select_n_q:csb0 write_n_q:web0 address_q:addr0 write_data_q:din0; do \
+			grep -q "^resets: no reason  u_tmpl_store.port0_$${pin%%:*} {main} -> $$sram.u_macro.$${pin##*:} {}" $(RESET_FAULT) || exit 1; \
+		done; \
+	done
+	@echo "resets: the check failed on release 1.2 before the mend, naming its three faults, as it must"
