@@ -171,6 +171,7 @@ include flow/luffing_apl/rules.mk
 include flow/luffing_apl/eco1.mk
 include flow/luffing_apl/compact.mk
 include flow/luffing_apl/eco2.mk
+include flow/luffing_apl/eco3.mk
 include flow/luffing_apl_100/rules.mk
 include flow/luffing_apl_100/top.mk
 include scripts/checks.mk
