@@ -34,6 +34,27 @@ export INSERTION_SRAMS := u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_
 export FLAT_BRANCHES := 10
 endif
 
+# CHECK_VARIANT=eco3 takes them to release 1.3, ECO 3 on release 1.2's layout, its sign-off and its patched sources
+ifeq ($(CHECK_VARIANT),eco3)
+CHECK_TOP_RESULTS := $(TOP_WORK)/results/sky130hd/$(TOP)/eco3
+SIGNOFF_TOP_OUT := build/signoff/luffing_apl_eco3
+CHECK_OUT := build/checks/eco3
+RTL_DESIGN := designs/luffing_apl_eco3.json
+POWER_BENCH := $(addprefix build/eco3/src/,model/apl_model.sv tb/apl_tb_pkg.sv tb/apl_tb.sv)
+endif
+
+# CHECK_VARIANT=compact_eco3 takes them to release 2.3, ECO 3 on the derivative's ECO 2 layout
+ifeq ($(CHECK_VARIANT),compact_eco3)
+CHECK_TOP_RESULTS := $(TOP_WORK)/results/sky130hd/$(TOP)/compact_eco3
+SIGNOFF_TOP_OUT := build/signoff/luffing_apl_compact_eco3
+CHECK_OUT := build/checks/compact_eco3
+RTL_DESIGN := designs/luffing_apl_compact_eco3.json
+export FLAT_CLOCK_LEAF := $(shell sed -n 's/^STATUS\[5\] flip-flop .*, clock \([^,]*\),.*/\1/p' build/compact_eco2/layout/edit.txt 2>/dev/null)
+POWER_BENCH := $(addprefix build/compact_eco3/src/,model/apl_model.sv tb/apl_tb_pkg.sv tb/apl_tb.sv)
+export INSERTION_SRAMS := u_tile_sram0 u_tile_sram1 u_tile_sram2 u_tile_sram3 u_tmpl_sram
+export FLAT_BRANCHES := 10
+endif
+
 # CHECK_VARIANT=speed takes them to the speed grade at 100 MHz, both of its levels, its sign-off and sources
 ifeq ($(CHECK_VARIANT),speed)
 CHECK_TOP_RESULTS := $(SPEED_ECO_RESULTS)
@@ -79,6 +100,12 @@ $(COMPACT_SRC_CHECKS): compact-src
 COMPACT_ECO2_SRC_CHECKS := $(if $(filter build/compact_eco2/src/%,$(POWER_BENCH)),check-power check-power-fault) \
 	$(if $(filter build/compact_eco2/src/%,$(RTL_FILES)),check-xprop check-xprop-fault)
 $(COMPACT_ECO2_SRC_CHECKS): compact-eco2-src
+ECO3_SRC_CHECKS := $(if $(filter build/eco3/src/%,$(POWER_BENCH)),check-power check-power-fault) \
+	$(if $(filter build/eco3/src/%,$(RTL_FILES)),check-xprop check-xprop-fault)
+$(ECO3_SRC_CHECKS): eco3-src
+COMPACT_ECO3_SRC_CHECKS := $(if $(filter build/compact_eco3/src/%,$(POWER_BENCH)),check-power check-power-fault) \
+	$(if $(filter build/compact_eco3/src/%,$(RTL_FILES)),check-xprop check-xprop-fault)
+$(COMPACT_ECO3_SRC_CHECKS): compact-eco3-src
 SPEED_SRC_CHECKS := $(if $(filter $(SPEED_SRC)/%,$(POWER_BENCH)),check-power check-power-fault) \
 	$(if $(filter $(SPEED_SRC)/%,$(RTL_FILES)),check-xprop check-xprop-fault)
 $(SPEED_SRC_CHECKS): speed-src

@@ -26,6 +26,16 @@ step compact_eco2_bench make test-compact-eco2
 step compact_eco2_bench_fault make test-compact-eco2-fault
 step compact_eco2_mutants make test-compact-eco2-mutants
 
+# ECO 3's patched sources and sign-off configurations, and the register port's reset sweep on each mended port
+# and on the frozen one
+step eco3_src make eco3-src
+step signoff_eco3_design signoff run signoff/luffing_apl_eco3.toml --only lock,design --out build/ci/signoff_eco3
+step compact_eco3_src make compact-eco3-src
+step signoff_compact_eco3_design signoff run signoff/luffing_apl_compact_eco3.toml --only lock,design --out build/ci/signoff_compact_eco3
+step eco3_host_port_reset make test-host-port-reset HOST_PORT_RESET_RTL=build/eco3/src/rtl/apl_host_port.sv
+step compact_eco3_host_port_reset make test-host-port-reset HOST_PORT_RESET_RTL=build/compact_eco3/src/rtl/apl_host_port.sv
+step host_port_reset_fault make test-host-port-reset-fault
+
 # Lane bench at OFFSETS 8, 10, 11, 12 and 16
 step lane_bench make test-lane
 
@@ -41,6 +51,7 @@ step speed_lane_replay_fault make check-speed-lane-replay-fault
 step speed_lane_trace make check-speed-lane-trace
 step speed_lane_trace_fault make check-speed-lane-trace-fault
 step speed_reset_gap make test-speed-reset-gap
+step speed_host_port_reset make test-host-port-reset
 
 # The speed grade's lane through placement with the flow's own gates, its netlist against the RTL, and its
 # views for the top's synthesis

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Full sign-off of both levels, the ECO, the compact derivative, its ECO 2 and the speed grade from a clean checkout
+# Full sign-off of both levels, the ECOs, the compact derivative, its ECOs and the speed grade from a clean checkout
 cd "$(dirname "$0")/.."
 logs=${SIGNOFF_LOGS:-build/checks}
 mkdir -p "$logs"
@@ -30,12 +30,16 @@ step top_layout make top-eco
 step eco1_layout make top-eco1
 step compact_layout make top-compact
 step compact_eco2_layout make top-compact-eco2
+step eco3_layout make top-eco3
+step compact_eco3_layout make top-compact-eco3
 step speed_lane_layout make speed-lane-abstract
 step speed_layout make top-speed
 
 # Synthesis of the patched RTL, which each ECO's sign-off proves its netlist against
 step eco1_synth make eco1-synth
 step compact_eco2_synth make compact-eco2-synth
+step eco3_synth make eco3-synth
+step compact_eco3_synth make compact-eco3-synth
 
 # The sign-off command, lane first, since both tops read its report
 # SIGNOFF_ARGS can add --record, which renews runs/signoff.csv
@@ -44,6 +48,8 @@ step signoff_top signoff run signoff/luffing_apl.toml --out build/signoff/luffin
 step signoff_eco1 signoff run signoff/luffing_apl_eco1.toml --out build/signoff/luffing_apl_eco1 ${SIGNOFF_ARGS:-}
 step signoff_compact signoff run signoff/luffing_apl_compact.toml --out build/signoff/luffing_apl_compact ${SIGNOFF_ARGS:-}
 step signoff_compact_eco2 signoff run signoff/luffing_apl_compact_eco2.toml --out build/signoff/luffing_apl_compact_eco2 ${SIGNOFF_ARGS:-}
+step signoff_eco3 signoff run signoff/luffing_apl_eco3.toml --out build/signoff/luffing_apl_eco3 ${SIGNOFF_ARGS:-}
+step signoff_compact_eco3 signoff run signoff/luffing_apl_compact_eco3.toml --out build/signoff/luffing_apl_compact_eco3 ${SIGNOFF_ARGS:-}
 step signoff_speed_lane signoff run signoff/apl_lane_100.toml --out build/signoff/apl_lane_100 ${SIGNOFF_ARGS:-}
 step signoff_speed signoff run signoff/luffing_apl_100.toml --out build/signoff/luffing_apl_100 ${SIGNOFF_ARGS:-}
 
@@ -92,6 +98,18 @@ step compact_eco2_xprop_fault make check-xprop-netlist-fault "${eco2[@]}"
 step compact_eco2_floorplan_top_final make check-floorplan-top-final "${eco2[@]}"
 step compact_eco2_spares make check-spares "${eco2[@]}"
 
+# The same targets on release 1.3 and release 2.3, ECO 3's layouts, with the reset checks
+for variant in eco3 compact_eco3; do
+    for target in flat hold power scan xprop resets; do
+        step ${variant}_$target make check-$target CHECK_VARIANT=$variant
+    done
+    step ${variant}_floorplan_top_final make check-floorplan-top-final CHECK_VARIANT=$variant
+done
+step eco3_host_port_reset make test-host-port-reset HOST_PORT_RESET_RTL=build/eco3/src/rtl/apl_host_port.sv
+step compact_eco3_host_port_reset make test-host-port-reset HOST_PORT_RESET_RTL=build/compact_eco3/src/rtl/apl_host_port.sv
+step host_port_reset_fault make test-host-port-reset-fault
+step resets_fault make check-resets-fault
+
 # The same targets on the speed grade, both of its levels, with its own benches and mutants
 speed=(CHECK_VARIANT=speed)
 step speed_bench make test-speed
@@ -112,6 +130,8 @@ step speed_floorplan_top_final make check-floorplan-top-final "${speed[@]}"
 step speed_spares make check-spares "${speed[@]}"
 step speed_spares_fault make check-spares-fault "${speed[@]}"
 step speed_ports make check-ports "${speed[@]}"
+step speed_resets make check-resets "${speed[@]}"
+step speed_host_port_reset make test-host-port-reset
 step speed_ports_fault make check-ports-fault "${speed[@]}"
 step speed_scan_links make check-scan-links "${speed[@]}"
 step speed_scan_links_fault make check-scan-links-fault "${speed[@]}"
