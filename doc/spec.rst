@@ -176,7 +176,7 @@ The fit's arithmetic, word widths and cycle count are derived in the document Fi
 Clocks and resets
 -----------------
 
-``clk`` drives the main domain. Root clock gates on ``sky130_fd_sc_hd__sdlclkp`` idle each lane, the tile SRAM read clocks, the template SRAMs and the fit unit when they have no work, and the ingest write register and the anchor table are clocked only when they are written. The register file's control, threshold, limit and template select registers are clocked only when one of them is written, and its frame and cycle counters only as a search starts or ends. The result stage clocks its output beat and its skid register only while a beat is offered or waits, and the sequencer's search counters, band columns, sort and collector index registers only while they can change. While the fit solver runs, its words, coefficients, plain sums and divisor are clocked only as they are written. Each lane's input register, which takes its data straight from the lane's ports, is made of plain flip-flops with enables, so that no clock gate in the lane takes its enable from a port. The swath input register is clocked only on accepted beats, through a gate whose enable is ``swath_valid`` with the registered ``swath_ready``, and that enable is timed from the port within the swath budget. The sequencer's control and the synchronizers are never gated. ``host_clk`` drives the host end of the register port. The only crossings are the register handshake, the two reset synchronizers and each domain's reset state synchronized into the other. The register handshake is a four-phase level handshake through two-flop synchronizers, with address, data and read data held stable while the request is up, so a reset of either end alone returns both ends to idle without replaying or losing a transfer that the host still holds.
+``clk`` drives the main domain. Root clock gates on ``sky130_fd_sc_hd__sdlclkp`` idle each lane, the tile SRAM read clocks, the template SRAMs and the fit unit when they have no work, and the ingest write register and the anchor table are clocked only when they are written. The register file's control, threshold, limit and template select registers are clocked only when one of them is written, and its frame and cycle counters only as a search starts or ends. The result stage clocks its output beat and its skid register only while a beat is offered or waits, and the sequencer's search counters, band columns, sort and collector index registers only while they can change. While the fit solver runs, its words, coefficients, plain sums and divisor are clocked only as they are written. Each lane's input register, which takes its data straight from the lane's ports, is made of plain flip-flops with enables, so that no clock gate in the lane takes its enable from a port. The swath input register is clocked only on accepted beats, through a gate whose enable is ``swath_valid`` with the registered ``swath_ready``, and that enable is timed from the port within the swath budget. The sequencer's control and the synchronizers are never gated. ``host_clk`` drives the host end of the register port. The only crossings are the register handshake, the two reset synchronizers and each domain's reset state synchronized into the other. The register handshake is a four-phase level handshake through two-flop synchronizers, with address, data and read data held stable while the request is up. These three have no reset, so they also hold through a reset of either domain, and a reset of either end alone returns both ends to idle without replaying or losing a transfer that the host still holds.
 
 In ``shift`` mode both clocks run at 25 MHz, ``scan_en`` and ``scan_mode`` are 1, every clock gate is open and each reset synchronizer is bypassed.
 
@@ -203,9 +203,9 @@ Unit                    Clocked in a frame gap                                  
 reset synchronizers     both, each on its own clock                                           nothing
 ======================  ====================================================================  =====================================================================
 
-The host can use the register port in a gap. An access crosses the request synchronizer and opens the command gate for one cycle. A write then clocks only its target, which is one register of the file, one word of the anchor table, or the template store's request register and the host port of the template SRAMs for one cycle each. While no request is up, the host end loads the held command on every ``host_clk`` edge, so its flip-flops toggle only when the host changes ``reg_write``, ``reg_addr`` or ``reg_wdata``.
+The host can use the register port in a gap. An access crosses the request synchronizer and opens the command gate for one cycle. A write then clocks only its target, which is one register of the file, one word of the anchor table, or the template store's request register and the host port of the template SRAMs for one cycle each. The host end loads the command only while ``reg_req`` is high and the request is not yet up, so its flip-flops are idle in a gap with no access.
 
-In every frame gap the standard-cell power must be at most 15% of the standard-cell power at full load. Full load is one tile time of the workload at one beat a cycle, with the search and fit of the previous tile running behind the ingest. Both are taken at the typical corner (tt, 1.80 V, 25 C) with extracted parasitics, and the SRAMs are left out. Most of the idle power is in the tree of the free clock and the flip-flops on it, so a register added on ``clk`` without a gate counts against this limit even when its value never changes.
+In every frame gap the standard-cell power must be at most 15% of the standard-cell power at full load. Full load is one tile time of the workload at one beat a cycle, with the search and fit of the previous tile running behind the ingest. For this limit both are taken at the slow corner (ss, 1.60 V, 100 C) with parasitics extracted at maximum RC, because leakage, which goes on through a frame gap, is largest there. Full-load power in mW, which each release targets, is given at the typical corner (tt, 1.80 V, 25 C) with typical parasitics. The SRAMs are left out of every figure. Most of the idle power is in the tree of the free clock and the flip-flops on it, so a register added on ``clk`` without a gate counts against this limit even when its value never changes.
 
 Timing targets
 --------------

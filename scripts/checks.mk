@@ -232,11 +232,11 @@ ifneq ($(FLAT_CLOCK_LEAF),)
 	grep 'FAIL  clock_leaf/func' $(CHECK_OUT)/flat_leaf_fault.log
 endif
 
-# The power check with every clock gate held open through the idle windows must fail
+# The power check with every clock gate held open through the idle windows must fail at the slow corner
 .PHONY: check-power-fault
 check-power-fault:
 	! $(POWER_SETUP) POWER_WORK=$(POWER_WORK)_fault POWER_IDLE_ARGS=+open_gates bash scripts/idle_power.sh "$(POWER_SIM)"
-	grep -q '^power: FAIL  idle .* over 15% in ' $(POWER_WORK)_fault/power.log
+	grep -q '^power: FAIL  ss_100C_1v60 idle .* over 15% in ' $(POWER_WORK)_fault/power_ss_100C_1v60.log
 
 # Every level from the checkout to GDS, the sign-off command and the project's checks
 .PHONY: signoff

@@ -64,13 +64,24 @@ while read -r name from to; do
     dump $from $to "$idle_args" $name
 done < $work/windows.txt
 
-# Weigh every window on the extracted netlists
-POWER_LOAD_VCD=$work/load.vcd POWER_WINDOWS=$work/windows.txt POWER_VCD_DIR=$work POWER_SCOPE=apl_power_dump/bench/dut \
-    sta -no_splash -exit scripts/idle_power.tcl > $work/power.log 2>&1
-status=$?
-grep '^power:' $work/power.log
-if [ $status -eq 0 ] && ! grep -q '^power: pass' $work/power.log; then
-    echo "power: FAIL  the weighing gave no verdict (see $work/power.log)"
-    exit 1
-fi
-exit $status
+# Weigh every window on the extracted netlists at one corner, with that corner's Liberty and SPEF
+weigh() {
+    local corner=$1 judge=$2 verdict=$3 status
+    echo "power: weighing at $corner"
+    POWER_CORNER=$corner POWER_JUDGE=$judge POWER_LOAD_VCD=$work/load.vcd POWER_WINDOWS=$work/windows.txt \
+        POWER_VCD_DIR=$work POWER_SCOPE=apl_power_dump/bench/dut \
+        sta -no_splash -exit scripts/idle_power.tcl > $work/power_$corner.log 2>&1
+    status=$?
+    grep '^power:' $work/power_$corner.log
+    if ! grep -q "^power: \($verdict\|FAIL\)  $corner " $work/power_$corner.log; then
+        echo "power: FAIL  the weighing at $corner gave no verdict (see $work/power_$corner.log)"
+        return 1
+    fi
+    return $status
+}
+
+# Full load in mW at the typical corner, where its target is set
+weigh tt_025C_1v80 load weighed || exit 1
+
+# Idle share at the slow corner, where leakage is largest
+weigh ss_100C_1v60 share pass

@@ -1,12 +1,18 @@
 # Idle standard-cell power against full load
 
-# The environment names both levels' sign-off outputs (POWER_TOP, POWER_LANE),
-# the typical libraries, the SDC, the load activity, and the idle windows with their scope.
-set corner tt_025C_1v80
+# The environment names the corner (POWER_CORNER) and whether its run judges the idle share or
+# reports full load against its target (POWER_JUDGE, share or load).
+set corner $env(POWER_CORNER)
+set judge $env(POWER_JUDGE)
 set limit 15.0
-foreach lib $env(POWER_LIBS) {
+read_liberty $env(POWER_KIT_LIB)/sky130_fd_sc_hd__$corner.lib
+
+# The kit has the SRAMs at the typical corner only, so every corner reads those views. Their power is
+# left out of each figure.
+foreach lib $env(POWER_MACRO_LIBS) {
     read_liberty $lib
 }
+
 read_verilog $env(POWER_LANE)/layout/final.v
 read_verilog $env(POWER_TOP)/layout/final.v
 link_design luffing_apl
@@ -36,12 +42,12 @@ proc cell_power {vcd} {
     }
     foreach line [split $text "\n"] {
         if {[regexp {^\s*(Sequential|Combinational|Clock|Macro|Pad|Total)\s} $line]} {
-            puts "power:   [string trim $line]"
+            puts "power: $::corner   [string trim $line]"
         }
     }
     if {$total eq ""} {
         puts $text
-        error "power: no total in the report for $vcd"
+        error "power: $::corner no total in the report for $vcd"
     }
     return [list [expr {$total - $macro}] $total $macro]
 }
@@ -123,22 +129,22 @@ proc breakdown {name} {
     foreach key [array names ::by_unit] {
         lappend rows [list $key $::by_unit($key)]
     }
-    puts "power:   $name by unit and kind, largest first:"
+    puts "power: $::corner   $name by unit and kind, largest first:"
     foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 14] {
-        puts [format "power:     %-36s %7.3f mW" [lindex $row 0] [expr {[lindex $row 1] * 1e3}]]
+        puts [format "power: %s     %-36s %7.3f mW" $::corner [lindex $row 0] [expr {[lindex $row 1] * 1e3}]]
     }
     set rows {}
     foreach key [array names ::by_register] {
         lappend rows [list $key $::by_register($key)]
     }
-    puts "power:   $name registers, largest first:"
+    puts "power: $::corner   $name registers, largest first:"
     foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 9] {
-        puts [format "power:     %-36s %7.3f mW" [lindex $row 0] [expr {[lindex $row 1] * 1e3}]]
+        puts [format "power: %s     %-36s %7.3f mW" $::corner [lindex $row 0] [expr {[lindex $row 1] * 1e3}]]
     }
 }
 
 lassign [cell_power $env(POWER_LOAD_VCD)] load load_total load_macro
-puts [format "power: full load %.3f mW of standard cells (%.3f mW with macros)" [expr {$load * 1e3}] [expr {$load_total * 1e3}]]
+puts [format "power: %s full load %.3f mW of standard cells (%.3f mW with macros)" $corner [expr {$load * 1e3}] [expr {$load_total * 1e3}]]
 
 # Weigh each idle window against the full load
 set worst ""
@@ -149,17 +155,17 @@ set file [open $env(POWER_WINDOWS)]
 set windows [split [string trim [read $file]] "\n"]
 close $file
 if {[llength $windows] == 0} {
-    puts "power: FAIL  no idle window to weigh"
+    puts "power: FAIL  $corner no idle window to weigh"
     exit 1
 }
 foreach window $windows {
     lassign $window name from to
     lassign [cell_power $env(POWER_VCD_DIR)/$name.vcd] idle idle_total idle_macro
     set share [expr {100.0 * $idle / $load}]
-    puts [format "power: idle %s, %d to %d ns: %.3f mW of standard cells (%.3f mW with macros), %.1f%% of full load" \
-        $name $from $to [expr {$idle * 1e3}] [expr {$idle_total * 1e3}] $share]
+    puts [format "power: %s idle %s, %d to %d ns: %.3f mW of standard cells (%.3f mW with macros), %.1f%% of full load" \
+        $corner $name $from $to [expr {$idle * 1e3}] [expr {$idle_total * 1e3}] $share]
     lappend shares [format "%s %.1f%%" $name $share]
-    if {$share > $limit} {
+    if {$judge eq "share" && $share > $limit} {
         lappend over $name
         breakdown $name
     }
@@ -169,19 +175,25 @@ foreach window $windows {
     }
 }
 
-# Release targets, reported beside the requirement's limit
-set target_load_mw [expr {[info exists env(POWER_TARGET_MW)] ? $env(POWER_TARGET_MW) : 33.0}]
-set target_idle 13.5
-set load_mw [expr {$load * 1e3}]
-puts [format "power: target full load at most %.1f mW: %s, %.3f mW" $target_load_mw \
-    [expr {$load_mw <= $target_load_mw ? "met" : "missed"}] $load_mw]
-puts [format "power: target idle at most %.1f%% of full load: %s, worst %s %.1f%%" $target_idle \
-    [expr {$worst_share <= $target_idle ? "met" : "missed"}] $worst $worst_share]
-
 set summary "idle [join $shares {, }] of full load"
-if {[llength $over] == 0} {
-    puts "power: pass  $summary, worst $worst, limit 15%"
+
+# Full load against its release target
+if {$judge eq "load"} {
+    set target_load_mw [expr {[info exists env(POWER_TARGET_MW)] ? $env(POWER_TARGET_MW) : 33.0}]
+    set load_mw [expr {$load * 1e3}]
+    puts [format "power: %s target full load at most %.1f mW: %s, %.3f mW" $corner $target_load_mw \
+        [expr {$load_mw <= $target_load_mw ? "met" : "missed"}] $load_mw]
+    puts [format "power: weighed  %s full load %.3f mW, %s" $corner $load_mw $summary]
     exit 0
 }
-puts "power: FAIL  $summary, over 15% in [join $over {, }]"
+
+# Idle share against the limit, with the release target beside it
+set target_idle 13.5
+puts [format "power: %s target idle at most %.1f%% of full load: %s, worst %s %.1f%%" $corner $target_idle \
+    [expr {$worst_share <= $target_idle ? "met" : "missed"}] $worst $worst_share]
+if {[llength $over] == 0} {
+    puts "power: pass  $corner $summary, worst $worst, limit 15%"
+    exit 0
+}
+puts "power: FAIL  $corner $summary, over 15% in [join $over {, }]"
 exit 1
