@@ -113,15 +113,18 @@ check-xprop-netlist-fault:
 		done; \
 	done
 
-# Idle standard-cell power against full load, over the workload's quiet spans and its marked window
+# Idle standard-cell power against full load, over the workload's quiet spans and its marked window. The share
+# is judged at ss_100C_1v60 and full load in mW is reported at tt_025C_1v80, each with its own SPEF.
 SRAM_TYPICAL_LIBS ?= $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_32x*_TT_1p8V_25C.lib)
 POWER_TOP ?= $(SIGNOFF_TOP_OUT)
 POWER_LANE ?= $(SIGNOFF_LANE_OUT)
 POWER_WORK ?= $(CHECK_OUT)/power
 POWER_BENCH ?= $(ECO1_SRC)/model/apl_model.sv $(ECO1_SRC)/tb/apl_tb_pkg.sv $(ECO1_SRC)/tb/apl_tb.sv
-POWER_SIM = $(filter-out %/final.v,$(NETLIST_SIM)) $(POWER_LANE)/layout/final.v $(POWER_TOP)/layout/final.v $(POWER_BENCH)
+POWER_THREADS ?= 4
+POWER_SIM = $(filter-out %/final.v,$(NETLIST_SIM)) --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
+	$(POWER_LANE)/layout/final.v $(POWER_TOP)/layout/final.v $(POWER_BENCH)
 POWER_SETUP = POWER_TOP=$(POWER_TOP) POWER_LANE=$(POWER_LANE) POWER_SDC=$(FLAT_FUNC_SDC) \
-	POWER_LIBS="$(SKY130_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TYPICAL_LIBS)"
+	POWER_KIT_LIB=$(SKY130_LIB) POWER_MACRO_LIBS="$(SRAM_TYPICAL_LIBS)"
 .PHONY: check-power
 check-power:
 	$(POWER_SETUP) POWER_WORK=$(POWER_WORK) bash scripts/idle_power.sh "$(POWER_SIM)"
