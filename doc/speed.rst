@@ -46,6 +46,10 @@ copies the stage's tile position while a beat is staged     position. The framin
                                                             registers and ``result_ready`` goes only into it.
 ``luffing_apl.sv``: assertions on each lane's reset         No port shows a reset stage that releases late or has lost its bypass.
 release
+``apl_host_port.sv``, ``apl_tmpl_store.sv``: the host       A reset of one domain must not change what the other domain or the
+command, the read data and the template SRAM's port 0       template SRAM still samples. These are release 2.3's hunks (document
+request lose their reset, and ``reg_ack`` is cleared by     ECO 3).
+the main domain's view
 ``model/apl_model.sv``: collect latency 11 to 12            The lane is one stage deeper.
 ``model/apl_model.sv``: framing event one cycle later       The framing events come from the input stage's registers.
 ``tb/apl_tb.sv``: ``SEARCH_LATENCY`` 11 to 12               The bench's own count of the search latency, for the same reason.
@@ -177,6 +181,11 @@ Global route
 
 The full global route after repair of the first full pass needed 60 rounds of rip-up. Five gcell edges stayed a track short at the five SRAMs' ``clk0`` pins, where the last hops of the clock tree kept its wide rule, until the router dropped the rule of those nets itself. The tree's rule is taken off those last hops after the tree is built (``TOP_SRAM_PIN_RULE``), as it is off the lane clock pins' last hops, and the stock 30 rounds serve. Without a short edge, the router ends while some edges still use the 10 to 15% reserve of their tracks. It reports them as over the adjusted capacity with free tracks on each, and the flow's gate records that figure and fails only on an edge without a free track. Detailed routing ended without violations on every such layout.
 
+Main reset synchronizer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release of the main reset reaches every main register and every clock gate enable (the gates open in reset) in one 10 ns cycle, across the whole core. Its synchronizer is held in a region west of the lanes at the channel between lanes 1 and 2 (``flow/scripts/speed_regions.tcl``), near the middle of its loads. With the reset mend the placer put it by the north edge, 950 um from there, and the release reached the ingest's write gate and the sequencer's lane gates up to 0.251 ns late at ss. In the region the flow's final timing met setup by 0.126 ns at ss with no setup ECO.
+
 Clock slew at the typical corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -194,4 +203,4 @@ Level                Width x height          Area           Aspect  Utilization
 ``luffing_apl_100``  1,994.10 x 2,540.48 um  5,066,017 um²  1.27    lanes and SRAMs fixed
 ===================  ======================  =============  ======  =====================
 
-Closure changed the RTL once, in the ingest alone (commits 80f9da9 and d2efb67), because ``make check-ports`` failed on the swath side and the cause lay in the RTL: the ingest's control registers behind the swath pins were read by the register block and the sequencer. The change keeps every cycle count of the freeze, and all twelve top bench runs give the same logs as at the freeze. It was reviewed on its own (design review rows L1 to L7), and both levels were signed off again on it.
+Closure changed the RTL once, in the ingest alone (commits 80f9da9 and d2efb67), because ``make check-ports`` failed on the swath side and the cause lay in the RTL: the ingest's control registers behind the swath pins were read by the register block and the sequencer. The change keeps every cycle count of the freeze, and all twelve top bench runs give the same logs as at the freeze. It was reviewed on its own (design review rows L1 to L7), and both levels were signed off again on it. The reset mend of release 1.3 and release 2.3 (document ECO 3) changed the register port and the template store after that, with no cycle count changed, and the top was laid out again from synthesis.

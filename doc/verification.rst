@@ -349,6 +349,15 @@ A pair's mask word, pair number and its one edge of ``tmpl_valid`` follow its pa
 
 ``make check-speed-lane-replay`` writes the file again into ``build/tests/speed_replay/check`` and fails if it differs from the committed one. ``make check-speed-lane-trace`` runs the lane bench's workload run with the same trace and compares it with the top's at every edge, together with the figures that both print. The lane's clock, reset, inputs and peak outputs matched at all 20,832 edges of the lane run, and the figures are the top's: ``anchor_cycles`` 97 (386 edges from the first row to the last peak beat), ``load_start_ns`` 107195, ``load_end_ns`` 189115, ``idle_start_ns`` 205825 and ``idle_end_ns`` 208325. The lane bench built in the compiled simulator gives the same trace. The top bench built there draws its random templates and tiles in another order, so in that build lane 0 sees the same edges with other data. Over the lane run its pattern and mask words then toggle 2,416 and 930 times against the replay's 2,671 and 1,070, its row data 120,050 times against 120,333, and every other input exactly as often. Both fault targets use a copy of the file made by ``tests/cases/replay_pattern_with_mask.sed``, which moves each pattern word onto its mask word. The first check then reports the changed line, and the trace check reports the pattern words that differ from edge 10745 on, although the lane bench itself still passes with that copy.
 
+Resets of the register port and the template store
+---------------------------------------------------
+
+A zero-delay simulation shows only the edge of a reset-domain crossing's window, so the reset mend of release 1.3, release 2.3 and the speed grade (document ECO 3) is covered by a module bench and by a check of the netlists.
+
+``tests/host_port_reset_tb.sv`` runs ``apl_host_port`` alone with a host model and a register file model that records every access performed. For a write of 0x0000ffff to 0x18 and for a read of 0x21 it first finds the capture edge in a run without reset, then lets ``host_rst_n`` fall at 1 ns steps from 1 ns after ``reg_req`` rises to two ``clk`` periods after the capture, once with the host keeping its request and command through the reset and once with ``reg_req`` and the bus dropped to 0 at the reset. Each step must perform the held access or none, keep ``reg_ack`` as the phase table of the Interface says, and then serve a different access once with its own data. ``make test-host-port-reset`` runs it at ``clk`` 12.5 ns (five phases of ``host_clk`` against ``clk``, 1,516 steps) and 10 ns (256 steps) on a mended port, and ``make test-host-port-reset-fault`` requires the frozen port to fail: it performs a read of 0x00 that the host never sent when the reset falls 0.25 to 24.25 ns before the capture edge at 12.5 ns. The bench also runs in the compiled simulator. Its sweep ends before ``reg_ack`` rises, so it reaches the first two rows of the phase table only, and it does not sweep ``rst_n``.
+
+``make check-resets`` reads a final netlist and gives each flip-flop the set of resets that can clear it, traced through its reset pin to the reset synchronizers, with ``scan_mode`` and ``scan_en`` at 0. It fails on every path from a register into one whose set lacks a reset of the source's, or into the template SRAMs' write port, unless ``constraints/reset_crossings.txt`` gives that crossing's reason. Synchronizer first stages are counted apart. ``make check-resets-fault`` requires release 1.2 to fail on the host command registers, the read data, ``main_alive_host`` at ``reg_ack_q`` and the template request registers.
+
 Known weaknesses
 ----------------
 
