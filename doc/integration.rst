@@ -3,6 +3,16 @@ Integration
 
 luffing_apl is delivered as a hard block for sky130hd. You place it as one macro, feed its power grid from your rings, balance your clock tree against its insertion delay and time it from its Liberty views. This guide gives what you need for each of these steps. The functional behaviour at the ports is described in the interface document (``doc/interface.rst``), and the floorplan inside the block in the floorplan document (``doc/floorplan.rst``).
 
+Release 1.3 and release 2.3: reset mend
+---------------------------------------
+
+Release 1.3 is release 1.2, and release 2.3 is release 2.2, each with ECO 3 (document ECO 3), which mends what a reset of one domain did while the other domain or the template SRAM still sampled. The speed grade of release 3.0 has the same mend. Ports, registers, cycle counts, outline, pins and their order, power grid, clock trees and port budgets are unchanged, and no cell moved, so a floorplan and a chip tree made for release 1.2 or release 2.2 still fit. What changes for you:
+
+- ``host_rst_n`` alone no longer makes the block perform an access that the host never sent. The access that the host holds can still be performed as the reset comes, and again after it if the host still holds it.
+- ``rst_n`` alone never lets ``reg_ack`` rise in the reset. A read already performed can leave its value in ``reg_rdata`` with ``reg_ack`` low (document Interface, section Resets).
+- A template write that a reset meets is either completed as sent or not performed, so no reset writes a template word at another address.
+- 116 registers of the register port and the template store are flip-flops without reset now, so the netlist, the GDS and the timing models change. Take the views of ``make handoff-eco3`` and ``make handoff-compact-eco3``, built by the rules of ``make handoff`` (Views, below) into ``build/handoff_eco3`` and ``build/handoff_compact_eco3``.
+
 Release 3.0: speed grade at 100 MHz
 -----------------------------------
 

@@ -296,6 +296,23 @@ handoff-compact:
 		TOP_SRAMS=$(TOP_TILE_MACRO) CHECK_VARIANT=compact_eco2 INSERTION_REPORT=$(HANDOFF_COMPACT)/insertion_delay.rpt \
 		HANDOFF_TOP_RUN="compact derivative, ECO 2 layout on the base with spares (make top-compact-eco2)"
 
+# Views of release 1.3 and release 2.3, from ECO 3's layouts and their sign-off. Run make top-eco3 or make
+# top-compact-eco3 and its sign-off first.
+HANDOFF_ECO3 := build/handoff_eco3
+HANDOFF_COMPACT_ECO3 := build/handoff_compact_eco3
+.PHONY: handoff-eco3 handoff-compact-eco3
+handoff-eco3:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_ECO3) HANDOFF_WORK=build/h_handoff_eco3 \
+		HANDOFF_TOP_RESULTS=$(TOP_BUILD)/results/sky130hd/$(TOP)/eco3 HANDOFF_TOP_SIGNOFF=$(TOP)_eco3 \
+		CHECK_VARIANT=eco3 INSERTION_REPORT=$(HANDOFF_ECO3)/insertion_delay.rpt \
+		HANDOFF_TOP_RUN="release 1.3, ECO 3 on the layout of release 1.2 (make top-eco3)"
+
+handoff-compact-eco3:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_COMPACT_ECO3) HANDOFF_WORK=build/h_handoff_compact_eco3 \
+		HANDOFF_TOP_RESULTS=$(TOP_BUILD)/results/sky130hd/$(TOP)/compact_eco3 HANDOFF_TOP_SIGNOFF=$(TOP)_compact_eco3 \
+		TOP_SRAMS=$(TOP_TILE_MACRO) CHECK_VARIANT=compact_eco3 INSERTION_REPORT=$(HANDOFF_COMPACT_ECO3)/insertion_delay.rpt \
+		HANDOFF_TOP_RUN="release 2.3, ECO 3 on the layout of release 2.2 (make top-compact-eco3)"
+
 # Views of the speed grade, from its antenna ECO layout, its own lane and their sign-off. Run make top-speed,
 # make speed-lane-abstract and the sign-off of both levels first.
 HANDOFF_SPEED := build/handoff_speed
