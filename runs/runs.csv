@@ -145,3 +145,5 @@ speed_top_r10,2026-12-26,luffing_apl_100,5_route,0.353,,,299,0,,d2efb67,"no regi
 speed_top_r11,2026-12-26,luffing_apl_100,6_final,0.245,,,582,0,,3e9f922,"chains stitched again on the placement with pins, edge spares inside the region: scan links 0 over lanes, edge-stage cells within 69.1 um of a cluster; sign-off failed clocks (152.2 ps at tt on 8 pins) and slack (-0.058 ns)"
 speed_top_r13,2026-12-26,luffing_apl_100,6_final,0.053,0.000,0.049,582,0,378135,0e509a9,"ECO stage adds the clock slew fix (worst 139.1 ps at tt) and setup repair with the routed layout's parasitics (5 cells resized): flow final +0.053 ns at ss"
 release_3_0_run,2026-12-26,all,signoff,,,,,,,ad64861,"release run in a fresh clone: apl_lane, luffing_apl, luffing_apl_eco1 and luffing_apl_compact SIGNOFF PASS at the release bars with records compared; compact_eco2 in sign-off and the speed grade's levels not run at the session's end"
+speed_top_r14,2026-12-26,luffing_apl_100,6_final,-0.251,-0.992,0.089,408,0,382741,940bd0e,"reset mend in the speed patch, new run from synthesis: the main reset's release late at the clock gate enables, synchronizer by the north edge; the ECO stage's setup repair took -0.881 to -0.251 ns"
+speed_top_r15,2026-12-26,luffing_apl_100,6_final,0.126,0.000,0.076,54,0,381465,f9e9637,"main reset synchronizer in a region west of the lanes at the channel between lanes 1 and 2: every path met, no setup ECO, clock slew 131.3 ps at tt; partial sign-off slack and electrical pass (+0.195, +0.082 ns)"

@@ -244,3 +244,32 @@ Clock slew at the typical corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first sign-off run of run ``r11`` failed ``clocks``: 8 of 7,188 register clock pins at 152.2 ps at tt, against 150 ps, all behind one ``buf_12`` leaf of a fit bank entry (``clkbuf_leaf_2__00525_``), whose own output was at 146.6 ps. The flow times ss and ff alone. The ECO stage now times the routed layout at tt and mends the 8 clock drivers over 140 ps. A stronger cell in place of each (trial) made that leaf worse, 161.6 ps, because the slew came from its wire and the ``buf_16`` moved 20 um; splitting each driver's pins between it and a copy among the far half brought the worst register clock pin to 146.6 ps with two 2-pin inverter leaves left, and with those two on the next stronger inverter the worst is 139.1 ps (run ``r12``, the ECO stage's own timing at tt).
+
+Reset mend
+----------
+
+The reset mend of the register port and the template store (document ECO 3) went into the speed grade's own RTL patch, and the top was laid out again from synthesis with the closure layout's scripts and settings. The lane did not change.
+
+=========================================  ==============================  ==============================
+Figure                                     Run ``r14``, mended RTL         Run ``r15``, reset synchronizer
+                                                                           in its region
+=========================================  ==============================  ==============================
+Global route, tracks into the reserve      408, all with free tracks       54, all with free tracks
+Final setup, flow's extraction, ss         -0.881 ns before the ECO        +0.126 ns, no setup ECO
+                                           stage, -0.251 ns after it
+                                           (2,311 cells new or resized)
+Final hold, ff                             +0.089 ns                       +0.076 ns
+Worst register clock pin at tt             145.3 ps, 3 drivers mended      131.3 ps, none over 140 ps
+Cells of the top, cell area                31,022, 382,741 um²             29,822, 381,465 um²
+=========================================  ==============================  ==============================
+
+Every endpoint over its budget in run ``r14`` was a clock gate enable on the main reset's release (``u_sequencer.u_rows.u_lane_gate1`` at -0.251 ns, ``u_ingest.u_write_gate`` at -0.234 ns, ``u_ingest.u_in_gate`` at -0.215 ns) or a fit solver sum behind them. The gates open in reset, so the release of ``u_main_reset_sync.stage2_q`` must reach every gate enable in one cycle. The placer had put the synchronizer at y = 2,184 um by the north edge, and the release ran 950 um south through six buffers to the scan bypass mux near the middle before it fanned out, 5.68 to 13.0 ns after the clock at the far west gate. Run ``r15`` holds the synchronizer in a region west of the lanes at the channel between lanes 1 and 2 (``flow/scripts/speed_regions.tcl``), and every path met with no change of the ECO stage::
+
+    speed_regions: 3 cells of u_main_reset_sync west of the lanes at y 1269.0 um
+    top_grt_check: 54 tracks over the adjusted capacity (all with free tracks), 3386223 um of wire, 6 antenna nets, setup WNS 0.266 ns (floor 0.000 ns)
+    speed_clock_slew: 7318 register clock pins, worst 131.3 ps at tt, 0 drivers over 140.0 ps
+    speed_timing_eco: 0 cells new or resized, 0 nets routed again
+    6_final slow: setup WNS 0.126 ns, TNS 0.000 ns, hold WNS 0.482 ns
+    6_final fast: setup WNS 2.839 ns, TNS 0.000 ns, hold WNS 0.076 ns
+
+A partial sign-off run of run ``r15`` (``--only slack,electrical``) passed both with setup +0.195 ns and hold +0.082 ns.
