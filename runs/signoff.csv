@@ -128,3 +128,22 @@ luffing_apl_eco1,setup_slack_ns,1.06424
 luffing_apl_eco1,synth_cells,19873
 luffing_apl_eco1,timed_endpoints,39687
 luffing_apl_eco1,wire_length_um,2.47635e+06
+luffing_apl_eco3,bench_anchor_cycles,97
+luffing_apl_eco3,bench_idle_end_ns,243606
+luffing_apl_eco3,bench_idle_start_ns,241106
+luffing_apl_eco3,bench_load_end_ns,220794
+luffing_apl_eco3,bench_load_start_ns,118394
+luffing_apl_eco3,bench_spread_anchor_cycles,113
+luffing_apl_eco3,cell_area_um2,350624
+luffing_apl_eco3,core_area_um2,5.75013e+06
+luffing_apl_eco3,die_area_um2,5.85122e+06
+luffing_apl_eco3,excepted_endpoints,7794
+luffing_apl_eco3,exceptions,20
+luffing_apl_eco3,hold_slack_ns,0.075208
+luffing_apl_eco3,max_delays_ns,72.5
+luffing_apl_eco3,period_ns,12.5
+luffing_apl_eco3,power_mw,83.2671
+luffing_apl_eco3,setup_slack_ns,1.06401
+luffing_apl_eco3,synth_cells,19711
+luffing_apl_eco3,timed_endpoints,39455
+luffing_apl_eco3,wire_length_um,2.47616e+06
