@@ -109,6 +109,25 @@ luffing_apl_compact_eco2,setup_slack_ns,0.385043
 luffing_apl_compact_eco2,synth_cells,19972
 luffing_apl_compact_eco2,timed_endpoints,39486
 luffing_apl_compact_eco2,wire_length_um,2.46814e+06
+luffing_apl_compact_eco3,bench_anchor_cycles,97
+luffing_apl_compact_eco3,bench_idle_end_ns,244006
+luffing_apl_compact_eco3,bench_idle_start_ns,241506
+luffing_apl_compact_eco3,bench_load_end_ns,220794
+luffing_apl_compact_eco3,bench_load_start_ns,118394
+luffing_apl_compact_eco3,bench_spread_anchor_cycles,113
+luffing_apl_compact_eco3,cell_area_um2,358116
+luffing_apl_compact_eco3,core_area_um2,4.79309e+06
+luffing_apl_compact_eco3,die_area_um2,4.8857e+06
+luffing_apl_compact_eco3,excepted_endpoints,7772
+luffing_apl_compact_eco3,exceptions,20
+luffing_apl_compact_eco3,hold_slack_ns,0.041298
+luffing_apl_compact_eco3,max_delays_ns,72.5
+luffing_apl_compact_eco3,period_ns,12.5
+luffing_apl_compact_eco3,power_mw,75.3925
+luffing_apl_compact_eco3,setup_slack_ns,0.382777
+luffing_apl_compact_eco3,synth_cells,19803
+luffing_apl_compact_eco3,timed_endpoints,39254
+luffing_apl_compact_eco3,wire_length_um,2.46868e+06
 luffing_apl_eco1,bench_anchor_cycles,97
 luffing_apl_eco1,bench_idle_end_ns,243606
 luffing_apl_eco1,bench_idle_start_ns,241106
