@@ -1,7 +1,7 @@
 Releases
 ========
 
-luffing-apl is delivered as two products that share one hardened lane. Release 1.2's top (``luffing_apl_eco1``) is a functional ECO on the routed top of release 1.1 (``luffing_apl``). The compact derivative of release 2.2 is ``luffing_apl_compact``, its base layout with spare cells, and ``luffing_apl_compact_eco2``, the metal-only ECO 2 on that base. Every earlier product stays in the checkout as released and buildable, and each release run rebuilds and signs it off again. The README tables every product's figures against the specification's limits.
+luffing-apl is delivered as two products that share one hardened lane. Release 1.2's top (``luffing_apl_eco1``) is a functional ECO on the routed top of release 1.1 (``luffing_apl``). The compact derivative of release 2.2 is ``luffing_apl_compact``, its base layout with spare cells, and ``luffing_apl_compact_eco2``, the metal-only ECO 2 on that base. Release 1.3 (``luffing_apl_eco3``) and release 2.3 (``luffing_apl_compact_eco3``) are ECO 3 on the routed tops of release 1.2 and release 2.2. Every earlier product stays in the checkout as released and buildable, and each release run rebuilds and signs it off again. The README tables every product's figures against the specification's limits.
 
 Running a release
 -----------------
@@ -11,36 +11,44 @@ A release is run from a fresh clone of its commit, with ``build/`` a link to an 
 ==============================  ====================================================================================================================================================================
 Command                         Result
 ==============================  ====================================================================================================================================================================
-``make signoff``                both levels, the ECO, the compact derivative, its ECO 2 and the speed grade to GDS, the sign-off command on each, and the project's checks (``SIGNOFF_ARGS=--release`` for a release)
+``make signoff``                both levels, the ECOs, the compact derivative, its ECOs and the speed grade to GDS, the sign-off command on each, and the project's checks (``SIGNOFF_ARGS=--release`` for a release)
 ``make handoff``                the hand-off views in ``build/handoff``, after ``make signoff`` (``doc/integration.rst``)
 ``make handoff-compact``        the compact derivative's hand-off views in ``build/handoff_compact``, from its ECO 2 layout
 ``make handoff-speed``          the speed grade's hand-off views in ``build/handoff_speed``, from its layout after the antenna ECO
+``make handoff-eco3``           release 1.3's hand-off views in ``build/handoff_eco3``, from ECO 3's layout
+``make handoff-compact-eco3``   release 2.3's hand-off views in ``build/handoff_compact_eco3``, from ECO 3's layout
 ``make insertion-report``       the clock insertion delay per branch, flat, into ``build/handoff``
 ``make handoff-sdc-check``      the hand-off constraints timed against the sign-off constraints at every port
 ``make lane-abstract``          the lane routed, its GDS and its abstract for the top
 ``make top-eco``                the top routed, assembled with the lane and SRAM GDS, and its antenna ECO
 ==============================  ====================================================================================================================================================================
 
+Release 1.3 and release 2.3, not yet released
+---------------------------------------------
+
+Release 1.3 and release 2.3 mend what a reset of one domain did to the register port and the template SRAM, by ECO 3 on the routed tops of release 1.2 and release 2.2 (``doc/eco3.rst``). The frozen sources stay as released, and the change is one patch for each tree in ``eco3/``. ``make top-eco3`` and ``make top-compact-eco3`` swap the 116 registers that lose their reset in place, add four cells and route the touched nets again. ``signoff/luffing_apl_eco3.toml`` and ``signoff/luffing_apl_compact_eco3.toml`` sign them off with the base levels' locked limits and frozen tables against the base layouts. ``make check-resets`` and ``make test-host-port-reset`` cover the mend, and ``make handoff-eco3`` and ``make handoff-compact-eco3`` build the views. Both levels gave ``SIGNOFF PASS`` in their first whole runs, and the project's checks passed on both (README, ``runs/eco3.rst``). No release run of every level in a fresh clone has been made for them.
+
 Release 3.0, not yet released
 -----------------------------
 
-Release 3.0 is the speed grade at 100 MHz, the compact derivative with ECO 2's ``STATUS[6]`` built again from synthesis at 10 ns with its own lane (``apl_lane_100`` and ``luffing_apl_100``, document Speed grade at 100 MHz). Its RTL was frozen at commit 8e044a8 and changed once in closure, in the ingest, so that only an input stage's registers stand behind the swath pins. Closure also restitched the top's scan chains on the placement with pins, put spare clusters beside the result edge stage, took the tree's wide rule off the SRAM clock pins' last hops, gave the lane's ``rst_n`` the budget of the reset stage beside it, and added two steps to the ECO stage: the clock slew at the typical corner and setup with the routed layout's own parasitics. The outlines of the freeze are goals in the locked limits. The runs are in ``runs/speed.rst``. The figures below come from the sign-off runs of the closure layouts and the project's checks on them; the release run of all seven levels had not ended when this was written (``runs/release_3_0.rst``).
+Release 3.0 is the speed grade at 100 MHz, the compact derivative with ECO 2's ``STATUS[6]`` built again from synthesis at 10 ns with its own lane (``apl_lane_100`` and ``luffing_apl_100``, document Speed grade at 100 MHz). Its RTL was frozen at commit 8e044a8 and changed once in closure, in the ingest, so that only an input stage's registers stand behind the swath pins. Closure also restitched the top's scan chains on the placement with pins, put spare clusters beside the result edge stage, took the tree's wide rule off the SRAM clock pins' last hops, gave the lane's ``rst_n`` the budget of the reset stage beside it, and added two steps to the ECO stage: the clock slew at the typical corner and setup with the routed layout's own parasitics. The outlines of the freeze are goals in the locked limits. The reset mend of release 2.3 (document ECO 3) then went into the speed grade's RTL patch, and the top was laid out again from synthesis with its main reset synchronizer held in a region beside the lanes (run ``r15``). The runs are in ``runs/speed.rst``. The figures below come from the first sign-off run of run ``r15`` and the project's checks on it. No release run of all levels has been made for release 3.0 (``runs/release_3_0.rst``).
 
 =============================================================  ========================  ========================  ====================
-Target of release 3.0                                          First full pass           Closure                   Limit
+Target of release 3.0                                          First full pass           Reset mend, run r15       Limit
 =============================================================  ========================  ========================  ====================
 Setup and hold, lane                                           +0.112, +0.096 ns         +0.104, +0.101 ns         >= 0
-Setup and hold, top                                            +0.293, +0.088 ns         +0.079, +0.044 ns         >= 0
-Setup and hold, flat, both modes, ss and ff                    +0.185, +0.088 ns         +0.107, +0.044 ns         >= 0
+Setup and hold, top                                            +0.293, +0.088 ns         +0.195, +0.082 ns         >= 0
+Setup and hold, flat, both modes, ss and ff                    +0.185, +0.088 ns         +0.107, +0.082 ns         >= 0
 Port registers, swath and result sides                         result side only          both sides                both sides
-Insertion delay and skew, flat, ss                             5.051, 0.537 ns           5.472, 0.548 ns           6.0, 0.7 ns
-Slew at every SRAM input, flat; clock pins at tt               0.353 ns; 152.2 ps        0.309 ns; 133.3 ps        0.5 ns; 150 ps
-Hold buffers; IR drop lane, top                                2.44%; 0.001%, 0.189%     2.05%; 0.001%, 0.193%     8%; 1%, 2%
-Full-load, idle standard-cell power                            43.583 mW, 12.9%          43.974 mW, 12.7%          44.0 mW, 13.5%
+Insertion delay and skew, flat, ss                             5.051, 0.537 ns           5.030, 0.428 ns           6.0, 0.7 ns
+Slew at every SRAM input, flat; clock pins at tt               0.353 ns; 152.2 ps        0.342 ns; 106.2 ps        0.5 ns; 150 ps
+Hold buffers; IR drop lane, top                                2.44%; 0.001%, 0.189%     2.14%; 0.001%, 0.192%     8%; 1%, 2%
+Full-load, idle standard-cell power at tt                      43.583 mW, 12.9%          44.100 mW, 12.8%          44.0 mW, -
+Idle standard-cell power at ss                                 -                         15.1%                     15%, 13.5%
 ``anchor_cycles``, row read to lane window                     97, 4                     97, 4                     110, 4
-Spare cells; farthest edge-stage cell from a cluster           885 in 59; 339.6 um       870 in 58; 69.1 um        every one; 200 um
-Scan links over a lane; joining the lane column's sides        5; 9                      0; 2                      0
-Coverage, top; mutants all and control                         99.70/99.17%; 26/30,      99.70/99.59%; 26/30,      90%; 26/30, 14/20
+Spare cells; farthest edge-stage cell from a cluster           885 in 59; 339.6 um       900 in 60; 74.5 um        every one; 200 um
+Scan links over a lane; joining the lane column's sides        5; 9                      0; 1                      0
+Coverage, top; mutants all and control                         99.70/99.17%; 26/30,      99.70/99.58%; 26/30,      90%; 26/30, 14/20
                                                                15/20                     15/20
 Speed grade's own mutants                                      17 of 18                  22 of 22                  every one
 =============================================================  ========================  ========================  ====================

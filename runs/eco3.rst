@@ -41,3 +41,27 @@ Project checks
 --------------
 
 ``make check-resets`` passes on both final netlists (213 crossings, each with its listed reason), and ``make test-host-port-reset`` passes on both patched ports (1,516 steps at 12.5 ns and 256 at 10 ns, no error).
+
+Whole sign-off runs
+-------------------
+
+Each level was signed off in the working checkout, one whole run at a time, after ``signoff run signoff/apl_lane.toml`` (``SIGNOFF PASS apl_lane: 29 passed``, record compared) at commit eb75767:
+
+- ``signoff run signoff/luffing_apl_eco3.toml --record`` at commit af6919d, recorded at 42c38f4: ``SIGNOFF PASS luffing_apl_eco3: 31 passed; not applicable: rebuilt, faults, record``. Setup +1.064 ns, hold +0.075 ns, coverage 99.68% of lines and 99.27% of branches, mutants 26 of 30 and 16 of 20, IR drop 0.202%, frozen with 0 changes of ports, pins, pin order, outline, placement and clock tree, goals 4 added, 4 removed, 0 moved and 116 resized.
+- ``signoff run signoff/luffing_apl_compact_eco3.toml --record`` at commit af6919d, recorded at 88664f8: ``SIGNOFF PASS luffing_apl_compact_eco3: 31 passed; not applicable: rebuilt, faults, record``. Setup +0.383 ns, hold +0.041 ns, coverage 99.69% and 99.29%, mutants 26 of 30 and 15 of 20, IR drop 0.150%, goals 4 added, 2 removed, 0 moved and 116 resized, die area 4,885,698 um².
+
+The project's checks on the same layouts all passed:
+
+===========================================  ==============================  ==============================
+Check                                        Release 1.3                     Release 2.3
+===========================================  ==============================  ==============================
+``make check-flat``, setup ss, hold ff       +0.293, +0.075 ns               +0.293, +0.041 ns
+insertion delay, skew, SRAM slew at ss       5.400, 0.346, 0.349 ns          5.231, 0.567, 0.321 ns
+``make check-hold``                          2.34%                           2.28%
+``make check-power``, full load at tt        32.764 mW (33.0 met)            33.088 mW (33.0 missed)
+idle, worst gap, at ss and at tt             14.4%, 11.6%                    14.7%, 11.9%
+``make check-scan``, chains 8 to 10          3,502, 3,512, 81                3,498, 3,498, 81
+``make check-xprop``                         pass                            pass
+``make check-floorplan-top-final``           pass                            pass
+``make check-resets``                        213 crossings, all listed       213 crossings, all listed
+===========================================  ==============================  ==============================

@@ -55,3 +55,39 @@ By 12:29 the run had signed off four levels at the release bars, each with its r
     SIGNOFF PASS luffing_apl_compact: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 They took 624, 2,680, 2,478 and 1,871 s, beside a hand-off build and a CI run. ``lock`` is not applicable in a clone without the locked limits beside it. ``luffing_apl_compact_eco2`` was in its sign-off, and ``apl_lane_100``, ``luffing_apl_100`` and the project's steps had not run; at that pace the run ends after this session's stop. Release 3.0 is therefore not released: its release run of all seven levels is not complete, and the hand-off views of the speed grade were not built in it. ``make handoff-speed`` came later, in a worktree on copies of the closure layout and its sign-off: it built 51 files, both constraint checks passed (every port within 0.00 ps of the signed-off constraints, every reference pin as sign-off's) and both fault targets failed as they must, but the Liberty check failed on one figure of 964 at ss (``reg_write`` rise, 22.8 ps apart against 12.4 ps allowed) and at ff (6.5 against 5.0 ps), so no manifest was written. The released hand-off recipes expand to the same 1,054 lines before and after the change (``make -n`` with stub inputs); they were not rebuilt.
+
+Reset mend
+----------
+
+The reset mend went into the speed grade's RTL patch, and the top was laid out again (runs ``r14`` and ``r15`` in ``runs/speed.rst``). The lane did not change. Each level was signed off in the working checkout, one whole run at a time, on 2026-12-26 and 27:
+
+- ``signoff run signoff/apl_lane_100.toml`` at commit eb75767, record compared: ``SIGNOFF PASS apl_lane_100: 29 passed``.
+- ``signoff run signoff/luffing_apl_100.toml --record`` on run ``r15`` at commit f655517, recorded at af6919d::
+
+    PASS  crossings    10 of 10 items passed, 115 s
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  slack        45 of 45 items passed, 224 s
+    PASS  clocks       16 of 16 items passed, 415 s
+    PASS  bench        16 of 16 items passed, 538 s
+    PASS  gatesim      24 of 24 items passed, 671 s
+    PASS  power        4 of 4 items passed, 716 s
+    PASS  ir           2 of 2 items passed, 803 s
+    PASS  rtl          7 of 7 items passed, 850 s
+    PASS  coverage     3 of 3 items passed, 868 s
+    PASS  mutants      2 of 2 items passed, 964 s
+    PASS  lvs          11 of 11 items passed, 1118 s
+    PASS  drc          3 of 3 items passed, 1532 s
+    SIGNOFF PASS luffing_apl_100: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup was +0.195 ns and hold +0.082 ns, coverage 99.70% of lines and 99.58% of branches, mutants 26 of 30 and 15 of 20, the IR drop 0.192% and the worst register clock pin 106.2 ps at tt.
+
+The project's checks on the same layouts (``CHECK_VARIANT=speed``) passed but one: flat timing (setup +0.107 ns at ss, hold +0.082 ns at ff, insertion 5.030 ns and skew 0.428 ns at ss, SRAM input slew 0.342 ns) and its fault target, hold buffers 2.14%, scan (chains of 1,823 to 3,587 flip-flops, each as traced), the four-state check and its netlist faults, the floorplan checks, ``make check-spares`` (900 spares in 60 clusters, the edge stage's farthest cell 74.5 um from one) and its fault, ``make check-ports`` and its fault, ``make check-scan-links`` (no link over a lane, one through the channel, longest 3,208.1 um) and its fault, and ``make check-resets`` (213 crossings, all listed). ``make check-power`` failed: the idle share at ss is 15.1% in the first frame gap, over the 15% of the requirements, and full load is 44.100 mW at tt, over the target of 44.0 mW (``signoff/pending``)::
+
+    power: tt_025C_1v80 target full load at most 44.0 mW: missed, 44.100 mW
+    power: ss_100C_1v60 idle gap1, 65995 to 86475 ns: 5.486 mW of standard cells (5.623 mW with macros), 15.1% of full load
+    power: ss_100C_1v60     ungated, clock tree                    3.552 mW
+    power: FAIL  ss_100C_1v60 idle gap1 15.1%, gap2 14.8%, marked 14.7% of full load, over 15% in gap1
+
+A clock gate on the host command registers, which load only while a request is presented, was tried in the speed grade's patch to take them off the free ``host_clk``: the bench, the reset sweep, the four-state check and the 22 mutants passed on it, but the layout run from synthesis ended with 0.808 ns of ``clk`` skew at ss, over the flow's 0.7 ns target, and the change was taken back. The top was then built again from the committed files and gave run ``r15``'s placement exactly.
+
+``make handoff-speed`` on run ``r15`` built 54 files with a manifest. Both constraint checks passed (every port within 0.00 ps of the signed-off constraints), and the Liberty check passed at ss and ff (964 figures a corner, 0 failed): the ``reg_write`` figure that failed on the closure layout is within its bound here. The manifest names commit 42c38f4 with a tree that was not clean (documents being written).
