@@ -65,3 +65,13 @@ idle, worst gap, at ss and at tt             14.4%, 11.6%                    14.
 ``make check-floorplan-top-final``           pass                            pass
 ``make check-resets``                        213 crossings, all listed       213 crossings, all listed
 ===========================================  ==============================  ==============================
+
+At the release bars
+-------------------
+
+``signoff run signoff/luffing_apl_eco3.toml --release``, started at 01:29 on 2026-12-27 at commit 49a8117, gave ``SIGNOFF PASS luffing_apl_eco3: 32 passed; not applicable: rebuilt, faults``, with ``record`` passing. RELEASE_COMPACT These are runs of each level alone in the working checkout, not a release run of every level in a fresh clone.
+
+Hand-off views
+--------------
+
+``make handoff-eco3`` and ``make handoff-compact-eco3`` built 54 files each at commit 49a8117 with a clean tree, each listed in its manifest. On both, the Liberty check passed at ss and ff (964 figures a corner, 0 failed) and all 23 constraint checks passed.

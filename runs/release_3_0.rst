@@ -91,3 +91,5 @@ The project's checks on the same layouts (``CHECK_VARIANT=speed``) passed but on
 A clock gate on the host command registers, which load only while a request is presented, was tried in the speed grade's patch to take them off the free ``host_clk``: the bench, the reset sweep, the four-state check and the 22 mutants passed on it, but the layout run from synthesis ended with 0.808 ns of ``clk`` skew at ss, over the flow's 0.7 ns target, and the change was taken back. The top was then built again from the committed files and gave run ``r15``'s placement exactly.
 
 ``make handoff-speed`` on run ``r15`` built 54 files with a manifest. Both constraint checks passed (every port within 0.00 ps of the signed-off constraints), and the Liberty check passed at ss and ff (964 figures a corner, 0 failed): the ``reg_write`` figure that failed on the closure layout is within its bound here. The manifest names commit 42c38f4 with a tree that was not clean (documents being written).
+
+``signoff run signoff/luffing_apl_100.toml --release`` on the same layout, started at 01:03 on 2026-12-27 at commit 42c38f4, gave ``SIGNOFF PASS luffing_apl_100: 31 passed; not applicable: frozen, rebuilt, faults`` at the release bars, with ``record`` passing on all 21 figures. This is a run of the speed top alone in the working checkout, not a release run of every level.
