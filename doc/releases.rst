@@ -26,7 +26,7 @@ Command                         Result
 Release 1.3 and release 2.3, not yet released
 ---------------------------------------------
 
-Release 1.3 and release 2.3 mend what a reset of one domain did to the register port and the template SRAM, by ECO 3 on the routed tops of release 1.2 and release 2.2 (``doc/eco3.rst``). The frozen sources stay as released, and the change is one patch for each tree in ``eco3/``. ``make top-eco3`` and ``make top-compact-eco3`` swap the 116 registers that lose their reset in place, add four cells and route the touched nets again. ``signoff/luffing_apl_eco3.toml`` and ``signoff/luffing_apl_compact_eco3.toml`` sign them off with the base levels' locked limits and frozen tables against the base layouts. ``make check-resets`` and ``make test-host-port-reset`` cover the mend, and ``make handoff-eco3`` and ``make handoff-compact-eco3`` build the views. Both levels gave ``SIGNOFF PASS`` in their first whole runs, and the project's checks passed on both (README, ``runs/eco3.rst``). No release run of every level in a fresh clone has been made for them.
+Release 1.3 and release 2.3 mend what a reset of one domain did to the register port and the template SRAM, by ECO 3 on the routed tops of release 1.2 and release 2.2 (``doc/eco3.rst``). The frozen sources stay as released, and the change is one patch for each tree in ``eco3/``. ``make top-eco3`` and ``make top-compact-eco3`` swap the 116 registers that lose their reset in place, add four cells and route the touched nets again. ``signoff/luffing_apl_eco3.toml`` and ``signoff/luffing_apl_compact_eco3.toml`` sign them off with the base levels' locked limits and frozen tables against the base layouts. ``make check-resets`` and ``make test-host-port-reset`` cover the mend, and ``make handoff-eco3`` and ``make handoff-compact-eco3`` build the views. Both levels gave ``SIGNOFF PASS`` in their first whole runs and again at the release bars with their records compared, the project's checks passed on both, and their views were built with every check passing (README, ``runs/eco3.rst``). No release run of every level in a fresh clone has been made for them.
 
 Release 3.0, not yet released
 -----------------------------

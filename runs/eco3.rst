@@ -69,7 +69,7 @@ idle, worst gap, at ss and at tt             14.4%, 11.6%                    14.
 At the release bars
 -------------------
 
-``signoff run signoff/luffing_apl_eco3.toml --release``, started at 01:29 on 2026-12-27 at commit 49a8117, gave ``SIGNOFF PASS luffing_apl_eco3: 32 passed; not applicable: rebuilt, faults``, with ``record`` passing. RELEASE_COMPACT These are runs of each level alone in the working checkout, not a release run of every level in a fresh clone.
+``signoff run signoff/luffing_apl_eco3.toml --release``, started at 01:29 on 2026-12-27 at commit 49a8117, gave ``SIGNOFF PASS luffing_apl_eco3: 32 passed; not applicable: rebuilt, faults``, with ``record`` passing. ``signoff run signoff/luffing_apl_compact_eco3.toml --release``, started at 02:00 at commit 49a8117, gave ``SIGNOFF PASS luffing_apl_compact_eco3: 32 passed; not applicable: rebuilt, faults``, with ``record`` passing. These are runs of each level alone in the working checkout, not a release run of every level in a fresh clone.
 
 Hand-off views
 --------------
