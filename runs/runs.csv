@@ -147,3 +147,6 @@ speed_top_r13,2026-12-26,luffing_apl_100,6_final,0.053,0.000,0.049,582,0,378135,
 release_3_0_run,2026-12-26,all,signoff,,,,,,,ad64861,"release run in a fresh clone: apl_lane, luffing_apl, luffing_apl_eco1 and luffing_apl_compact SIGNOFF PASS at the release bars with records compared; compact_eco2 in sign-off and the speed grade's levels not run at the session's end"
 speed_top_r14,2026-12-26,luffing_apl_100,6_final,-0.251,-0.992,0.089,408,0,382741,940bd0e,"reset mend in the speed patch, new run from synthesis: the main reset's release late at the clock gate enables, synchronizer by the north edge; the ECO stage's setup repair took -0.881 to -0.251 ns"
 speed_top_r15,2026-12-26,luffing_apl_100,6_final,0.126,0.000,0.076,54,0,381465,f9e9637,"main reset synchronizer in a region west of the lanes at the channel between lanes 1 and 2: every path met, no setup ECO, clock slew 131.3 ps at tt; partial sign-off slack and electrical pass (+0.195, +0.082 ns)"
+eco3_r1,2026-12-26,luffing_apl_eco3,6_final,1.064,0.000,0.075,,0,350624,4eaf9b0,"ECO 3 on release 1.2: 116 registers swapped to sdfxtp, 4 cells added, 4 removed, 339 nets routed again with no violation; SIGNOFF PASS recorded, and at the release bars"
+compact_eco3_r1,2026-12-26,luffing_apl_compact_eco3,6_final,0.383,0.000,0.041,,0,358116,4eaf9b0,"ECO 3 on release 2.2: 116 registers swapped, 4 cells added, 2 removed, 383 nets routed again with no violation after the supply connection fix; SIGNOFF PASS recorded, and at the release bars"
+speed_top_r16,2026-12-27,luffing_apl_100,6_final,,,0.001,,,,42c38f4,"trial, taken back: clock gate on the host command registers for idle power; the flow stopped at the final clock report with clk skew 0.808 ns at ss over 0.7 ns"
